@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. A second review of the plan added cases R1 to R4.
+Each row gives the failing case, its severity, what was changed, and the test
+or run that covers it. Bench runs are named as in the verification plan.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - ``reg_req`` is registered at the pin, so after a one-cycle ``reg_ack``
+       the port still sees the request and takes a START or a pilot report
+       twice, and the host takes the second ack as that of its next request.
+     - high
+     - Four-phase handshake. ``reg_ack`` stays high until ``reg_req`` is seen
+       low, and a new request is taken only after ``reg_ack`` has fallen.
+     - bench ``test=registers``: protocol assertion, each request's effect
+       counted once
+   * - DR2
+     - ``rst_n`` falls one edge before the input stage resets, and a beat is
+       handshaken at the edge that resets the stage, so it is lost while the
+       source counts it as sent.
+     - high
+     - The ``s_axis_tready`` and ``reg_ack`` registers take the raw ``rst_n``
+       pin. ``s_axis_tready`` rises only after the deepest reset register is
+       released.
+     - bench ``test=reset``: reset in each beat of a vector with TVALID high,
+       beats sent against beats taken
+   * - DR3
+     - Reset released in mid-vector, or a dropped or repeated beat, leaves the
+       beat counter one beam off for good, and every later beat is applied
+       with the wrong block column.
+     - high
+     - A mismatched vector is finished on the counter and beats are then
+       dropped until one carries beam 0, as after reset.
+     - bench ``test=stream_errors``
+   * - DR4
+     - A synchronous reset does nothing behind a stopped clock gate, so the
+       tracker's state keeps its power-up value and the first refresh folds
+       it into every coefficient.
+     - high
+     - Every clock-gate enable is ORed with its level's registered reset.
+       Valid bits, busy flags, state machines and sticky bits are on free
+       clocks.
+     - gate-level simulation from random and all-ones starts, four-state
+       simulation after reset
+   * - DR5
+     - A SET write during the final pass sends the rest of the words to
+       another set and commits it half written. A pilot report between the
+       engine's reads of D(k) gives a matrix that was never reported. A
+       CHANNEL read collides with the engine on a single-port macro.
+     - high
+     - SET, ALPHA and SCALE are copied at START. D(k) is copied in one cycle
+       in which beam k is not being updated, and a report for that beam waits.
+       CHANNEL accesses during a refresh are refused with ERR_ACCESS.
+     - bench ``test=during_refresh``
+   * - DR6
+     - With ALPHA 0.1 and a purely cross-polar leading block of 0.1, the
+       first pivot of H + alpha I is singular, and its inverse wraps and is
+       committed. A near-zero D(k) fails the same way.
+     - high
+     - ``|det|^2`` is compared with a floor at every pivot and every D(k).
+       Below it the refresh stops without a commit and sets ERR_SINGULAR.
+       Final coefficients saturate.
+     - bench ``test=errors`` (cases singular_pivot, singular_depol),
+       ``test=refresh`` (case saturate)
+   * - DR7
+     - With 16-bit tracker state and s = 6, a steady report 40 LSB above D
+       never moves it, while reports below do, so D settles up to 63 LSB low.
+     - medium
+     - Each D field keeps 7 more fraction bits than the report, and is rounded
+       where it is read.
+     - model and bench ``test=tracker`` (case tracker)
+   * - DR8
+     - After reset D(k) is zero, so a refresh before any report inverts a
+       zero matrix, and smoothing takes hundreds of reports to reach the
+       report.
+     - medium
+     - A valid bit per beam. The first report loads D(k), and until then D(k)
+       reads as the identity.
+     - bench ``test=refresh`` (case basic), ``test=tracker``
+   * - DR9
+     - With 32-bit fields, the pivot row alone is 2,048 flip-flops and four
+       wide multipliers exceed the engine's 10,000 cells. One element per
+       cycle needs eight real multipliers.
+     - medium
+     - Field widths from the model's accuracy analysis, one complex
+       multiplier of three real multipliers, one element every two cycles,
+       and the engine counted at the trial synthesis.
+     - trial synthesis record in runs, FIGURE refresh_cycles
+   * - DR10
+     - An outline in multiples of 8.64 um cannot be 2:1 near 73 x 147 um, and
+       no width puts every vertical track of a mirrored copy on the top's
+       tracks.
+     - low
+     - The outline is a whole number of sites and rows, instance x is on the
+       site grid and instance y on the 0.192 um pitch shared by M4 and M6.
+     - floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The eight passes leave the inverse where H was. A second START without
+       reloading H inverts the previous inverse and commits roughly H, with
+       no error.
+     - high
+     - A START consumes H. LOADED is set only when all 256 elements have been
+       written since the last start or reset, and a START without it is
+       refused with ERR_UNLOADED.
+     - bench ``test=errors`` (start after a refresh, partial reload)
+   * - R2
+     - Output delays of 356 and 490 ps leave too little of the period if they
+       are counted from the clock pin, since the balanced tree arrives late.
+     - high
+     - The port delays are counted from the mean clock arrival at the port
+       registers, which is how the limits are judged. The adjoining blocks'
+       clock is taken as aligned with that arrival, so the tree's insertion
+       delay does not come out of the port budget.
+     - sign-off timing with ``at_mean_arrival`` in every mode and corner
+   * - R3
+     - A vector pauses after beam 3 on page 0 of set 5. One refresh commits
+       page 1, a second one overwrites page 0, and beams 4 to 7 then use the
+       newest coefficients. The output mixes two matrices with no error.
+     - medium
+     - The spine holds every coefficient write to the set and page of a
+       vector that has taken beam 0 but not beam 7.
+     - bench ``test=paused_vector``
+   * - R4
+     - The determinant floor does not catch overflow. Pivot diag(1, 0.01) has
+       the same ``|det|^2`` as diag(0.1, 0.1) but an inverse entry ten times
+       larger, which wraps, and a wrong matrix is committed.
+     - high
+     - The range of every pivot inverse element, scaled-row element and
+       matrix write is checked before truncation. On overflow the refresh
+       stops without a commit and sets ERR_OVERFLOW.
+     - bench ``test=errors`` (case overflow)

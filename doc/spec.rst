@@ -1,0 +1,258 @@
+Precoder specification
+======================
+
+The precoder is the dual-polarization precoder of a multibeam satellite
+gateway. It multiplies each 16-symbol vector (eight beams, two polarizations)
+by a 16x16 complex matrix made of 2x2 blocks, at one vector every 8 cycles of
+a 1.125 GHz core clock, in ASAP7. The gateway's baseband chip carries four of
+these blocks, one per cluster of eight beams.
+
+Symbol beats arrive one beam at a time. Beam partition ``b`` computes output
+beam ``b`` as the sum over input beams ``k`` of block ``P(b,k)`` times the
+symbol pair ``x(k)``. Eight copies of one hardened partition do this side by
+side around a spine that broadcasts beats and gathers results. The top level
+also holds the update engine that computes new coefficient sets, the
+depolarization tracker and the register port. What is seen at the ports is
+given in the interface specification, and the number formats of the update
+engine in the arithmetic notes.
+
+Levels and names
+----------------
+
+The locked limits and the sign-off configurations use these names.
+
+======================================== ==========================================
+Item                                     Name
+======================================== ==========================================
+top level, module, sign-off configuration ``precoder``
+partition, module, sign-off configuration ``beam_partition``
+partition instances                      ``u_beam0`` to ``u_beam7``, index = output beam
+clock port, SDC clock                    ``clk``, ``core_clk``
+reset                                    ``rst_n``, synchronous, active low
+modes                                    ``func`` (scan_en 0, 888.8 ps), ``shift`` (scan_en 1, 10 ns)
+sizing parameter                         ``COMPLEX_MULTIPLIERS`` of ``beam_partition``, 4 (2 legal)
+======================================== ==========================================
+
+Odd beams are east instances. Row 0 is the north row with ``u_beam0`` and
+``u_beam1``, and row 3 the south row with ``u_beam6`` and ``u_beam7``.
+
+Top-level units
+---------------
+
+================= ===================== ==============================================
+Instance          Module                Work
+================= ===================== ==============================================
+``u_input``       ``spine_input``       port registers, beat counter and checks, page table, TREADY
+``u_station3..0`` ``spine_station``     one per row: reset register, broadcast and gather registers
+``u_writes``      ``spine_writes``      coefficient-write pacing and holding, page commit
+``u_output``      ``spine_output``      result port registers at the north end
+``u_registers``   ``reg_port``          register port and register map
+``u_tracker``     ``depol_tracker``     D(k) for eight beams
+``u_engine``      ``update_engine``     matrix inversion and coefficient refresh
+``u_beam0..7``    ``beam_partition``    one output beam each
+================= ===================== ==============================================
+
+Clocking and reset
+------------------
+
+There is one clock. The functional period is 888.8 ps, slightly faster than
+1.125 GHz, and scan shift runs on the same port at 10 ns. The timing targets
+are the SS corner at 0.63 V and 100 C with 5% OCV, and hold also at FF. Setup
+uncertainty is 30 ps and hold uncertainty 8 ps.
+
+All flip-flops have a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. The top registers ``rst_n`` at the pin and passes it through
+one reset register per spine station, south to north, and each partition
+registers its own ``rst_n`` port. The deepest path is therefore six registers
+(pin, four stations, partition port), and the minimum reset length of 8 cycles
+covers it with two cycles to spare. The ``s_axis_tready`` and ``reg_ack``
+registers take the raw pin, so they fall at the same edge as the first reset
+register, and ``s_axis_tready`` rises only after the deepest reset register
+has been released.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their test
+enable on ``scan_en``. Every gate enable is ORed with the level's registered
+reset, because a synchronous reset does nothing behind a stopped clock. Valid
+bits, busy flags, state machines and sticky bits stay on free clocks. The
+partition datapath is gated by its pipeline valid bits, the spine stations by
+their valid bits, and the update engine and tracker by their busy flags.
+
+Port delays of 356 ps on the symbol and result streams and 490 ps on the
+register port are counted from the mean clock arrival at the port registers.
+The adjoining modulator, pulse shaper and host bridge are clocked in step with
+that arrival, so the insertion delay of the tree (at most 595 ps, with at most
+100 ps of skew through both levels) does not come out of these budgets.
+
+Data path and latency
+---------------------
+
+The spine checks each beat against its own counter and looks up the active
+page of the vector's set once, at beam 0. It sends
+``{valid, beam, set, page, set_valid, data}`` with every beat, so partitions
+keep no page state. The partition pipeline, counted in registers from its input
+pins, is:
+
+===== ====================================================================
+Stage Work
+===== ====================================================================
+R0    input port registers
+R1    coefficient address into the macro pair (captured by the macros)
+R2    coefficient register, one block of 128 bits, and aligned symbols
+R3    complex multipliers, first stage
+R4    complex multipliers, second stage
+R5    block row sums ``w00 xH + w01 xV`` and ``w10 xH + w11 xV``
+R6    accumulator over eight beats, closed every cycle
+R7    rounding, saturation and output port register
+===== ====================================================================
+
+Symbols are 10-bit I and Q, coefficients 16-bit I and Q, products 27 bits, the
+row sum 28 bits and the accumulator 31 bits, so nothing can overflow before
+the final rounding. Outputs are 12-bit I and Q.
+
+Latency from the handshake of beam 7 to the first output beat, for the north
+row, which is the last to finish:
+
+============================================ ======
+Step                                         Cycles
+============================================ ======
+input port register and page lookup          1
+broadcast, one station per row, south to north 4
+partition R0 to R7                           8
+north gather station and output register     2
+total                                        15
+============================================ ======
+
+The limit is 20 cycles, which leaves five cycles for extra spine stations if
+placement needs them. Rows further south finish one cycle per row earlier, so
+each row's gather station holds its two results until their slot, and the
+north output sends beams 0 to 7 on eight consecutive cycles. One vector per 8
+cycles in gives one beat per cycle out, so the gather never overflows.
+
+With ``COMPLEX_MULTIPLIERS`` = 2 a block takes two cycles and the spine holds
+``s_axis_tready`` low on every other cycle, which halves the symbol rate.
+
+Memories
+--------
+
+Every macro is ``fakeram_256x64`` (16.72 x 42.0 um, single port, pins on one
+long edge on M4, 218 ps from clock to output, a typical timing view only).
+There are 34: four in each partition and two in the update engine. Each is
+behind a ``coefficient_ram`` or ``matrix_ram`` wrapper. Figures that rest on
+the macro's timing or power are estimates, because the view is typical only
+and abstract.
+
+In a partition, a coefficient word is one block column, two complex 16-bit
+values. The address is ``{page, set[4:0], beam[2:0], column}``, 1,024 words
+over four macros, and macro ``(beam[0], column)`` holds word
+``{page, set, beam[2:1]}``. Each beat reads the two macros of its beam's
+parity, so successive beats use opposite pairs. A coefficient write goes to
+one macro. It waits one cycle in a holding register if that macro is being
+read, and it never waits longer because the next beat reads the other pair.
+The spine sends at most one write every 8 cycles to any one partition, so one
+holding register is enough.
+
+The update engine's two macros are a ping-pong pair. One macro holds a whole
+16x16 matrix, one complex element a word. Each elimination pass reads the
+matrix from one macro and writes the updated matrix to the other, and the
+host's CHANNEL window is the first macro. After eight passes the inverse is
+back in the first macro, which is why a refresh consumes the channel matrix.
+
+Update engine
+-------------
+
+The engine copies SET, ALPHA and SCALE at START and uses only the copies. It
+forms ``A = H + alpha I`` and runs block Gauss-Jordan elimination in place
+with closed-form 2x2 pivots, eight passes of one element every two cycles.
+Each pivot inverse needs ``det = ad - bc``, a real reciprocal of ``|det|^2``
+and the adjugate, and the next pass waits for it. The scaled pivot row (32
+elements) is held in flip-flops for the pass. A final pass multiplies each
+block column ``k`` by ``SCALE x inverse(D(k))``, rounds with saturation to 16
+bits and sends the words to the partitions' shadow pages, and the spine then
+commits the page. D(k) is copied from the tracker in one cycle in which beam
+``k`` is not being updated. One complex multiplier of three real multipliers
+serves every step.
+
+A ``|det|^2`` below the floor at any pivot or any D(k), or any checked value
+out of its range, stops the refresh without a commit and sets a sticky error
+bit. The expected time is ``8 x (256 x 2 + 60)`` plus about 1,000 cycles,
+under 6,000 of the 8,000 allowed. The field widths, the floor and the checked
+ranges come from the model's accuracy analysis, given in the arithmetic notes.
+
+Spine writes and page commit
+----------------------------
+
+The spine takes the engine's coefficient writes one per cycle at most, and at
+most one per partition every 8 cycles. A write whose set and page are those of
+a vector that has taken beam 0 but not beam 7 waits until that beam 7 has been
+broadcast. The page commit of a set happens only after its last write has
+passed the deepest station and the partition's holding register, and applies
+to vectors whose beam 0 is looked up after it. BUSY stays high until the
+commit has been applied.
+
+Floorplan
+---------
+
+The partition is a rectangle of 1.5:1 to 2:1 with its long edge on the spine.
+Its outline comes from the trial synthesis at a starting utilization of 56%,
+counted as (cells + macros) / core area at the floorplan, and is a whole
+number of sites (0.054 um) and rows (0.27 um). The four macros sit in the
+corners flush with the core edge. The column-0 pair is on the outer (west)
+side with pins facing east, and the column-1 pair on the spine side with pins
+facing west, even beams north and odd beams south. The multipliers of each
+column sit beside their macros, with the row sums and accumulators between
+them. All signal pins are on the east edge between the two spine-side macros,
+on M4 and M6, with the clock pin at the centre. The partition routes on M1 to
+M6.
+
+The top is two columns of four partitions with a spine 10 um wide between
+them, channels of 2 to 5 um between rows (at most 10 um), and a south band
+about 55 um tall. West instances are placed R0 and east instances MY, so every
+signal pin faces the spine. Instances lie with x on the site grid and y on
+the 0.192 um pitch shared by M4 and M6, so that the pins of both orientations
+land on tracks. The south band holds the input stage, the register port, the
+tracker and the update engine with its two macros, pins facing the engine
+logic. Symbols and the register port enter on the south edge, and results
+leave at the north end of the spine. The top routes signals on M1 to M7 and
+uses M8 and M9 for power. With a partition near 73 x 147 um, the die is about
+165 x 660 um.
+
+Clock tree and power grid
+-------------------------
+
+The clock enters at the south edge on the spine. A trunk on M7 runs up the
+spine with one tap per row, and each tap drives that row's station and the
+two partitions' clock pins. We plan 200 to 250 ps of insertion inside the
+partition and balance the top so that spine registers and partition port
+registers see the same arrival. SRAM clock pins are taken off the macro tree
+and hung on the register tree.
+
+The partition grid uses M1 and M2 rails with M5 and M6 straps, and its supply
+pins are on M6. The top adds M7 straps over the partitions and an M8 and M9
+mesh fed from bumps. The static IR drop limit of 3% per rail is shared as 1.0%
+inside the partition and 2.0% at the top, with 3 mW for each SRAM macro.
+
+Budgets and flat timing
+-----------------------
+
+Partition port budgets start at half the period on each side of the pin,
+from the mean clock arrival. One constraint set must hold for all eight
+instances in both orientations. After the first flat timing with extracted
+parasitics on both levels, the budgets are revised once from the worst of the
+eight contexts and the partition is closed again under them. Flat timing reads
+the final netlists of both levels and each instance's parasitics, at SS and
+FF, in both modes.
+
+Size
+----
+
+The plan counts 24,000 cells for a partition and 17,000 for the top's own
+logic (3,000 spine, 1,500 register port, 2,500 tracker, 10,000 update engine),
+about 209,000 as placed. ``COMPLEX_MULTIPLIERS`` is 4, which the symbol rate
+needs. The trial synthesis record in runs gives the measured counts by unit.
+
+Verification figures
+--------------------
+
+The top-level testbench prints ``FIGURE cycles_per_vector``,
+``FIGURE latency_cycles`` and ``FIGURE refresh_cycles``, which the limits hold
+to at most 8, 20 and 8,000.

@@ -1,0 +1,613 @@
+// The runs of the testbench, one task per +test.
+
+  task automatic bench_start();
+    rst_n = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    s_axis_tvalid = 0;
+    s_axis_tlast = 0;
+    s_axis_tdata = 0;
+    s_axis_tuser = 0;
+    scan_en = 0;
+    scan_in = 0;
+    stream_monitor_enable = 0;
+    register_monitor_enable = 0;
+    cycle = 0;
+    table_count = 1;
+    for (int i = 0; i < 128; i++) table_word[0][i] = 0;
+    models_reset();
+    stream_reset();
+    host_state = HOST_IDLE;
+    hold_mode = -1;
+    gap_after_pilot = 4;
+    reset_at_beam = -1;
+    reset_low_edge = 0;
+    reset_high_edge = 0;
+    reset_released = 0;
+    quiet_from = QUIET_AFTER_RESET + 1;
+    reset_remaining = 15;
+    resets_applied = 1;
+    irq_expect_cycle = -1;
+    last_stream_error = -1000;
+  endtask
+
+  task automatic wait_ready();
+    while (!(reset_released && cycle > reset_high_edge + READY_RISE + 1) || reset_pending) @(posedge clk);
+  endtask
+
+  task automatic reset_block(input int length);
+    start_reset(length);
+    while (rst_n) @(posedge clk);
+    wait_ready();
+  endtask
+
+  task automatic stop_source();
+    source_random = 0;
+    wait_drained();
+  endtask
+
+  function automatic void print_figures();
+    real per_vector;
+    if (measure_vectors == 0) begin
+      fail("no vectors measured for the figures");
+      return;
+    end
+    per_vector = real'(measure_last_cycle - measure_first_cycle + 1) / real'(measure_vectors);
+    $display("FIGURE cycles_per_vector %0.3f", per_vector);
+    $display("FIGURE latency_cycles %0d", latency_seen);
+    $display("FIGURE refresh_cycles %0d", refresh_cycles_worst);
+    if (latency_seen == 0) fail("no latency measured");
+    if (refresh_cycles_worst <= 0) fail("no refresh measured");
+  endfunction
+
+  // WORKLOAD
+  // Sustained stream over refreshed and unrefreshed sets while three refreshes run.
+  task automatic test_workload();
+    int length;
+    wait_ready();
+    source_sets.push_back(0);
+    source_sets.push_back(9);
+    source_sets.push_back(17);
+    source_sets.push_back(30);
+    source_random = 1;
+    measuring = 1;
+    refresh_case(CASE_IDENTITY, 0, 0, length);
+    send_case_stream(CASE_IDENTITY, 0);
+    refresh_case(CASE_BASIC, 9, 1, length);
+    send_case_stream(CASE_BASIC, 9);
+    refresh_case(CASE_SATURATE, 17, 1, length);
+    send_case_stream(CASE_SATURATE, 17);
+    wait_cycles(3000);
+    measuring = 0;
+    stop_source();
+    note($sformatf("%0d vectors streamed, %0d beats sent", vectors_finished, source_beats_sent));
+    print_figures();
+  endtask
+
+  // REFRESH CASES
+  task automatic test_refresh();
+    int length;
+    wait_ready();
+    note("identity, basic (refresh before any report) and saturate, then depol with its reports");
+    refresh_case(CASE_IDENTITY, 0, 0, length);
+    send_case_stream(CASE_IDENTITY, 0);
+    refresh_case(CASE_BASIC, 9, 1, length);
+    send_case_stream(CASE_BASIC, 9);
+    refresh_case(CASE_SATURATE, 3, 1, length);
+    send_case_stream(CASE_SATURATE, 3);
+    wait_drained();
+    refresh_case(CASE_DEPOL, 31, 1, length);
+    send_case_stream(CASE_DEPOL, 31);
+    wait_drained();
+    note("all sets at once, with unrefreshed sets");
+    source_sets.push_back(0);
+    source_sets.push_back(9);
+    source_sets.push_back(3);
+    source_sets.push_back(31);
+    source_sets.push_back(1);
+    source_sets.push_back(30);
+    source_random = 1;
+    wait_cycles(600);
+    stop_source();
+    read_all_registers();
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    int length;
+    logic [31:0] value;
+    int skipped;
+    wait_ready();
+    source_sets.push_back(7);
+    source_sets.push_back(8);
+    note("identity on set 7, then singular_pivot and overflow on set 7: no commit, old set kept");
+    refresh_case(CASE_IDENTITY, 7, 0, length);
+    send_case_stream(CASE_IDENTITY, 7);
+    refresh_case(CASE_SINGULAR_PIVOT, 7, 1, length);
+    send_case_stream(CASE_SINGULAR_PIVOT, 7);
+    refresh_case(CASE_OVERFLOW, 7, 1, length);
+    send_case_stream(CASE_OVERFLOW, 7);
+    wait_drained();
+
+    note("START and CHANNEL accesses while busy");
+    load_channel(CASE_IDENTITY, 1);
+    write_parameters(CASE_IDENTITY, 8);
+    clear_status();
+    start_refresh(CASE_IDENTITY);
+    source_random = 1;
+    wait_cycles(300);
+    register_write(ADDRESS_CONTROL, 1);
+    read_status(value);
+    register_write(ADDRESS_CHANNEL + 17, 32'h1234_5678);
+    register_read(ADDRESS_CHANNEL + 17, value);
+    register_read(ADDRESS_CHANNEL + 200, value);
+    read_status(value);
+    finish_refresh(CASE_IDENTITY, length);
+    stop_source();
+    send_case_stream(CASE_IDENTITY, 8);
+    wait_drained();
+    clear_status();
+
+    note("START after a refresh without reloading the channel");
+    register_write(ADDRESS_CONTROL, 1);
+    wait_cycles(300);
+    read_status(value);
+    read_all_registers();
+    clear_status();
+
+    note("START after a partial reload");
+    skipped = random_below(256);
+    for (int i = 0; i < 256; i++) begin
+      if (i != skipped) register_write(ADDRESS_CHANNEL + i, case_channel[CASE_IDENTITY][i]);
+    end
+    read_status(value);
+    register_write(ADDRESS_CONTROL, 1);
+    wait_cycles(100);
+    read_status(value);
+    clear_status();
+    load_channel(CASE_IDENTITY, 1);
+    write_parameters(CASE_IDENTITY, 10);
+    clear_status();
+    start_refresh(CASE_IDENTITY);
+    finish_refresh(CASE_IDENTITY, length);
+    clear_status();
+    send_case_stream(CASE_IDENTITY, 10);
+    wait_drained();
+
+    note("reset, then singular_depol on an unrefreshed set");
+    reset_block(MINIMUM_RESET);
+    refresh_case(CASE_SINGULAR_DEPOL, 5, 1, length);
+    send_case_stream(CASE_SINGULAR_DEPOL, 5);
+    wait_drained();
+    read_all_registers();
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] patterns [4] = '{32'hffff_ffff, 32'h0, 32'ha5a5_a5a5, 32'h5a5a_5a5a};
+    int read_write [8] = '{ADDRESS_SET, ADDRESS_ALPHA, ADDRESS_SCALE, ADDRESS_SHIFT,
+                           ADDRESS_REPORT, ADDRESS_REPORT + 1, ADDRESS_REPORT + 2, ADDRESS_REPORT + 3};
+    int read_only [9] = '{ADDRESS_ID, ADDRESS_CYCLES, ADDRESS_ACTIVE, ADDRESS_VALID, ADDRESS_DEPOL_VALID,
+                          ADDRESS_DEPOL, ADDRESS_DEPOL + 13, ADDRESS_DEPOL + 31, ADDRESS_CONTROL};
+    int length;
+    wait_ready();
+
+    note("reset values of the whole address space");
+    for (int address = 0; address < 1024; address++) register_read(address, value);
+
+    note("read-write registers, patterns and walking ones");
+    foreach (read_write[r]) begin
+      foreach (patterns[p]) begin
+        register_write(read_write[r], patterns[p]);
+        register_read(read_write[r], value);
+      end
+      for (int b = 0; b < 32; b++) begin
+        register_write(read_write[r], 32'h1 << b);
+        register_read(read_write[r], value);
+      end
+    end
+    for (int i = 0; i < 16; i++) begin
+      register_write(ADDRESS_CHANNEL + 17 * i, random_word());
+      register_read(ADDRESS_CHANNEL + 17 * i, value);
+    end
+
+    note("writes to read-only registers and to unlisted addresses next to listed ones");
+    foreach (read_only[r]) register_write(read_only[r], random_word() & 32'hffff_fffe);
+    read_all_registers();
+    for (int address = 0; address < 1024; address++) begin
+      bit near;
+      near = 0;
+      if (address <= ADDRESS_DEPOL_VALID || address == ADDRESS_DEPOL || address == ADDRESS_DEPOL + 31
+          || address == ADDRESS_CHANNEL || address == ADDRESS_CHANNEL + 255) near = 1;
+      if (near) begin
+        for (int b = 0; b < 10; b++) begin
+          int other;
+          other = address ^ (1 << b);
+          if (!listed_address(other)) register_write(other, random_word());
+        end
+      end
+    end
+    read_all_registers();
+
+    note("STATUS: write one to clear, BUSY and LOADED unaffected");
+    register_write(ADDRESS_CONTROL, 1);
+    push_malformed(0, 4, 0);
+    push_random_vector(4);
+    push_random_vector(4);
+    wait_drained();
+    wait_cycles(40);
+    read_status(value);
+    register_write(ADDRESS_STATUS, 32'h08);
+    read_status(value);
+    register_write(ADDRESS_STATUS, 32'hffff_ff03);
+    read_status(value);
+    register_write(ADDRESS_STATUS, 32'h80);
+    read_status(value);
+    load_channel(CASE_IDENTITY, 0);
+    register_write(ADDRESS_STATUS, 32'hffff_ffff);
+    read_status(value);
+
+    note("START held high for 60 cycles is taken once");
+    load_case(CASE_IDENTITY);
+    apply_reports(CASE_IDENTITY);
+    write_parameters(CASE_IDENTITY, 0);
+    clear_status();
+    hold_mode = 60;
+    start_refresh(CASE_IDENTITY);
+    hold_mode = -1;
+    finish_refresh(CASE_IDENTITY, length);
+    read_status(value);
+    clear_status();
+    send_case_stream(CASE_IDENTITY, 0);
+    wait_drained();
+
+    note("PILOT held high is applied once, a second PILOT waits for the first");
+    register_write(ADDRESS_SHIFT, 3);
+    for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, random_word());
+    register_write(ADDRESS_PILOT, 2);
+    for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, random_word());
+    hold_mode = 45;
+    register_write(ADDRESS_PILOT, 2);
+    hold_mode = 0;
+    for (int i = 0; i < 4; i++) register_read(ADDRESS_DEPOL + 8 + i, value);
+    gap_after_pilot = 0;
+    register_write(ADDRESS_PILOT, 3);
+    register_write(ADDRESS_PILOT, 4);
+    register_write(ADDRESS_PILOT, 2);
+    gap_after_pilot = 4;
+    wait_cycles(6);
+    hold_mode = -1;
+    read_all_registers();
+
+    note("reads held high for a long time keep their data");
+    hold_mode = 30;
+    register_read(ADDRESS_ID, value);
+    register_read(ADDRESS_DEPOL + 9, value);
+    register_read(ADDRESS_SET, value);
+    hold_mode = 0;
+    for (int i = 0; i < 40; i++) register_read(random_below(64), value);
+    hold_mode = -1;
+  endtask
+
+  // REQUESTS DURING A REFRESH
+  // Identity reports leave D as the identity whenever the engine copies it.
+  task automatic test_during_refresh();
+    int length;
+    int step;
+    int beam;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint start;
+    wait_ready();
+    refresh_case(CASE_IDENTITY, 3, 0, length);
+    source_sets.push_back(9);
+    source_sets.push_back(3);
+    source_random = 1;
+    load_case(CASE_BASIC);
+    load_channel(CASE_BASIC, 1);
+    write_parameters(CASE_BASIC, 9);
+    register_write(ADDRESS_REPORT + 0, 32'h0000_4000);
+    register_write(ADDRESS_REPORT + 1, 32'h0);
+    register_write(ADDRESS_REPORT + 2, 32'h0);
+    register_write(ADDRESS_REPORT + 3, 32'h0000_4000);
+    clear_status();
+    start_refresh(CASE_BASIC);
+    start = cycle;
+    step = 0;
+    beam = 0;
+    note("SET, ALPHA, SCALE, PILOT and CHANNEL requests while the refresh runs");
+    while (1) begin
+      read_status(status);
+      if (!status[BUSY]) break;
+      case (step % 6)
+        0: register_write(ADDRESS_SET, random_word());
+        1: register_write(ADDRESS_ALPHA, random_word());
+        2: register_write(ADDRESS_SCALE, random_word());
+        3: begin
+          register_write(ADDRESS_PILOT, beam);
+          beam = (beam + 1) % 8;
+        end
+        4: if (cycle - start < length / 2) register_write(ADDRESS_CHANNEL + random_below(256), random_word());
+        default: if (cycle - start < length / 2) register_read(ADDRESS_CHANNEL + random_below(256), value);
+      endcase
+      step++;
+      wait_cycles(20 + random_below(200));
+      if (cycle - start > REFRESH_TIMEOUT) break;
+    end
+    note($sformatf("%0d requests during the refresh", step));
+    finish_refresh(CASE_BASIC, length);
+    stop_source();
+    send_case_stream(CASE_BASIC, 9);
+    wait_drained();
+    read_all_registers();
+  endtask
+
+  // TRACKER
+  task automatic test_tracker();
+    int length;
+    int beam;
+    logic [31:0] value;
+    logic [31:0] base [4];
+    logic [31:0] target [4];
+    int offsets [8] = '{40, -40, 63, -63, 1, -1, 33, -17};
+    wait_ready();
+    note("identity before any report");
+    read_all_registers();
+    note("tracker case: reports, readback and refresh");
+    refresh_case(CASE_TRACKER, case_params_set(CASE_TRACKER), 0, length);
+    send_case_stream(CASE_TRACKER, case_params_set(CASE_TRACKER));
+    wait_drained();
+
+    beam = 7;
+    for (int k = 7; k >= 0; k--) if (!depol_valid[k]) beam = k;
+    note($sformatf("first report loads beam %0d, then a steady offset below 2^6 LSB converges", beam));
+    for (int e = 0; e < 4; e++) begin
+      base[e] = random_word() & 32'h1fff_1fff;
+      register_write(ADDRESS_REPORT + e, base[e]);
+    end
+    register_write(ADDRESS_SHIFT, 6);
+    register_write(ADDRESS_PILOT, beam);
+    for (int e = 0; e < 4; e++) begin
+      register_read(ADDRESS_DEPOL + 4 * beam + e, value);
+      if (value != base[e]) fail($sformatf("first report did not load DEPOL %0d: 0x%08x", e, value));
+    end
+    for (int e = 0; e < 4; e++) begin
+      logic [15:0] low;
+      logic [15:0] high;
+      low = base[e][15:0] + 16'(offsets[2 * e]);
+      high = base[e][31:16] + 16'(offsets[2 * e + 1]);
+      target[e] = {high, low};
+      register_write(ADDRESS_REPORT + e, target[e]);
+    end
+    hold_mode = 0;
+    for (int i = 0; i < 400; i++) begin
+      register_write(ADDRESS_PILOT, beam);
+      if (i % 100 == 99) register_read(ADDRESS_DEPOL + 4 * beam + i / 100, value);
+    end
+    hold_mode = -1;
+    for (int e = 0; e < 4; e++) begin
+      register_read(ADDRESS_DEPOL + 4 * beam + e, value);
+      for (int part = 0; part < 2; part++) begin
+        int difference;
+        difference = int'($signed(value[16 * part +: 16])) - int'($signed(target[e][16 * part +: 16]));
+        if (difference > 1 || difference < -1) fail($sformatf("DEPOL %0d part %0d ends %0d LSB from the report", e, part, difference));
+      end
+    end
+
+    note("every shift from 0 to 7");
+    for (int shift = 0; shift < 8; shift++) begin
+      register_write(ADDRESS_SHIFT, shift);
+      for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, random_word());
+      register_write(ADDRESS_PILOT, shift);
+      register_write(ADDRESS_PILOT, (shift + 3) % 8);
+      for (int e = 0; e < 4; e++) register_read(ADDRESS_DEPOL + 4 * shift + e, value);
+    end
+    read_all_registers();
+  endtask
+
+  function automatic int case_params_set(int which);
+    load_case(which);
+    return case_params[which][0] & 31;
+  endfunction
+
+  // MALFORMED STREAMS
+  function automatic void push_malformed(int kind, int set, int other_set);
+    logic [39:0] beats [8];
+    for (int beam = 0; beam < 8; beam++) beats[beam] = random_symbols();
+    stream_errors_injected++;
+    case (kind)
+      0: for (int beam = 0; beam < 8; beam++) if (beam != 3) push_beat(beats[beam], set, beam, beam == 7, -1);
+      1: for (int beam = 0; beam < 8; beam++) begin
+        push_beat(beats[beam], set, beam, beam == 7, -1);
+        if (beam == 5) push_beat(random_symbols(), set, beam, 0, -1);
+      end
+      2: for (int beam = 0; beam < 8; beam++) push_beat(beats[beam], set, beam, beam == 4 || beam == 7, -1);
+      3: for (int beam = 0; beam < 8; beam++) push_beat(beats[beam], set, beam, 0, -1);
+      4: for (int beam = 0; beam < 8; beam++) push_beat(beats[beam], beam == 6 ? other_set : set, beam, beam == 7, -1);
+      5: for (int beam = 2; beam < 8; beam++) push_beat(beats[beam], set, beam, beam == 7, -1);
+      6: for (int beam = 0; beam < 8; beam++) push_beat(beats[beam], set, beam, beam == 0 || beam == 7, -1);
+      default: for (int beam = 0; beam < 8; beam++) push_beat(beats[beam], set, beam == 2 ? 6 : beam, beam == 7, -1);
+    endcase
+  endfunction
+
+  task automatic test_stream_errors();
+    int length;
+    logic [31:0] status;
+    string kinds [8] = '{"dropped beat", "repeated beat", "TLAST on beam 4", "TLAST missing on beam 7",
+                         "set changed inside a vector", "vector starting at beam 2", "TLAST on beam 0", "wrong beam number"};
+    wait_ready();
+    refresh_case(CASE_BASIC, 9, 0, length);
+    send_case_stream(CASE_BASIC, 9);
+    wait_drained();
+    wait_cycles(40);
+    read_status(status);
+    for (int round = 0; round < 2; round++) begin
+      source_gap_percent = round == 0 ? 0 : 35;
+      for (int kind = 0; kind < 8; kind++) begin
+        note($sformatf("%s, %s", kinds[kind], round == 0 ? "source always valid" : "source with gaps"));
+        push_random_vector(9);
+        push_malformed(kind, 9, 0);
+        push_random_vector(9);
+        push_random_vector(0);
+        push_random_vector(9);
+        wait_drained();
+        wait_cycles(40);
+        read_status(status);
+        if (!status[ERR_STREAM]) fail($sformatf("ERR_STREAM not set after a %s", kinds[kind]));
+        register_write(ADDRESS_STATUS, 32'h08);
+        read_status(status);
+      end
+    end
+    note("clean vectors with gaps leave ERR_STREAM clear");
+    source_gap_percent = 50;
+    for (int v = 0; v < 20; v++) push_random_vector(v % 2 == 0 ? 9 : 0);
+    wait_drained();
+    wait_cycles(40);
+    read_status(status);
+    source_gap_percent = 0;
+    note("reset released in the middle of a vector");
+    for (int v = 0; v < 4; v++) push_random_vector(9);
+    reset_at_beam = 3;
+    start_reset(MINIMUM_RESET);
+    while (rst_n) @(posedge clk);
+    for (int v = 0; v < 3; v++) push_random_vector(9);
+    wait_drained();
+    wait_cycles(40);
+    read_status(status);
+  endtask
+
+  // RESET
+  task automatic test_reset();
+    int length;
+    logic [31:0] value;
+    longint sent_before;
+    wait_ready();
+    refresh_case(CASE_IDENTITY, 0, 0, length);
+    source_sets.push_back(0);
+    source_sets.push_back(1);
+    source_random = 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      source_gap_percent = phase >= 5 ? 40 : 0;
+      wait_cycles(30 + random_below(8));
+      sent_before = source_beats_sent;
+      reset_at_beam = phase;
+      start_reset(MINIMUM_RESET);
+      while (rst_n) @(posedge clk);
+      // a request raised in the first cycle after reset
+      if (phase % 2 == 0) register_read(ADDRESS_ID, value);
+      else register_write(ADDRESS_ALPHA, random_word());
+      if (host_raise_cycle != reset_high_edge) fail("bench fault: the request was not raised in the first cycle after reset");
+      wait_cycles(60);
+      register_read(ADDRESS_ALPHA, value);
+      register_read(ADDRESS_VALID, value);
+      note($sformatf("reset in beam %0d: %0d beats sent since, %0d lost at the reset edge, %0d discarded in all",
+                     phase, source_beats_sent - sent_before, beats_lost_in_reset, beats_discarded));
+    end
+    source_gap_percent = 0;
+
+    note("reset while a register request is held");
+    hold_mode = 40;
+    fork
+      register_read(ADDRESS_ID, value);
+      begin
+        wait_cycles(12);
+        start_reset(MINIMUM_RESET);
+      end
+    join
+    hold_mode = -1;
+    wait_ready();
+    read_all_registers();
+
+    note("reset in the middle of a refresh: no commit, then a new refresh works");
+    load_case(CASE_IDENTITY);
+    load_channel(CASE_IDENTITY, 1);
+    write_parameters(CASE_IDENTITY, 0);
+    clear_status();
+    start_refresh(CASE_IDENTITY);
+    wait_cycles(1500);
+    reset_block(MINIMUM_RESET);
+    read_all_registers();
+    wait_cycles(7000);
+    read_all_registers();
+    refresh_case(CASE_IDENTITY, 0, 1, length);
+    stop_source();
+    send_case_stream(CASE_IDENTITY, 0);
+    wait_drained();
+  endtask
+
+  // PAUSED VECTOR
+  task automatic test_paused_vector();
+    int length;
+    logic [31:0] status;
+    wait_ready();
+    refresh_case(CASE_IDENTITY, 5, 0, length);
+    note("beams 0 to 3 on set 5, then the source pauses");
+    for (int beam = 0; beam < 4; beam++) push_beat(random_symbols(), 5, beam, 0, -1);
+    while (queue_data.size() != 0 || source_holding) @(posedge clk);
+    note("a refresh of set 5 commits while the vector is paused");
+    refresh_case(CASE_BASIC, 5, 1, length);
+    note("a second refresh of set 5 must wait for the paused vector");
+    load_case(CASE_SATURATE);
+    load_channel(CASE_SATURATE, 1);
+    write_parameters(CASE_SATURATE, 5);
+    clear_status();
+    start_refresh(CASE_SATURATE);
+    wait_cycles(length + 1500);
+    read_status(status);
+    if (!status[BUSY] || status[DONE]) fail($sformatf("refresh of set 5 finished while a vector on its page was paused, STATUS 0x%02x", status));
+    note("the vector resumes: all eight beats use the first matrix");
+    for (int beam = 4; beam < 8; beam++) push_beat(random_symbols(), 5, beam, beam == 7, -1);
+    wait_drained();
+    finish_refresh(CASE_SATURATE, length);
+    clear_status();
+    send_case_stream(CASE_SATURATE, 5);
+    wait_drained();
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+    int length;
+    logic [31:0] value;
+    int reset_at;
+    wait_ready();
+    refresh_case(CASE_BASIC, 9, 1, length);
+    source_sets.push_back(9);
+    source_sets.push_back(2);
+    source_sets.push_back(20);
+    source_random = 1;
+    source_gap_percent = 30;
+    reset_at = 100 + random_below(200);
+    note($sformatf("random stream with gaps and 400 random register requests, reset after %0d", reset_at));
+    for (int i = 0; i < 400; i++) begin
+      int draw;
+      int address;
+      draw = random_below(100);
+      if (i == reset_at) reset_block(MINIMUM_RESET + random_below(8));
+      if (random_below(60) == 0) push_malformed(random_below(8), 9, 2);
+      if (draw < 30) begin
+        address = random_below(64);
+        if (random_below(4) == 0) address = ADDRESS_CHANNEL + random_below(64);
+        register_read(address, value);
+      end
+      else if (draw < 40) register_read(random_below(1024), value);
+      else if (draw < 50) register_write(ADDRESS_SET + random_below(3), random_word());
+      else if (draw < 55) register_write(ADDRESS_SHIFT, random_word());
+      else if (draw < 62) register_write(ADDRESS_REPORT + random_below(4), random_word());
+      else if (draw < 68) register_write(ADDRESS_PILOT, random_word());
+      else if (draw < 78) register_write(ADDRESS_CHANNEL + random_below(64), random_word());
+      else if (draw < 85) register_read(ADDRESS_CHANNEL + random_below(64), value);
+      else if (draw < 90) register_write(ADDRESS_STATUS, random_word());
+      else if (draw < 93) register_write(ADDRESS_CONTROL, random_word() | 1);
+      else if (draw < 97) begin
+        address = random_below(1024);
+        if (!listed_address(address)) register_write(address, random_word());
+      end
+      else wait_cycles(random_below(50));
+    end
+    stop_source();
+    wait_cycles(40);
+    read_all_registers();
+  endtask
