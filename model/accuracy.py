@@ -1,8 +1,3 @@
-"""Accuracy of the update engine's formats against double precision.
-
-Usage: python3 model/accuracy.py [--trials N] [--seed S] [--sweep] [--field B --fraction F]
-"""
-
 import argparse
 import sys
 
@@ -127,7 +122,8 @@ def summarize(formats, trials, seed):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="Accuracy of the update engine against double precision over realistic channels.")
     parser.add_argument("--trials", type=int, default=200)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--sweep", action="store_true", help="compare field widths around the chosen one")

@@ -1,11 +1,3 @@
-"""Writes the test cases of tests/cases/ from the reference model.
-
-Usage: python3 model/make_cases.py [--out tests/cases] [--check]
-
-With --check the files are generated in memory and compared with those on
-disk, and any difference fails.
-"""
-
 import argparse
 import os
 import sys
@@ -157,7 +149,8 @@ def run_case(case):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(
+        description="Writes tests/cases from the reference model. With --check it compares instead and fails on a difference.")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
     parser.add_argument("--check", action="store_true")

@@ -1,15 +1,7 @@
-"""Bit-accurate reference model of the precoder's arithmetic.
-
-Every quantity is a Python integer (a complex value is a pair of integers),
-so the results are exact and the RTL must match them bit for bit.
-"""
-
 from dataclasses import dataclass
 
 # EXTERNAL FORMATS
-SYMBOL_FRACTION = 9
 COEFFICIENT_FRACTION = 14
-REPORT_FRACTION = 14
 TRACKER_EXTRA = 7
 ONE = 1 << COEFFICIENT_FRACTION
 
@@ -276,7 +268,6 @@ class Engine:
             matrix = self.load(channel, alpha)
             for k in range(8):
                 matrix = self.eliminate(matrix, k)
-            self.inverse = matrix
             blocks = self.depolarization(depol, scale)
             return "done", self.final(matrix, blocks)
         except SingularError as error:

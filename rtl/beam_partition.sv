@@ -78,11 +78,12 @@ module beam_partition #(
   logic        result_load;
 
   logic [39:0]  symbol_1_q;
-  logic [39:0]  symbol_2_q;
+  logic [59:0]  symbol_digits;              // {V_Q, V_I, H_Q, H_I}, 15 bits each
+  logic [59:0]  symbol_digits_2_q;
   logic [127:0] coefficient_2_q;            // {column 1, column 0}
 
   logic [COMPLEX_MULTIPLIERS-1:0][31:0] multiplier_coefficient;
-  logic [COMPLEX_MULTIPLIERS-1:0][19:0] multiplier_symbol;
+  logic [COMPLEX_MULTIPLIERS-1:0][29:0] multiplier_symbol;
   logic [COMPLEX_MULTIPLIERS-1:0][53:0] multiplier_product;
   logic [47:0]  rounded;
 
@@ -255,10 +256,19 @@ module beam_partition #(
     symbol_1_q <= symbol_q;
   end
 
+  // SYMBOL RECODING
+  // The Booth digits are formed ahead of the operand register to shorten the multiplier stage.
+  for (genvar field = 0; field < 4; field++) begin : g_encoder
+    partition_booth_encoder u_encoder (
+      .value  (symbol_1_q[10*field +: 10]),
+      .digits (symbol_digits[15*field +: 15])
+    );
+  end
+
   // OPERAND REGISTER
   // The macro outputs are valid only in the cycle after a read, which is when this clock runs.
   always_ff @(posedge clk_operand) begin
-    symbol_2_q <= symbol_1_q;
+    symbol_digits_2_q <= symbol_digits;
     coefficient_2_q[63:0] <= read_parity_q ? macro_read_data[2] : macro_read_data[0];
     coefficient_2_q[127:64] <= read_parity_q ? macro_read_data[3] : macro_read_data[1];
   end
@@ -269,10 +279,10 @@ module beam_partition #(
     assign multiplier_coefficient[1] = coefficient_2_q[95:64];
     assign multiplier_coefficient[2] = coefficient_2_q[63:32];
     assign multiplier_coefficient[3] = coefficient_2_q[127:96];
-    assign multiplier_symbol[0] = symbol_2_q[19:0];
-    assign multiplier_symbol[1] = symbol_2_q[39:20];
-    assign multiplier_symbol[2] = symbol_2_q[19:0];
-    assign multiplier_symbol[3] = symbol_2_q[39:20];
+    assign multiplier_symbol[0] = symbol_digits_2_q[29:0];
+    assign multiplier_symbol[1] = symbol_digits_2_q[59:30];
+    assign multiplier_symbol[2] = symbol_digits_2_q[29:0];
+    assign multiplier_symbol[3] = symbol_digits_2_q[59:30];
   end else begin : g_two_operand
     // Column 0 with xH in the first cycle of a block, column 1 with xV in the second
     logic second_half;
@@ -280,18 +290,18 @@ module beam_partition #(
     assign second_half = active_stage[3];
     assign multiplier_coefficient[0] = second_half ? coefficient_2_q[95:64] : coefficient_2_q[31:0];
     assign multiplier_coefficient[1] = second_half ? coefficient_2_q[127:96] : coefficient_2_q[63:32];
-    assign multiplier_symbol[0] = second_half ? symbol_2_q[39:20] : symbol_2_q[19:0];
-    assign multiplier_symbol[1] = second_half ? symbol_2_q[39:20] : symbol_2_q[19:0];
+    assign multiplier_symbol[0] = second_half ? symbol_digits_2_q[59:30] : symbol_digits_2_q[29:0];
+    assign multiplier_symbol[1] = second_half ? symbol_digits_2_q[59:30] : symbol_digits_2_q[29:0];
   end
 
   // COMPLEX MULTIPLIERS
   for (genvar index = 0; index < COMPLEX_MULTIPLIERS; index++) begin : g_multiplier
     complex_multiplier u_multiplier (
-      .clk_partial (clk_partial),
-      .clk_product (clk_product),
-      .coefficient (multiplier_coefficient[index]),
-      .symbol      (multiplier_symbol[index]),
-      .product     (multiplier_product[index])
+      .clk_partial   (clk_partial),
+      .clk_product   (clk_product),
+      .coefficient   (multiplier_coefficient[index]),
+      .symbol_digits (multiplier_symbol[index]),
+      .product       (multiplier_product[index])
     );
   end
 

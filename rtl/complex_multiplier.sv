@@ -3,7 +3,7 @@ module complex_multiplier (
   input  logic        clk_partial,          // gated, carry-save stage
   input  logic        clk_product,          // gated, product stage
   input  logic [31:0] coefficient,          // {Q, I}, 16 bits each
-  input  logic [19:0] symbol,               // {Q, I}, 10 bits each
+  input  logic [29:0] symbol_digits,        // {Q, I}, Booth digits of each field
   output logic [53:0] product               // {Q, I}, 27 bits each
 );
 
@@ -12,8 +12,6 @@ module complex_multiplier (
 
   logic [15:0] coefficient_real;
   logic [15:0] coefficient_imaginary;
-  logic [10:0] symbol_real_padded;
-  logic [10:0] symbol_imaginary_padded;
 
   logic [DIGITS-1:0] real_negative;
   logic [DIGITS-1:0] real_one;
@@ -22,13 +20,11 @@ module complex_multiplier (
   logic [DIGITS-1:0] imaginary_one;
   logic [DIGITS-1:0] imaginary_two;
 
-  logic [WIDTH-1:0] real_rows [12];
-  logic [WIDTH-1:0] imaginary_rows [12];
+  logic [11:0][WIDTH-1:0] real_rows;
+  logic [11:0][WIDTH-1:0] imaginary_rows;
 
-  logic [WIDTH-1:0] real_sum_q;
-  logic [WIDTH-1:0] real_carry_q;
-  logic [WIDTH-1:0] imaginary_sum_q;
-  logic [WIDTH-1:0] imaginary_carry_q;
+  logic [2:0][WIDTH-1:0] real_rows_q;
+  logic [2:0][WIDTH-1:0] imaginary_rows_q;
   logic [WIDTH-1:0] real_product_q;
   logic [WIDTH-1:0] imaginary_product_q;
 
@@ -71,46 +67,38 @@ module complex_multiplier (
   // OPERANDS
   assign coefficient_real = coefficient[15:0];
   assign coefficient_imaginary = coefficient[31:16];
-  assign symbol_real_padded = {symbol[9:0], 1'b0};
-  assign symbol_imaginary_padded = {symbol[19:10], 1'b0};
 
   // BOOTH DIGITS OF THE SYMBOL
-  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-    assign real_negative[digit] = symbol_real_padded[2*digit+2];
-    assign real_one[digit] = symbol_real_padded[2*digit+1] ^ symbol_real_padded[2*digit];
-    assign real_two[digit] = (symbol_real_padded[2*digit+2] & ~symbol_real_padded[2*digit+1] & ~symbol_real_padded[2*digit])
-                           | (~symbol_real_padded[2*digit+2] & symbol_real_padded[2*digit+1] & symbol_real_padded[2*digit]);
-    assign imaginary_negative[digit] = symbol_imaginary_padded[2*digit+2];
-    assign imaginary_one[digit] = symbol_imaginary_padded[2*digit+1] ^ symbol_imaginary_padded[2*digit];
-    assign imaginary_two[digit] = (symbol_imaginary_padded[2*digit+2] & ~symbol_imaginary_padded[2*digit+1] & ~symbol_imaginary_padded[2*digit])
-                                | (~symbol_imaginary_padded[2*digit+2] & symbol_imaginary_padded[2*digit+1] & symbol_imaginary_padded[2*digit]);
-  end
+  assign real_one = symbol_digits[4:0];
+  assign real_two = symbol_digits[9:5];
+  assign real_negative = symbol_digits[14:10];
+  assign imaginary_one = symbol_digits[19:15];
+  assign imaginary_two = symbol_digits[24:20];
+  assign imaginary_negative = symbol_digits[29:25];
 
   // PARTIAL PRODUCTS
   // The term Q x Q is subtracted by flipping the sign of each of its digits.
-  always_comb begin
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      real_rows[digit] = booth_row(coefficient_real, real_one[digit], real_two[digit], real_negative[digit]) << (2 * digit);
-      real_rows[DIGITS+digit] = booth_row(coefficient_imaginary, imaginary_one[digit], imaginary_two[digit], ~imaginary_negative[digit]) << (2 * digit);
-      imaginary_rows[digit] = booth_row(coefficient_real, imaginary_one[digit], imaginary_two[digit], imaginary_negative[digit]) << (2 * digit);
-      imaginary_rows[DIGITS+digit] = booth_row(coefficient_imaginary, real_one[digit], real_two[digit], real_negative[digit]) << (2 * digit);
-    end
-    real_rows[2*DIGITS] = correction_row(real_negative);
-    real_rows[2*DIGITS+1] = correction_row(~imaginary_negative);
-    imaginary_rows[2*DIGITS] = correction_row(imaginary_negative);
-    imaginary_rows[2*DIGITS+1] = correction_row(real_negative);
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_row
+    assign real_rows[digit] = booth_row(coefficient_real, real_one[digit], real_two[digit], real_negative[digit]) << (2 * digit);
+    assign real_rows[DIGITS+digit] = booth_row(coefficient_imaginary, imaginary_one[digit], imaginary_two[digit], ~imaginary_negative[digit]) << (2 * digit);
+    assign imaginary_rows[digit] = booth_row(coefficient_real, imaginary_one[digit], imaginary_two[digit], imaginary_negative[digit]) << (2 * digit);
+    assign imaginary_rows[DIGITS+digit] = booth_row(coefficient_imaginary, real_one[digit], real_two[digit], real_negative[digit]) << (2 * digit);
   end
 
+  assign real_rows[2*DIGITS] = correction_row(real_negative);
+  assign real_rows[2*DIGITS+1] = correction_row(~imaginary_negative);
+  assign imaginary_rows[2*DIGITS] = correction_row(imaginary_negative);
+  assign imaginary_rows[2*DIGITS+1] = correction_row(real_negative);
+
   // REDUCTION
-  // Twelve rows to two in five carry-save levels, real part in slot 0 and imaginary in slot 1
+  // Twelve rows to three in four carry-save levels, real part in slot 0 and imaginary in slot 1.
+  // The fifth level sits after the register, where the final adder leaves time for it.
   for (genvar part = 0; part < 2; part++) begin : g_tree
-    logic [WIDTH-1:0] rows [12];
-    logic [WIDTH-1:0] level1 [8];
-    logic [WIDTH-1:0] level2 [6];
-    logic [WIDTH-1:0] level3 [4];
-    logic [WIDTH-1:0] level4 [3];
-    logic [WIDTH-1:0] sum;
-    logic [WIDTH-1:0] carry;
+    logic [11:0][WIDTH-1:0] rows;
+    logic [7:0][WIDTH-1:0] level1;
+    logic [5:0][WIDTH-1:0] level2;
+    logic [3:0][WIDTH-1:0] level3;
+    logic [2:0][WIDTH-1:0] level4;
 
     assign rows = (part == 0) ? real_rows : imaginary_rows;
 
@@ -135,23 +123,18 @@ module complex_multiplier (
     assign level4[0] = add_bits(level3[0], level3[1], level3[2]);
     assign level4[1] = carry_bits(level3[0], level3[1], level3[2]);
     assign level4[2] = level3[3];
-
-    assign sum = add_bits(level4[0], level4[1], level4[2]);
-    assign carry = carry_bits(level4[0], level4[1], level4[2]);
   end
 
   // CARRY-SAVE REGISTER
   always_ff @(posedge clk_partial) begin
-    real_sum_q <= g_tree[0].sum;
-    real_carry_q <= g_tree[0].carry;
-    imaginary_sum_q <= g_tree[1].sum;
-    imaginary_carry_q <= g_tree[1].carry;
+    real_rows_q <= g_tree[0].level4;
+    imaginary_rows_q <= g_tree[1].level4;
   end
 
   // PRODUCT REGISTER
   always_ff @(posedge clk_product) begin
-    real_product_q <= real_sum_q + real_carry_q;
-    imaginary_product_q <= imaginary_sum_q + imaginary_carry_q;
+    real_product_q <= add_bits(real_rows_q[0], real_rows_q[1], real_rows_q[2]) + carry_bits(real_rows_q[0], real_rows_q[1], real_rows_q[2]);
+    imaginary_product_q <= add_bits(imaginary_rows_q[0], imaginary_rows_q[1], imaginary_rows_q[2]) + carry_bits(imaginary_rows_q[0], imaginary_rows_q[1], imaginary_rows_q[2]);
   end
 
   assign product = {imaginary_product_q, real_product_q};

@@ -11,7 +11,9 @@ module engine_pivot_row (
 );
 
   // Each ring has its own clock gate, so its flip-flops need no hold multiplexer. A shift
-  // either rotates the ring or, with load, takes a new element at the tail.
+  // either rotates the ring or, with load, takes a new element at the tail. Odd slots hold the
+  // complement of their element, so that a hop between the library's flip-flops, which have
+  // only an inverted output, needs no inverter.
 
   // CLOCK GATES
   logic clock_0;
@@ -37,16 +39,16 @@ module engine_pivot_row (
 
   always_ff @(posedge clock_0) begin
     for (int slot = 0; slot < 15; slot++) begin
-      ring_0[slot] <= ring_0[slot + 1];
+      ring_0[slot] <= ~ring_0[slot + 1];
     end
-    ring_0[15] <= load[0] ? data_in : ring_0[0];
+    ring_0[15] <= ~(load[0] ? data_in : ring_0[0]);
   end
 
   always_ff @(posedge clock_1) begin
     for (int slot = 0; slot < 15; slot++) begin
-      ring_1[slot] <= ring_1[slot + 1];
+      ring_1[slot] <= ~ring_1[slot + 1];
     end
-    ring_1[15] <= load[1] ? data_in : ring_1[0];
+    ring_1[15] <= ~(load[1] ? data_in : ring_1[0]);
   end
 
   assign head_0 = ring_0[0];

@@ -12,32 +12,50 @@ module engine_rounding (
   // rounding 3: 20 dropped bits, saturated to 16 bits
 
   // FIELD
+  logic [20:0] field_17;
+  logic [20:0] field_16;
+  logic [20:0] field_14;
+  logic        fits_17;
+  logic        fits_16;
+  logic        fits_14;
+
+  assign field_17 = value[37:17];
+  assign field_16 = value[36:16];
+  assign field_14 = value[34:14];
+  assign fits_17 = &value[43:37] || !(|value[43:37]);
+  assign fits_16 = &value[43:36] || !(|value[43:36]);
+  assign fits_14 = &value[43:34] || !(|value[43:34]);
+
   always_comb begin
     case (rounding)
       2'd0: begin
-        field = value[37:17];
-        overflow = !(&value[43:37] || !(|value[43:37]));
+        field = field_17;
+        overflow = !fits_17;
       end
       2'd1: begin
-        field = value[36:16];
-        overflow = !(&value[43:36] || !(|value[43:36]));
+        field = field_16;
+        overflow = !fits_16;
       end
       default: begin
-        field = value[34:14];
-        overflow = !(&value[43:34] || !(|value[43:34]));
+        field = field_14;
+        overflow = !fits_14;
       end
     endcase
   end
 
   // COEFFICIENT
-  logic fits;
+  logic        fits_20;
+  logic        negative;
+  logic [15:0] coefficient_20;
 
-  assign fits = &value[43:35] || !(|value[43:35]);
+  assign fits_20 = &value[43:35] || !(|value[43:35]);
+  assign negative = value[43];
+  assign coefficient_20 = value[35:20];
 
   always_comb begin
-    if (fits) begin
-      coefficient = value[35:20];
-    end else if (value[43]) begin
+    if (fits_20) begin
+      coefficient = coefficient_20;
+    end else if (negative) begin
       coefficient = 16'h8000;
     end else begin
       coefficient = 16'h7fff;

@@ -1,5 +1,7 @@
 // Precoder top level: spine, partitions, update engine, tracker and register port.
-module precoder (
+module precoder #(
+  parameter int COMPLEX_MULTIPLIERS = 4  // must equal the partitions' own default
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -66,7 +68,9 @@ module precoder (
   logic        row2_rst_n;
   logic        row3_rst_n;
 
-  spine_input u_input (
+  spine_input #(
+    .COMPLEX_MULTIPLIERS (COMPLEX_MULTIPLIERS)
+  ) u_input (
     .clk            (clk),
     .rst_n          (rst_n),
     .reset_n        (pin_rst_n),

@@ -1,5 +1,7 @@
 // Symbol input stage with the stream checks, the page table and the page lookup.
-module spine_input (
+module spine_input #(
+  parameter int COMPLEX_MULTIPLIERS = 4
+) (
   input  logic        clk,
   input  logic        rst_n,            // raw pin, for tready only
   input  logic        reset_n,          // pin reset register
@@ -33,6 +35,10 @@ module spine_input (
   output logic [31:0] valid_sets
 );
 
+  if (COMPLEX_MULTIPLIERS != 2 && COMPLEX_MULTIPLIERS != 4) begin : g_illegal
+    $error("COMPLEX_MULTIPLIERS must be 2 or 4");
+  end
+
   // PORT REGISTERS
 
   logic        input_valid;
@@ -42,12 +48,17 @@ module spine_input (
   logic [39:0] input_data;
 
   // Tready takes the raw pin so that it drops at the first edge with rst_n low,
-  // and it rises only once the north row has left reset.
+  // and it rises only once the north row has left reset. Partitions with two
+  // multipliers take two cycles a block, so tready is then low every other cycle.
+  logic ready_pause;
+
+  assign ready_pause = (COMPLEX_MULTIPLIERS == 2) & s_axis_tready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= deep_reset_n;
+      s_axis_tready <= deep_reset_n & !ready_pause;
     end
   end
 

@@ -33,9 +33,8 @@ module update_engine (
 );
 
   // A matrix element is a complex pair of 21-bit fields with 17 fraction bits, packed {Q, I}.
-  // Every operation goes through one complex multiplier on a fixed schedule: an operand
-  // issued in cycle t gives its product in t+3, the accumulator in t+3 and the rounded,
-  // range-checked result in t+4, which lands in its destination at the end of that cycle.
+  // Every operation goes through one complex multiplier on a fixed schedule (see LATENCY),
+  // and its rounded, range-checked result lands in the register or macro that its tag names.
 
   // STATES
   typedef enum logic [3:0] {
@@ -106,22 +105,27 @@ module update_engine (
   localparam logic [20:0] FIELD_ONE = 21'(1 << 17);
   localparam logic [41:0] DETERMINANT_FLOOR = 42'(1) << 26;
 
+  // an operand issued at step t has its signed product at t + LATENCY, in the accumulator at
+  // the end of that step and in its destination at the end of the next
+  localparam int LATENCY = 5;
+
   // step numbers of PIVOT and DEPOL
   localparam int STEP_DET = 6;
-  localparam int STEP_MAGNITUDE = 12;
-  localparam int STEP_DECIDE = 16;
-  localparam int STEP_DIVIDE_Q = 37;
-  localparam int STEP_RECIPROCAL = 58;
-  localparam int STEP_SCALE = 59;
-  localparam int STEP_INVERSE_PIVOT = 59;
-  localparam int STEP_INVERSE_DEPOL = 64;
-  localparam int STEP_END_PIVOT = STEP_INVERSE_PIVOT + 8;
-  localparam int STEP_END_DEPOL = STEP_INVERSE_DEPOL + 8;
+  localparam int STEP_MAGNITUDE = STEP_DET + LATENCY + 3;
+  localparam int STEP_DECIDE = STEP_MAGNITUDE + LATENCY + 1;
+  localparam int STEP_DIVIDE_Q = STEP_DECIDE + 21;
+  localparam int STEP_RECIPROCAL = STEP_DECIDE + 42;
+  localparam int STEP_SCALE = STEP_DECIDE + 43;
+  localparam int STEP_INVERSE_PIVOT = STEP_SCALE;
+  localparam int STEP_INVERSE_DEPOL = STEP_SCALE + LATENCY + 2;
+  localparam int STEP_END_PIVOT = STEP_INVERSE_PIVOT + LATENCY + 5;
+  localparam int STEP_END_DEPOL = STEP_INVERSE_DEPOL + LATENCY + 5;
 
   // last steps of the long phases
-  localparam int STEP_END_BUILD = 65;
-  localparam int STEP_END_ROWS = 456;
-  localparam int STEP_END_FINAL = 518;
+  localparam int STEP_LAST_BUILD = 65;
+  localparam int STEP_END_BUILD = STEP_LAST_BUILD + LATENCY - 3;
+  localparam int STEP_END_ROWS = 453 + LATENCY;
+  localparam int STEP_END_FINAL = 515 + LATENCY;
 
   // CLOCKS
   logic state_busy;
@@ -139,9 +143,17 @@ module update_engine (
   logic [15:0] alpha;
   logic [15:0] scale;
 
+  // The set goes out on page_set and commit_set, so it is reset with the control.
+  always_ff @(posedge engine_clock) begin
+    if (!rst_n) begin
+      refresh_set <= '0;
+    end else if (start && !state_busy) begin
+      refresh_set <= start_set;
+    end
+  end
+
   always_ff @(posedge engine_clock) begin
     if (start && !state_busy) begin
-      refresh_set <= start_set;
       alpha <= start_alpha;
       scale <= start_scale;
     end
@@ -212,7 +224,11 @@ module update_engine (
           if (step == 10'(STEP_END_ROWS + 1)) begin
             step <= '0;
             pass <= pass + 3'd1;
-            state <= (pass == 3'd7) ? COPY : PIVOT;
+            if (pass == 3'd7) begin
+              state <= COPY;
+            end else begin
+              state <= PIVOT;
+            end
             if (overflow) begin
               error_overflow <= 1'b1;
               state <= IDLE;
@@ -236,7 +252,11 @@ module update_engine (
           if (step == 10'(STEP_END_DEPOL + 1)) begin
             step <= '0;
             pass <= pass + 3'd1;
-            state <= (pass == 3'd7) ? FINAL : COPY;
+            if (pass == 3'd7) begin
+              state <= FINAL;
+            end else begin
+              state <= COPY;
+            end
             if (overflow) begin
               error_overflow <= 1'b1;
               state <= IDLE;
@@ -275,8 +295,9 @@ module update_engine (
   // Phases count from step 0. BUILD reads pivot rows 2k and 2k+1 in column order 2k, 2k+1, ...
   // (wrapping), so its first two columns are the pivot block. ROWS gives each of the fourteen
   // other rows 32 cycles starting at step 4 + 32n: the row's pivot-column elements are read at
-  // 32n and 32n+2 into P0 and P1, and the base of element e at 32n + 2e + 5, two cycles before
-  // the accumulator takes it. Reads thus alternate parity and never meet.
+  // 32n and 32n+2 into P0 and P1, and the base of element e at 32n + 2e + LATENCY + 2, two
+  // cycles before the accumulator takes it. LATENCY is odd, so the base reads fall on odd steps
+  // and never meet the even ones.
   logic        plan_read_enable;
   logic [3:0]  plan_read_row;
   logic [3:0]  plan_read_column;
@@ -302,14 +323,16 @@ module update_engine (
   logic [3:0] base_column;
   logic       is_depol;
   logic [9:0] step_inverse;
+  logic [1:0] inverse_index;   // d, -b, -c, a
 
   assign build_operation = step - 10'd2;
   assign rows_operation = step - 10'd4;
-  assign rows_base = step - 10'd5;
+  assign rows_base = step - 10'(LATENCY + 2);
   assign final_operation = step - 10'd2;
   assign pivot_row = {pass, 1'b0};
   assign is_depol = state == DEPOL;
   assign step_inverse = is_depol ? 10'(STEP_INVERSE_DEPOL) : 10'(STEP_INVERSE_PIVOT);
+  assign inverse_index = step[1:0] - step_inverse[1:0];
 
   // other rows in order, skipping the pivot pair
   function automatic logic [3:0] other_row(input logic [3:0] number, input logic [3:0] first_pivot_row);
@@ -389,18 +412,18 @@ module update_engine (
           plan_y_source = Y_W;
           plan_control.first = 1'b1;
           plan_detail.rounding = ROUND_RECIPROCAL;
-          plan_detail.index = step[1:0] - step_inverse[1:0];
-          case (plan_detail.index)
+          plan_detail.index = inverse_index;
+          case (inverse_index)
             2'd0: plan_x_source = X_P3;
             2'd1: plan_x_source = X_P1;
             2'd2: plan_x_source = X_P2;
             default: plan_x_source = X_P0;
           endcase
-          plan_control.negate = plan_detail.index == 2'd1 || plan_detail.index == 2'd2;
+          plan_control.negate = inverse_index == 2'd1 || inverse_index == 2'd2;
           plan_control.to_p = !is_depol;
           plan_control.to_ring = is_depol;
           if (is_depol) begin
-            plan_detail.index = {1'b0, plan_detail.index[1]};
+            plan_detail.index = {1'b0, inverse_index[1]};
           end
         end
       end
@@ -414,7 +437,7 @@ module update_engine (
         end
 
         // S(m, c) = Pinv(m,0) A(2k,c) + Pinv(m,1) A(2k+1,c); Pinv itself in the pivot columns
-        if (step >= 10'd2 && step <= 10'(STEP_END_BUILD)) begin
+        if (step >= 10'd2 && step <= 10'(STEP_LAST_BUILD)) begin
           plan_issue = 1'b1;
           plan_control.first = !build_operation[0];
           plan_control.to_ring = build_operation[0];
@@ -424,7 +447,11 @@ module update_engine (
           plan_detail.address = {pivot_row + {3'd0, build_operation[1]}, pivot_row + build_operation[5:2]};
           if (build_operation[5:3] == 3'd0) begin
             plan_x_index = {build_operation[1], build_operation[2]};
-            plan_y_source = build_operation[0] ? Y_ZERO : Y_ONE;
+            if (build_operation[0]) begin
+              plan_y_source = Y_ZERO;
+            end else begin
+              plan_y_source = Y_ONE;
+            end
           end else begin
             plan_x_index = build_operation[1:0];
             plan_y_source = Y_READ;
@@ -444,7 +471,7 @@ module update_engine (
         end
 
         // base of element e >= 2
-        if (step >= 10'd5 && step[0] && rows_base[4:2] != 3'd0 && rows_base < 10'd448) begin
+        if (step >= 10'(LATENCY + 2) && step[0] && rows_base[4:2] != 3'd0 && rows_base < 10'd448) begin
           plan_read_enable = 1'b1;
           plan_read_row = base_row;
           plan_read_column = base_column;
@@ -453,8 +480,13 @@ module update_engine (
         // A(r,c) - A(r,2k) S(0,c) - A(r,2k+1) S(1,c)
         if (step >= 10'd4 && rows_operation < 10'd448) begin
           plan_issue = 1'b1;
-          plan_x_source = rows_operation[0] ? X_P1 : X_P0;
-          plan_y_source = rows_operation[0] ? Y_RING1 : Y_RING0;
+          if (rows_operation[0]) begin
+            plan_x_source = X_P1;
+            plan_y_source = Y_RING1;
+          end else begin
+            plan_x_source = X_P0;
+            plan_y_source = Y_RING0;
+          end
           plan_control.first = !rows_operation[0];
           plan_control.negate = 1'b1;
           plan_control.base = !rows_operation[0] && rows_operation[4:2] != 3'd0;
@@ -476,7 +508,11 @@ module update_engine (
         if (step >= 10'd2 && step <= 10'd513) begin
           plan_issue = 1'b1;
           plan_x_source = X_READ;
-          plan_y_source = final_operation[0] ? Y_RING1 : Y_RING0;
+          if (final_operation[0]) begin
+            plan_y_source = Y_RING1;
+          end else begin
+            plan_y_source = Y_RING0;
+          end
           plan_control.first = !final_operation[0];
           plan_control.to_hold = final_operation[1:0] == 2'd1;
           plan_control.to_word = final_operation[1:0] == 2'd3;
@@ -500,8 +536,8 @@ module update_engine (
   logic [3:0]  read_column;
   logic        read_load;
   logic [1:0]  read_index;
-  x_source_t   x_source;
-  y_source_t   y_source;
+  logic [6:0]  x_select;     // one-hot, by x_source_t
+  logic [9:0]  y_select;     // one-hot, by y_source_t
   control_t    control;
   detail_t     detail;
   logic        rotate;
@@ -524,8 +560,8 @@ module update_engine (
     read_row <= plan_read_row;
     read_column <= plan_read_column;
     read_index <= plan_read_index;
-    x_source <= plan_x_source;
-    y_source <= plan_y_source;
+    x_select <= 7'(1) << plan_x_source;
+    y_select <= 10'(1) << plan_y_source;
     detail <= plan_detail;
   end
 
@@ -539,36 +575,33 @@ module update_engine (
   logic [41:0] x_operand;
   logic [41:0] y_operand;
 
+  // AND-OR multiplexers on one-hot selects keep the operands a few gates from their flip-flops
   always_comb begin
-    case (x_source)
-      X_P0: x_operand = p_register[0];
-      X_P1: x_operand = p_register[1];
-      X_P2: x_operand = p_register[2];
-      X_P3: x_operand = p_register[3];
-      X_DET: x_operand = det_register;
-      X_W: x_operand = w_register;
-      default: x_operand = read_register;
-    endcase
+    x_operand = ({42{x_select[X_P0]}} & p_register[0])
+              | ({42{x_select[X_P1]}} & p_register[1])
+              | ({42{x_select[X_P2]}} & p_register[2])
+              | ({42{x_select[X_P3]}} & p_register[3])
+              | ({42{x_select[X_DET]}} & det_register)
+              | ({42{x_select[X_W]}} & w_register)
+              | ({42{x_select[X_READ]}} & read_register);
   end
 
   always_comb begin
-    case (y_source)
-      Y_P2: y_operand = p_register[2];
-      Y_P3: y_operand = p_register[3];
-      Y_SWAP: y_operand = {det_register[20:0], det_register[41:21]};
-      Y_W: y_operand = w_register;
-      Y_SCALE: y_operand = {21'd0, 5'd0, scale};
-      Y_READ: y_operand = read_register;
-      Y_ONE: y_operand = {21'd0, FIELD_ONE};
-      Y_RING0: y_operand = ring_head_0;
-      Y_RING1: y_operand = ring_head_1;
-      default: y_operand = '0;
-    endcase
+    y_operand = ({42{y_select[Y_P2]}} & p_register[2])
+              | ({42{y_select[Y_P3]}} & p_register[3])
+              | ({42{y_select[Y_SWAP]}} & {det_register[20:0], det_register[41:21]})
+              | ({42{y_select[Y_W]}} & w_register)
+              | ({42{y_select[Y_SCALE]}} & {21'd0, 5'd0, scale})
+              | ({42{y_select[Y_READ]}} & read_register)
+              | ({42{y_select[Y_ONE]}} & {21'd0, FIELD_ONE})
+              | ({42{y_select[Y_RING0]}} & ring_head_0)
+              | ({42{y_select[Y_RING1]}} & ring_head_1);
   end
 
   // MULTIPLIER
   logic signed [42:0] product_real;
   logic signed [42:0] product_imag;
+  logic               product_negate;
 
   engine_multiplier u_multiplier (
     .clk          (engine_clock),
@@ -576,23 +609,26 @@ module update_engine (
     .x_imag       (x_operand[41:21]),
     .y_real       (y_operand[20:0]),
     .y_imag       (y_operand[41:21]),
+    .negate       (product_negate),
     .product_real (product_real),
     .product_imag (product_imag)
   );
 
   // OPERATION PIPELINE
-  // stage 1 and 2 follow the multiplier, stage 3 is the accumulator, stage 4 the rounding
-  control_t control_stage [1:4];
-  detail_t  detail_stage [1:4];
+  // stage LATENCY is the accumulator, stage LATENCY + 1 the rounding
+  localparam int LAND = LATENCY + 1;
+
+  control_t control_stage [1:LAND];
+  detail_t  detail_stage [1:LAND];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 4; stage++) begin
+      for (int stage = 1; stage <= LAND; stage++) begin
         control_stage[stage] <= '0;
       end
     end else begin
       control_stage[1] <= control;
-      for (int stage = 2; stage <= 4; stage++) begin
+      for (int stage = 2; stage <= LAND; stage++) begin
         control_stage[stage] <= control_stage[stage - 1];
       end
     end
@@ -600,10 +636,22 @@ module update_engine (
 
   always_ff @(posedge engine_clock) begin
     detail_stage[1] <= detail;
-    for (int stage = 2; stage <= 4; stage++) begin
+    for (int stage = 2; stage <= LAND; stage++) begin
       detail_stage[stage] <= detail_stage[stage - 1];
     end
   end
+
+  // stages in use
+  control_t accumulate_control;
+  detail_t  accumulate_detail;
+  control_t landing;
+  detail_t  landing_detail;
+
+  assign product_negate = control_stage[1].negate;
+  assign accumulate_control = control_stage[LATENCY];
+  assign accumulate_detail = detail_stage[LATENCY];
+  assign landing = control_stage[LAND];
+  assign landing_detail = detail_stage[LAND];
 
   // ACCUMULATOR
   logic signed [43:0] accumulator_real;
@@ -613,12 +661,18 @@ module update_engine (
   logic signed [43:0] addend_real;
   logic signed [43:0] addend_imag;
 
+  // product stage before the accumulator
+  always_ff @(posedge engine_clock) begin
+    addend_real <= 44'(product_real);
+    addend_imag <= 44'(product_imag);
+  end
+
   // The rounding constant is the accumulator's starting value, so the rounding stage only
   // selects bits. The base has 17 zero bits at the bottom, so the constant can be ORed in.
   logic [43:0] round_constant;
 
   always_comb begin
-    case (detail_stage[3].rounding)
+    case (accumulate_detail.rounding)
       ROUND_FIELD: round_constant = 44'(1) << 16;
       ROUND_RECIPROCAL: round_constant = 44'(1) << 15;
       ROUND_SCALE: round_constant = 44'(1) << 13;
@@ -629,23 +683,21 @@ module update_engine (
   always_comb begin
     start_real = round_constant;
     start_imag = round_constant;
-    if (control_stage[3].base) begin
+    if (accumulate_control.base) begin
       start_real = (44'($signed(read_register[20:0])) <<< 17) | round_constant;
       start_imag = (44'($signed(read_register[41:21])) <<< 17) | round_constant;
     end
-    if (!control_stage[3].first) begin
+    if (!accumulate_control.first) begin
       start_real = accumulator_real;
       start_imag = accumulator_imag;
     end
-    addend_real = 44'(product_real) ^ {44{control_stage[3].negate}};
-    addend_imag = 44'(product_imag) ^ {44{control_stage[3].negate}};
   end
 
   always_ff @(posedge engine_clock) begin
-    accumulator_real <= start_real + addend_real + 44'(control_stage[3].negate);
-    accumulator_imag <= start_imag + addend_imag + 44'(control_stage[3].negate);
-    if (control_stage[3].to_q) begin
-      q_register <= product_imag[41:0];
+    accumulator_real <= start_real + addend_real;
+    accumulator_imag <= start_imag + addend_imag;
+    if (accumulate_control.to_q) begin
+      q_register <= addend_imag[41:0];
     end
   end
 
@@ -660,7 +712,7 @@ module update_engine (
 
   engine_rounding u_round_real (
     .value       (accumulator_real),
-    .rounding    (detail_stage[4].rounding),
+    .rounding    (landing_detail.rounding),
     .field       (result_real),
     .overflow    (real_overflow),
     .coefficient (coefficient_real)
@@ -668,16 +720,14 @@ module update_engine (
 
   engine_rounding u_round_imag (
     .value       (accumulator_imag),
-    .rounding    (detail_stage[4].rounding),
+    .rounding    (landing_detail.rounding),
     .field       (result_imag),
     .overflow    (imag_overflow),
     .coefficient (coefficient_imag)
   );
 
-  control_t landing;
-  logic     checked;
+  logic checked;
 
-  assign landing = control_stage[4];
   assign checked = landing.to_p || landing.to_det || landing.to_w || landing.to_ring || landing.to_write;
   assign result_overflow = checked && (real_overflow || imag_overflow);
 
@@ -791,13 +841,14 @@ module update_engine (
   end
 
   // P REGISTERS
-  // pivot block, then pivot inverse, then the current row's pivot-column elements
+  // pivot block, then pivot inverse, then the current row's pivot-column elements. COPY takes
+  // depol_data in every cycle, so the late grant only ends the state and the last copy stays.
   always_ff @(posedge engine_clock) begin
     for (int index = 0; index < 4; index++) begin
-      if (state == COPY && depol_grant) begin
+      if (state == COPY) begin
         p_register[index] <= {{2{depol_data[32 * index + 31]}}, depol_data[32 * index + 16 +: 16], 3'b000,
                               {2{depol_data[32 * index + 15]}}, depol_data[32 * index +: 16], 3'b000};
-      end else if (landing.to_p && detail_stage[4].index == 2'(index)) begin
+      end else if (landing.to_p && landing_detail.index == 2'(index)) begin
         p_register[index] <= {result_imag, result_real};
       end else if (load_stage_valid && load_stage_index == 2'(index)) begin
         p_register[index] <= read_register;
@@ -809,8 +860,8 @@ module update_engine (
   logic [1:0] ring_shift;
   logic [1:0] ring_load;
 
-  assign ring_load[0] = landing.to_ring && detail_stage[4].index[0] == 1'b0;
-  assign ring_load[1] = landing.to_ring && detail_stage[4].index[0] == 1'b1;
+  assign ring_load[0] = landing.to_ring && landing_detail.index[0] == 1'b0;
+  assign ring_load[1] = landing.to_ring && landing_detail.index[0] == 1'b1;
   assign ring_shift = ring_load | {2{rotate}};
 
   engine_pivot_row u_pivot_row (
@@ -841,7 +892,7 @@ module update_engine (
   end
 
   always_ff @(posedge engine_clock) begin
-    write_address <= detail_stage[4].address;
+    write_address <= landing_detail.address;
     if (landing.to_word) begin
       write_data <= {coefficient_imag, coefficient_real, hold_imag, hold_real};
     end else begin
@@ -854,26 +905,28 @@ module update_engine (
   logic       send_read;
   logic       send_in_flight;
   logic [7:0] send_next;
-  logic [7:0] send_accepted;
   logic       send_page;
   logic [6:0] send_index;
+  logic       send_last;    // the word on cw_data is the last
+  logic       send_phase;
+  logic       send_ready;
 
-  assign send_read = state == SEND && !send_in_flight && send_next[7] == 1'b0 && (!cw_valid || cw_ready);
-  assign send_finished = cw_valid && cw_ready && send_accepted == 8'd127;
+  assign send_phase = state == SEND;
+  assign send_ready = send_phase && !send_in_flight && !send_next[7];
+
+  // cw_ready comes late from the spine, so it only meets registered terms here
+  assign send_read = send_ready && (!cw_valid || cw_ready);
+  assign send_finished = cw_valid && cw_ready && send_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n || state != SEND) begin
       send_in_flight <= 1'b0;
       send_next <= '0;
-      send_accepted <= '0;
       cw_valid <= 1'b0;
     end else begin
       send_in_flight <= send_read;
       if (send_read) begin
         send_next <= send_next + 8'd1;
-      end
-      if (cw_valid && cw_ready) begin
-        send_accepted <= send_accepted + 8'd1;
       end
       if (send_in_flight) begin
         cw_valid <= 1'b1;
@@ -884,16 +937,27 @@ module update_engine (
   end
 
   always_ff @(posedge engine_clock) begin
-    if (state == FINAL) begin
-      send_page <= !page_active;
+    if (!rst_n) begin
+      send_page <= 1'b0;
+      send_index <= '0;
+      send_last <= 1'b0;
+    end else begin
+      if (state == FINAL) begin
+        send_page <= !page_active;
+      end
+      if (send_read) begin
+        send_index <= send_next[6:0];
+        send_last <= send_next[6:0] == 7'd127;
+      end
     end
-    if (send_read) begin
-      send_index <= send_next[6:0];
-    end
+  end
+
+  always_ff @(posedge engine_clock) begin
     if (send_in_flight) begin
       cw_data <= read_data_1;
     end
   end
+
 
   // word n = 16k + 8c + b
   assign cw_partition = send_index[2:0];
@@ -927,7 +991,7 @@ module update_engine (
 
   assign enable_1 = write_here_1 || (read_enable && read_macro) || send_read;
   assign write_1 = write_here_1;
-  assign address_1 = write_here_1 ? write_address : (send_read ? {1'b0, send_next[6:0]} : read_address);
+  assign address_1 = write_here_1 ? write_address : (send_phase ? {1'b0, send_next[6:0]} : read_address);
 
   matrix_ram u_matrix0 (
     .clk        (clk),

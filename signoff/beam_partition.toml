@@ -8,37 +8,24 @@ gds = "build/beam_partition/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/beam_partition.func.sdc"]
+sdc = ["constraints/beam_partition.func.sdc", "constraints/beam_partition.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/beam_partition.shift.sdc"]
+sdc = ["constraints/beam_partition.shift.sdc", "constraints/beam_partition.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
 
 # PORT BUDGETS
-# Half the period on each side of every pin, from the mean clock arrival,
-# until the first flat timing revises them.
+# Half the functional period on each side of every pin, from the mean clock
+# arrival, until the first flat timing revises them.
 [[timing.port]]
-name = "sym_*"
-modes = ["func"]
+name = "*"
 input_ns = [0.0, 0.4444]
-
-[[timing.port]]
-name = "cw_*"
-modes = ["func"]
-input_ns = [0.0, 0.4444]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.4444]
-
-[[timing.port]]
-name = "res_*"
-modes = ["func"]
 output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -9,20 +9,20 @@ gds = "build/precoder/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/precoder.func.sdc"]
+sdc = ["constraints/precoder.func.sdc", "constraints/precoder.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/precoder.shift.sdc"]
+sdc = ["constraints/precoder.shift.sdc", "constraints/precoder.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
 
 [[macro]]
 name = "beam_partition"
-lef = "build/beam_partition/views/beam_partition.lef"
+lef = "build/beam_partition/beam_partition.lef"
 gds = "build/beam_partition/6_final.gds"
-lib = { slow = "build/beam_partition/views/beam_partition_slow.lib", fast = "build/beam_partition/views/beam_partition_fast.lib", typical = "build/beam_partition/views/beam_partition_typical.lib" }
+lib = { slow = "build/beam_partition/beam_partition_SS.lib", typical = "build/beam_partition/beam_partition_TT.lib", fast = "build/beam_partition/beam_partition_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,7 +1,5 @@
-# Each check returns a list of failures, empty when clean.
-
 # CONSTRAINTS
-# Every name in the constraints must match an object: OpenSTA only warns, so its warnings
+# Each check returns its failures, none when clean. Every name in the constraints must match an object: OpenSTA only warns, so its warnings
 # from reading them count as failures. Every endpoint must be constrained.
 proc check_constraints {design mode {extra {}}} {
   set failures {}

@@ -1,0 +1,38 @@
+# Precoder build and checks. `make ci` is the test command.
+
+SHELL := /bin/bash
+SIGNOFF_THREADS := 4
+PYTHON := python3
+
+.PHONY: all ci cases cases-check accuracy bench bench-partition early-partition early-top
+
+all: ci
+
+include Makefile.flow
+
+# REFERENCE MODEL
+cases:
+	$(PYTHON) model/make_cases.py
+
+cases-check:
+	$(PYTHON) model/make_cases.py --check
+
+accuracy:
+	$(PYTHON) model/accuracy.py
+
+# FUNCTION
+bench:
+	signoff run signoff/precoder.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/precoder.function
+
+bench-partition:
+	signoff run signoff/beam_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/beam_partition.function
+
+# EARLY CONSTRAINT CHECKS
+early-partition: $(PARTITION_BUILD)/3_4_place.odb
+	signoff run signoff/beam_partition.toml --early $(PARTITION_BUILD)/3_4_place.odb -j $(SIGNOFF_THREADS) --out build/signoff/beam_partition.early
+
+early-top: $(TOP_BUILD)/1_synth.odb
+	signoff run signoff/precoder.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_THREADS) --out build/signoff/precoder.early
+
+# CI
+ci: cases-check bench bench-partition flow-ci early-partition early-top

@@ -1,0 +1,90 @@
+set design precoder
+
+# FLOORPLAN
+# Two columns of four partitions flank the spine. Row 0 is the north row, and each row lists
+# its west and east instance. West instances stand R0 and east ones MY, so that every signal
+# pin, on the partition's east edge, faces the spine.
+set partition_master beam_partition
+set partition_rows {
+  {u_beam0 u_beam1}
+  {u_beam2 u_beam3}
+  {u_beam4 u_beam5}
+  {u_beam6 u_beam7}
+}
+set site_width 0.054
+set row_height 0.27
+
+# Instance x lies on the site grid and instance y on 0.192 um, the common pitch of M4 and M6,
+# so that the partition pins of both orientations land on the top's tracks.
+set instance_pitch_y 0.192
+set core_margin_x 0.54
+set core_margin_y 2.16
+
+# Widths in sites: spine (186 sites, 10.044 um) and the strip beside each outer column
+set spine_sites 186
+set side_sites 40
+
+# The row channel makes the row pitch 140.16 um, a multiple of 0.192.
+set row_channel 3.0
+
+# The south band holds the input stage, the register port, the tracker and the update engine
+# with its macros. Its height comes from its cells after the scan swap and the macros, at this
+# utilization of the band. The north band holds the output stage under the result pins.
+set south_units {u_input u_writes u_registers u_tracker u_engine}
+set south_utilization 0.58
+set north_band 5.4
+
+# MACROS
+# The engine's macros sit in the south band's corners, flush with the core's south edge. The
+# master has its pins on its west edge, so the west macro is mirrored to face them east.
+set macro_master fakeram_256x64
+set macro_sides {west MY east R0}
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+
+# Partitions keep the top's cells half a micron off their edges.
+set partition_halo_x 0.54
+set partition_halo_y 0.54
+set tap_distance 25
+
+# PINS
+# Pins take slots of 0.192 um from the middle of the spine outward, alternating the vertical
+# layers M5 and M7, each on its own track offset. Symbols go west of the clock and the register
+# port east of it, scan and reset beyond the symbols; results leave on the north edge.
+set pin_slot 0.192
+set pin_layers {M5 M7}
+set pin_track_offset {M5 0.012 M7 0.016}
+set pin_width {M5 0.024 M7 0.032}
+set pin_length 0.192
+set clock_pin clk
+set pins_south_west {s_axis_tvalid s_axis_tlast s_axis_tuser s_axis_tdata s_axis_tready rst_n scan_en scan_in scan_out}
+set pins_south_east {reg_req reg_we reg_addr reg_wdata reg_rdata reg_ack reg_irq}
+set pins_north {m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tdata}
+
+# POWER GRID
+# M1 and M2 rails, M5 and M6 straps over the top's own cells as in the partition, M7 straps
+# over everything, and an M8 and M9 mesh. The supply pins are the M9 straps.
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0}
+set strap_m8 {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0}
+set strap_m9 {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0}
+set supply_pin_layer M9
+
+# PLACEMENT
+set place_density 0.6
+
+# SCAN
+# The top's own flops form eight chains from scan_in[k] to scan_out[k]. The partitions'
+# chains are not joined to them yet.
+set scan_chains 8
+set scan_strip_height 5.4
+set port_buffer BUFx2_ASAP7_75t_L
+
+# ROUTING
+# Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
