@@ -245,10 +245,14 @@ FF, in both modes.
 Size
 ----
 
-The plan counts 24,000 cells for a partition and 17,000 for the top's own
-logic (3,000 spine, 1,500 register port, 2,500 tracker, 10,000 update engine),
-about 209,000 as placed. ``COMPLEX_MULTIPLIERS`` is 4, which the symbol rate
-needs. The trial synthesis record in runs gives the measured counts by unit.
+The plan counted 24,000 cells for a partition and 17,000 for the top's own
+logic. The trial synthesis (runs, trial synthesis record) found about 17,700
+for a partition and 34,000 for the top: the update engine is 18,200 with its
+three 21 x 22 multipliers and 21-bit pivot row, the tracker 8,200, the register
+port 3,000 and the spine 4,500. We have corrected the planned sizes to 18,000
+cells a partition and 34,000 for the top, about 178,000 as placed, and left
+the function as it was. ``COMPLEX_MULTIPLIERS`` is 4, which is the legal value
+nearest the plan and the one the symbol rate needs.
 
 Verification figures
 --------------------

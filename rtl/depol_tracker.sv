@@ -11,6 +11,7 @@ module depol_tracker (
   input  logic [2:0]   shift,
   input  logic [127:0] report,          // {R11, R10, R01, R00}, each {Q, I}
 
+  input  logic         read_request,    // a DEPOL read needs read_data next
   input  logic [4:0]   read_index,      // 4 * beam + element
   output logic [31:0]  read_data,       // one cycle after read_index
   output logic [7:0]   beam_valid,
@@ -133,21 +134,55 @@ module depol_tracker (
     assign state[index] = element;
   end
 
-  // SHARED ELEMENT READ
+  // SHARED BEAM READ
 
-  // The register read and the update share one element multiplexer. The
-  // register port never reads while a report is being applied.
-  logic [4:0]         select_index;
+  // One beam multiplexer serves the update, register reads and the engine
+  // copy. The update and register reads never meet, because the register port
+  // waits in its PILOT state while a report is applied. The copy takes the
+  // multiplexer only in a cycle that neither of them needs.
+  logic               grant_now;
+  logic [2:0]         select_beam;
+  logic [ELEMENT-1:0] beam_state [4];
+  logic [127:0]       beam_rounded;
   logic [ELEMENT-1:0] selected;
 
-  assign select_index = reading ? {update_beam, count} : read_index;
-  assign selected     = state[select_index];
+  always_comb begin
+    if (grant_now) begin
+      select_beam = depol_beam;
+    end else if (reading) begin
+      select_beam = update_beam;
+    end else begin
+      select_beam = read_index[4:2];
+    end
+  end
+
+  // One-hot AND-OR rather than a multiplexer tree, because it maps onto
+  // complex gates with about half the cells.
+  logic [7:0] beam_hot;
+
+  always_comb begin
+    beam_hot = 8'd0;
+    beam_hot[select_beam] = 1'b1;
+  end
+
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      beam_state[position] = '0;
+      for (int beam = 0; beam < 8; beam++) begin
+        beam_state[position] |= {ELEMENT{beam_hot[beam]}} & state[4*beam+position];
+      end
+      beam_rounded[32*position +: 32] = readback(beam_state[position], |(beam_hot & beam_valid),
+                                                 2'(position));
+    end
+  end
+
+  assign selected = beam_state[count];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_data <= 32'd0;
     end else begin
-      read_data <= readback(selected, beam_valid[select_index[4:2]], select_index[1:0]);
+      read_data <= beam_rounded[32*read_index[1:0] +: 32];
     end
   end
 
@@ -208,11 +243,14 @@ module depol_tracker (
 
   // ENGINE COPY
 
-  // Granted in a cycle in which the requested beam is not being updated.
-  // The request stays up one cycle after the grant, so no second grant.
-  logic grant_now;
-
-  assign grant_now = depol_request & !depol_grant & !(busy & (update_beam == depol_beam));
+  // Granted in a cycle in which the requested beam is not being updated and
+  // the beam multiplexer is free. The request stays up one cycle after the
+  // grant, so no second grant.
+  assign grant_now = depol_request
+                   & !depol_grant
+                   & !(busy & (update_beam == depol_beam))
+                   & !reading
+                   & !read_request;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -231,20 +269,11 @@ module depol_tracker (
     .gated_clk (copy_clk)
   );
 
-  logic [127:0] copy_value;
-
-  always_comb begin
-    for (int position = 0; position < 4; position++) begin
-      copy_value[32*position +: 32] = readback(state[{depol_beam, 2'(position)}],
-                                               beam_valid[depol_beam], 2'(position));
-    end
-  end
-
   always_ff @(posedge copy_clk) begin
     if (!reset_n) begin
       depol_data <= 128'd0;
     end else begin
-      depol_data <= copy_value;
+      depol_data <= beam_rounded;
     end
   end
 

@@ -1,6 +1,6 @@
 // Takes one rounded accumulator field into its format, with a range check or a saturation.
 module engine_rounding (
-  input  logic signed [43:0] value,
+  input  logic signed [43:14] value,      // accumulator above the lowest dropped bits
   input  logic [1:0]         rounding,
   output logic [20:0]        field,
   output logic               overflow,

@@ -563,6 +563,7 @@ module precoder #(
   logic [2:0]   pilot_beam;
   logic         pilot_ready;
   logic         pilot_done;
+  logic         depol_read;
   logic [4:0]   depol_index;
   logic [31:0]  depol_rdata;
   logic [7:0]   depol_valid;
@@ -571,6 +572,7 @@ module precoder #(
     .clk            (clk),
     .rst_n          (rst_n),
     .reset_n        (pin_rst_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -600,6 +602,7 @@ module precoder #(
     .pilot_beam     (pilot_beam),
     .pilot_ready    (pilot_ready),
     .pilot_done     (pilot_done),
+    .depol_read     (depol_read),
     .depol_index    (depol_index),
     .depol_rdata    (depol_rdata),
     .depol_valid    (depol_valid)
@@ -622,6 +625,7 @@ module precoder #(
     .pilot_done    (pilot_done),
     .shift         (shift),
     .report        (report),
+    .read_request  (depol_read),
     .read_index    (depol_index),
     .read_data     (depol_rdata),
     .beam_valid    (depol_valid),

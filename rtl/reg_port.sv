@@ -3,6 +3,7 @@ module reg_port (
   input  logic         clk,
   input  logic         rst_n,           // raw pin, for reg_ack and reg_rdata
   input  logic         reset_n,         // pin reset register
+  input  logic         scan_en,
 
   input  logic         reg_req,
   input  logic         reg_we,
@@ -37,6 +38,7 @@ module reg_port (
   output logic [2:0]   pilot_beam,
   input  logic         pilot_ready,
   input  logic         pilot_done,
+  output logic         depol_read,      // depol_index is sampled this cycle
   output logic [4:0]   depol_index,
   input  logic [31:0]  depol_rdata,     // one cycle after depol_index
   input  logic [7:0]   depol_valid
@@ -156,6 +158,7 @@ module reg_port (
   assign register_write  = executing & write;
   assign pilot_valid     = executing & is_pilot & write & pilot_ready;
   assign pilot_beam      = wdata[2:0];
+  assign depol_read      = (state == IDLE) & request & (address[9:5] == 5'h01);
   assign depol_index     = address[4:0];
 
   logic acknowledge;
@@ -337,16 +340,42 @@ module reg_port (
 
   // LOADED
 
+  // Sixteen rows of sixteen bits, each row behind its own clock gate, so a
+  // bit needs only the column decode and no enable of its own.
   logic [255:0] written;                // a bit per channel element
+  logic         window_write_request;
+  logic         clear_written;
+  logic [15:0]  column_hot;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      written <= '0;
-    end else if (start_accept) begin
-      written <= '0;
-    end else if (window_request & write) begin
-      written[address[7:0]] <= 1'b1;
+  assign window_write_request = window_request & write;
+  assign clear_written        = !reset_n | start_accept;
+
+  always_comb begin
+    column_hot = 16'd0;
+    column_hot[address[3:0]] = 1'b1;
+  end
+
+  for (genvar row = 0; row < 16; row++) begin : g_written
+    logic row_clk;
+
+    clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    ((window_write_request & (address[7:4] == 4'(row))) | clear_written),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    logic [15:0] row_written;
+
+    always_ff @(posedge row_clk) begin
+      if (clear_written) begin
+        row_written <= 16'd0;
+      end else begin
+        row_written <= row_written | column_hot;
+      end
     end
+
+    assign written[16*row +: 16] = row_written;
   end
 
   assign loaded = &written;
@@ -390,12 +419,10 @@ module reg_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_request) begin
-      window_write <= write;
-      window_index <= address[7:0];
-      window_wdata <= wdata;
-    end
-  end
+  // The engine takes the window request in the cycle of window_valid, when
+  // the pin registers still hold it, because reg_ack has not yet been seen.
+  assign window_write = write;
+  assign window_index = address[7:0];
+  assign window_wdata = wdata;
 
 endmodule

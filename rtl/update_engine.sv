@@ -67,9 +67,9 @@ module update_engine (
     Y_SCALE,
     Y_READ,
     Y_ONE,
-    Y_ZERO,
     Y_RING0,
-    Y_RING1
+    Y_RING1,
+    Y_ZERO     // no select bit
   } y_source_t;
 
   // rounding of a result
@@ -311,10 +311,10 @@ module update_engine (
   detail_t     plan_detail;
   logic        plan_rotate;
 
-  logic [9:0] build_operation;
+  logic [5:0] build_operation;
   logic [9:0] rows_operation;
   logic [9:0] rows_base;
-  logic [9:0] final_operation;
+  logic [8:0] final_operation;
   logic [3:0] pivot_row;
   logic [3:0] operation_row;
   logic [3:0] base_row;
@@ -325,10 +325,10 @@ module update_engine (
   logic [9:0] step_inverse;
   logic [1:0] inverse_index;   // d, -b, -c, a
 
-  assign build_operation = step - 10'd2;
+  assign build_operation = 6'(step - 10'd2);
   assign rows_operation = step - 10'd4;
   assign rows_base = step - 10'(LATENCY + 2);
-  assign final_operation = step - 10'd2;
+  assign final_operation = 9'(step - 10'd2);
   assign pivot_row = {pass, 1'b0};
   assign is_depol = state == DEPOL;
   assign step_inverse = is_depol ? 10'(STEP_INVERSE_DEPOL) : 10'(STEP_INVERSE_PIVOT);
@@ -537,7 +537,7 @@ module update_engine (
   logic        read_load;
   logic [1:0]  read_index;
   logic [6:0]  x_select;     // one-hot, by x_source_t
-  logic [9:0]  y_select;     // one-hot, by y_source_t
+  logic [8:0]  y_select;     // one-hot, by y_source_t
   control_t    control;
   detail_t     detail;
   logic        rotate;
@@ -561,7 +561,7 @@ module update_engine (
     read_column <= plan_read_column;
     read_index <= plan_read_index;
     x_select <= 7'(1) << plan_x_source;
-    y_select <= 10'(1) << plan_y_source;
+    y_select <= 9'(10'(1) << plan_y_source);
     detail <= plan_detail;
   end
 
@@ -642,15 +642,31 @@ module update_engine (
   end
 
   // stages in use
-  control_t accumulate_control;
-  detail_t  accumulate_detail;
-  control_t landing;
+  logic     accumulate_first;
+  logic     accumulate_base;
+  logic     accumulate_to_q;
+  round_t   accumulate_rounding;
+  logic     landing_to_p;
+  logic     landing_to_det;
+  logic     landing_to_w;
+  logic     landing_to_ring;
+  logic     landing_to_write;
+  logic     landing_to_hold;
+  logic     landing_to_word;
   detail_t  landing_detail;
 
   assign product_negate = control_stage[1].negate;
-  assign accumulate_control = control_stage[LATENCY];
-  assign accumulate_detail = detail_stage[LATENCY];
-  assign landing = control_stage[LAND];
+  assign accumulate_first = control_stage[LATENCY].first;
+  assign accumulate_base = control_stage[LATENCY].base;
+  assign accumulate_to_q = control_stage[LATENCY].to_q;
+  assign accumulate_rounding = detail_stage[LATENCY].rounding;
+  assign landing_to_p = control_stage[LAND].to_p;
+  assign landing_to_det = control_stage[LAND].to_det;
+  assign landing_to_w = control_stage[LAND].to_w;
+  assign landing_to_ring = control_stage[LAND].to_ring;
+  assign landing_to_write = control_stage[LAND].to_write;
+  assign landing_to_hold = control_stage[LAND].to_hold;
+  assign landing_to_word = control_stage[LAND].to_word;
   assign landing_detail = detail_stage[LAND];
 
   // ACCUMULATOR
@@ -672,7 +688,7 @@ module update_engine (
   logic [43:0] round_constant;
 
   always_comb begin
-    case (accumulate_detail.rounding)
+    case (accumulate_rounding)
       ROUND_FIELD: round_constant = 44'(1) << 16;
       ROUND_RECIPROCAL: round_constant = 44'(1) << 15;
       ROUND_SCALE: round_constant = 44'(1) << 13;
@@ -683,11 +699,11 @@ module update_engine (
   always_comb begin
     start_real = round_constant;
     start_imag = round_constant;
-    if (accumulate_control.base) begin
+    if (accumulate_base) begin
       start_real = (44'($signed(read_register[20:0])) <<< 17) | round_constant;
       start_imag = (44'($signed(read_register[41:21])) <<< 17) | round_constant;
     end
-    if (!accumulate_control.first) begin
+    if (!accumulate_first) begin
       start_real = accumulator_real;
       start_imag = accumulator_imag;
     end
@@ -696,7 +712,7 @@ module update_engine (
   always_ff @(posedge engine_clock) begin
     accumulator_real <= start_real + addend_real;
     accumulator_imag <= start_imag + addend_imag;
-    if (accumulate_control.to_q) begin
+    if (accumulate_to_q) begin
       q_register <= addend_imag[41:0];
     end
   end
@@ -711,7 +727,7 @@ module update_engine (
   logic        imag_overflow;
 
   engine_rounding u_round_real (
-    .value       (accumulator_real),
+    .value       (accumulator_real[43:14]),
     .rounding    (landing_detail.rounding),
     .field       (result_real),
     .overflow    (real_overflow),
@@ -719,7 +735,7 @@ module update_engine (
   );
 
   engine_rounding u_round_imag (
-    .value       (accumulator_imag),
+    .value       (accumulator_imag[43:14]),
     .rounding    (landing_detail.rounding),
     .field       (result_imag),
     .overflow    (imag_overflow),
@@ -728,7 +744,7 @@ module update_engine (
 
   logic checked;
 
-  assign checked = landing.to_p || landing.to_det || landing.to_w || landing.to_ring || landing.to_write;
+  assign checked = landing_to_p || landing_to_det || landing_to_w || landing_to_ring || landing_to_write;
   assign result_overflow = checked && (real_overflow || imag_overflow);
 
   always_ff @(posedge clk) begin
@@ -751,7 +767,10 @@ module update_engine (
   logic       write_macro;
   logic [63:0] read_data_0;
   logic [63:0] read_data_1;
-  logic [63:0] read_word;
+  logic [41:0] read_element_0;  // {Q, I} fields of a matrix word
+  logic [41:0] read_element_1;
+  logic [41:0] read_word;
+  logic [21:0] unused_read_bits;
 
   // passes alternate macros; FINAL reads macro 0 and SEND macro 1
   assign read_macro = (state == SEND) || ((state == PIVOT || state == BUILD || state == ROWS) && pass[0]);
@@ -776,7 +795,11 @@ module update_engine (
     load_stage_index <= read_stage_index;
   end
 
-  assign read_word = read_stage_macro ? read_data_1 : read_data_0;
+  // Macro 0 only ever holds matrix words, whose other bits are written as zero.
+  assign unused_read_bits = {read_data_0[63:53], read_data_0[31:21]};
+  assign read_element_0 = {read_data_0[52:32], read_data_0[20:0]};
+  assign read_element_1 = {read_data_1[52:32], read_data_1[20:0]};
+  assign read_word = read_stage_macro ? read_element_1 : read_element_0;
 
   // ALPHA is added on the diagonal as pass 0 reads it
   logic [20:0] alpha_addend;
@@ -785,7 +808,7 @@ module update_engine (
 
   always_ff @(posedge engine_clock) begin
     if (read_stage_valid) begin
-      read_register <= {read_word[52:32], read_word[20:0] + alpha_addend};
+      read_register <= {read_word[41:21], read_word[20:0] + alpha_addend};
     end
   end
 
@@ -820,11 +843,11 @@ module update_engine (
   logic [15:0] hold_imag;
 
   always_ff @(posedge engine_clock) begin
-    if (landing.to_det) begin
+    if (landing_to_det) begin
       det_register <= {result_imag, result_real};
     end
 
-    if (landing.to_w) begin
+    if (landing_to_w) begin
       w_register <= {result_imag, result_real};
     end
     if (reciprocal_real_ready) begin
@@ -834,7 +857,7 @@ module update_engine (
       w_register[41:21] <= det_register[41] ? {1'b0, quotient} : -{1'b0, quotient};
     end
 
-    if (landing.to_hold) begin
+    if (landing_to_hold) begin
       hold_real <= coefficient_real;
       hold_imag <= coefficient_imag;
     end
@@ -848,7 +871,7 @@ module update_engine (
       if (state == COPY) begin
         p_register[index] <= {{2{depol_data[32 * index + 31]}}, depol_data[32 * index + 16 +: 16], 3'b000,
                               {2{depol_data[32 * index + 15]}}, depol_data[32 * index +: 16], 3'b000};
-      end else if (landing.to_p && landing_detail.index == 2'(index)) begin
+      end else if (landing_to_p && landing_detail.index == 2'(index)) begin
         p_register[index] <= {result_imag, result_real};
       end else if (load_stage_valid && load_stage_index == 2'(index)) begin
         p_register[index] <= read_register;
@@ -860,8 +883,8 @@ module update_engine (
   logic [1:0] ring_shift;
   logic [1:0] ring_load;
 
-  assign ring_load[0] = landing.to_ring && landing_detail.index[0] == 1'b0;
-  assign ring_load[1] = landing.to_ring && landing_detail.index[0] == 1'b1;
+  assign ring_load[0] = landing_to_ring && landing_detail.index[0] == 1'b0;
+  assign ring_load[1] = landing_to_ring && landing_detail.index[0] == 1'b1;
   assign ring_shift = ring_load | {2{rotate}};
 
   engine_pivot_row u_pivot_row (
@@ -886,14 +909,14 @@ module update_engine (
       write_valid <= 1'b0;
       write_target <= 1'b0;
     end else begin
-      write_valid <= landing.to_write || landing.to_word;
+      write_valid <= landing_to_write || landing_to_word;
       write_target <= write_macro;
     end
   end
 
   always_ff @(posedge engine_clock) begin
     write_address <= landing_detail.address;
-    if (landing.to_word) begin
+    if (landing_to_word) begin
       write_data <= {coefficient_imag, coefficient_real, hold_imag, hold_real};
     end else begin
       write_data <= {11'd0, result_imag, 11'd0, result_real};
@@ -914,7 +937,8 @@ module update_engine (
   assign send_phase = state == SEND;
   assign send_ready = send_phase && !send_in_flight && !send_next[7];
 
-  // cw_ready comes late from the spine, so it only meets registered terms here
+  // cw_ready comes late from the spine, so it only meets registered terms here. The word
+  // counter steps in the cycle after a read, which keeps cw_ready out of its carry chain.
   assign send_read = send_ready && (!cw_valid || cw_ready);
   assign send_finished = cw_valid && cw_ready && send_last;
 
@@ -925,7 +949,7 @@ module update_engine (
       cw_valid <= 1'b0;
     end else begin
       send_in_flight <= send_read;
-      if (send_read) begin
+      if (send_in_flight) begin
         send_next <= send_next + 8'd1;
       end
       if (send_in_flight) begin

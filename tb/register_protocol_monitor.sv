@@ -17,8 +17,9 @@ module register_protocol_monitor (
   always @(posedge clk) begin
     if (enable) begin
       // acknowledge only a raised request
+      // The host may lower reg_req at the edge where reg_ack is first sampled high.
       if (ack && !previous_ack) begin
-        assert (req) else $error("reg_ack rose without reg_req");
+        assert (previous_req) else $error("reg_ack rose without reg_req");
       end
 
       // acknowledge held until the request is seen low

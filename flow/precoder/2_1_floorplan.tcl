@@ -104,6 +104,23 @@ initialize_floorplan \
   -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
+# ENGINE MACROS
+# Flush with the core's south edge and its west or east side, pins facing the engine logic
+set core [$block getCoreArea]
+foreach inst $macros {side orientation} $macro_sides {
+  if {$side eq "west"} {
+    set x [microns [$core xMin]]
+  } else {
+    set x [expr {[microns [$core xMax]] - $macro_width}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x [microns [$core yMin]]] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Rows are cut around the macros first, with a halo that keeps cells off their pin edge.
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
 # PARTITIONS
 # place_macro takes the lower left corner of the oriented outline.
 set row 0
@@ -124,24 +141,8 @@ foreach pair $partition_rows {
   incr row
 }
 
-# ENGINE MACROS
-# Flush with the core's south edge and its west or east side, pins facing the engine logic
-set core [$block getCoreArea]
-foreach inst $macros {side orientation} $macro_sides {
-  if {$side eq "west"} {
-    set x [microns [$core xMin]]
-  } else {
-    set x [expr {[microns [$core xMax]] - $macro_width}]
-  }
-  place_macro -macro_name [$inst getName] -location [list $x [microns [$core yMin]]] \
-    -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
-  set_macro_halo -macro_name [$inst getName] -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-}
-
 # TAPS AND KEEP-OUTS
-# Rows are cut around every block by its halo: the partitions' own, and the macros' wider one,
-# which keeps cells off their pin edge.
+# Rows are cut again around the partitions, with their narrower halo, and get taps and endcaps.
 set tap_master TAPCELL_ASAP7_75t_L
 tapcell \
   -distance $tap_distance \
@@ -175,7 +176,7 @@ set middle_slot [expr {$spine_middle / $slot * $slot}]
 proc place_port {name layer slot_x edge} {
   global pin_track_offset pin_width pin_length die_height dbu
   set x [expr {($slot_x + round([dict get $pin_track_offset $layer] * $dbu)) / double($dbu)}]
-  set y [expr {$edge eq "south" ? 0 : $die_height}]
+  set y [expr {$edge eq "south" ? $pin_length / 2 : $die_height - $pin_length / 2}]
   place_pin -pin_name $name -layer $layer -location [list $x $y] \
     -pin_size [list [dict get $pin_width $layer] $pin_length] -force_to_die_boundary -placed_status
 }

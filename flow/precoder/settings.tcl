@@ -1,5 +1,24 @@
 set design precoder
 
+# LIBRARIES
+# The partitions are timed by their abstract views, one Liberty per corner.
+set partition_views build/beam_partition
+
+proc read_top_libraries {corner} {
+  global partition_views partition_master
+  read_libraries $corner
+  read_liberty $partition_views/${partition_master}_$corner.lib
+}
+
+# CONSTRAINTS
+# The flow leaves scan_en free so that repair buffers its fanout and sees hold on the shift
+# paths. Its setup paths at the functional period are none of sign-off's: the functional mode
+# holds it low and the shift mode runs at 10 ns.
+proc read_top_flow_constraints {design} {
+  read_flow_constraints $design
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # FLOORPLAN
 # Two columns of four partitions flank the spine. Row 0 is the north row, and each row lists
 # its west and east instance. West instances stand R0 and east ones MY, so that every signal
