@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/coefficient_ram.sv",
+    "rtl/partition_booth_encoder.sv",
     "rtl/complex_multiplier.sv",
     "rtl/partition_write_buffer.sv",
     "rtl/partition_accumulator.sv",

@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/coefficient_ram.sv",
     "rtl/matrix_ram.sv",
+    "rtl/partition_booth_encoder.sv",
     "rtl/complex_multiplier.sv",
     "rtl/partition_write_buffer.sv",
     "rtl/partition_accumulator.sv",

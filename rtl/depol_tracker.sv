@@ -165,15 +165,18 @@ module depol_tracker (
     beam_hot[select_beam] = 1'b1;
   end
 
-  always_comb begin
-    for (int position = 0; position < 4; position++) begin
-      beam_state[position] = '0;
+  for (genvar position = 0; position < 4; position++) begin : g_position
+    logic [ELEMENT-1:0] merged;
+
+    always_comb begin
+      merged = '0;
       for (int beam = 0; beam < 8; beam++) begin
-        beam_state[position] |= {ELEMENT{beam_hot[beam]}} & state[4*beam+position];
+        merged = merged | ({ELEMENT{beam_hot[beam]}} & state[4*beam+position]);
       end
-      beam_rounded[32*position +: 32] = readback(beam_state[position], |(beam_hot & beam_valid),
-                                                 2'(position));
     end
+
+    assign beam_state[position] = merged;
+    assign beam_rounded[32*position +: 32] = readback(merged, |(beam_hot & beam_valid), 2'(position));
   end
 
   assign selected = beam_state[count];
@@ -182,7 +185,7 @@ module depol_tracker (
     if (!reset_n) begin
       read_data <= 32'd0;
     end else begin
-      read_data <= beam_rounded[32*read_index[1:0] +: 32];
+      read_data <= beam_rounded[{read_index[1:0], 5'd0} +: 32];
     end
   end
 
@@ -194,7 +197,7 @@ module depol_tracker (
   logic [FIELD:0]     difference_i;
   logic [FIELD:0]     difference_q;
 
-  assign report_element = report[32*count +: 32];
+  assign report_element = report[{count, 5'd0} +: 32];
   assign base_i         = first_report ? '0 : selected[FIELD-1:0];
   assign base_q         = first_report ? '0 : selected[ELEMENT-1:FIELD];
   assign difference_i   = {report_element[15], report_element[15:0], 7'd0} - {base_i[FIELD-1], base_i};

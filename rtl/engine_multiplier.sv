@@ -1,4 +1,4 @@
-// Complex multiplier of three real radix-8 Booth multipliers, with the exact product four cycles after its operands.
+// Complex multiplier of three radix-8 Booth multipliers, exact four cycles after its operands.
 module engine_multiplier (
   input  logic               clk,
   input  logic signed [20:0] x_real,
@@ -154,16 +154,20 @@ module engine_multiplier (
     logic [WIDTH-1:0] level_3 [3];
 
     for (genvar group = 0; group < 2; group++) begin : g_level_1
-      assign level_1[2 * group] = sum_bits(rows[term][3 * group], rows[term][3 * group + 1], rows[term][3 * group + 2]);
-      assign level_1[2 * group + 1] = carry_bits(rows[term][3 * group], rows[term][3 * group + 1], rows[term][3 * group + 2]);
+      assign level_1[2 * group] = sum_bits(rows[term][3 * group], rows[term][3 * group + 1],
+                                           rows[term][3 * group + 2]);
+      assign level_1[2 * group + 1] = carry_bits(rows[term][3 * group], rows[term][3 * group + 1],
+                                                 rows[term][3 * group + 2]);
     end
 
     assign level_1[4] = rows[term][6];
     assign level_1[5] = rows[term][7];
 
     for (genvar group = 0; group < 2; group++) begin : g_level_2
-      assign level_2[2 * group] = sum_bits(level_1[3 * group], level_1[3 * group + 1], level_1[3 * group + 2]);
-      assign level_2[2 * group + 1] = carry_bits(level_1[3 * group], level_1[3 * group + 1], level_1[3 * group + 2]);
+      assign level_2[2 * group] = sum_bits(level_1[3 * group], level_1[3 * group + 1],
+                                           level_1[3 * group + 2]);
+      assign level_2[2 * group + 1] = carry_bits(level_1[3 * group], level_1[3 * group + 1],
+                                                 level_1[3 * group + 2]);
     end
 
     assign level_3[0] = sum_bits(level_2[0], level_2[1], level_2[2]);

@@ -233,7 +233,14 @@ module reg_port (
   logic [31:0] read_value;
   logic [31:0] response;
 
-  assign report_element = report[32*address[1:0] +: 32];
+  always_comb begin
+    case (address[1:0])
+      2'd0: report_element = report[31:0];
+      2'd1: report_element = report[63:32];
+      2'd2: report_element = report[95:64];
+      default: report_element = report[127:96];
+    endcase
+  end
 
   assign read_value = ({32{is_id}}          & IDENTIFIER)
                     | ({32{is_status}}      & {24'd0, sticky, loaded, busy})
@@ -302,7 +309,12 @@ module reg_port (
       end
 
       if (is_report) begin
-        report[32*address[1:0] +: 32] <= wdata;
+        case (address[1:0])
+          2'd0: report[31:0] <= wdata;
+          2'd1: report[63:32] <= wdata;
+          2'd2: report[95:64] <= wdata;
+          default: report[127:96] <= wdata;
+        endcase
       end
     end
   end

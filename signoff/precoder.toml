@@ -29,3 +29,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# PORT BUDGETS
+# The limits give the symbol, result and register budgets in the functional
+# mode. This entry covers reset and scan, and every port in the shift mode, at
+# the smallest budget in the constraints (222.2 ps on the scan ports).
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2222]
+output_ns = [0.0, 0.2222]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

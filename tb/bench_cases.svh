@@ -13,7 +13,6 @@
   logic [31:0] case_channel [8][256];
   logic [31:0] case_reports [8][80];
   logic [31:0] case_depol [8][32];
-  bit case_loaded [8];
 
   // scratch arrays for reading files
   logic [31:0] file_channel [256];
@@ -37,7 +36,6 @@
 
   function automatic void load_case(int which);
     string kinds [6] = '{"channel", "params", "reports", "depol", "coeff", "stream"};
-    if (case_loaded[which]) return;
     foreach (kinds[i]) begin
       if (!file_exists(case_file(which, kinds[i]))) begin
         fail($sformatf("case file %s is missing", case_file(which, kinds[i])));
@@ -58,12 +56,15 @@
     case_table[which] = new_table();
     for (int i = 0; i < 128; i++) table_word[case_table[which]][i] = file_coeff[i];
     if (case_params[which][4] > 16) fail($sformatf("case %s has %0d reports", case_names[which], case_params[which][4]));
-    case_loaded[which] = 1;
+  endfunction
+
+  function automatic void load_all_cases();
+    for (int which = 0; which < 8; which++) load_case(which);
   endfunction
 
   // REFRESH STEPS
   // The reports assume a tracker fresh from reset, and a case without reports assumes identity.
-  task automatic apply_reports(input int which);
+  task automatic job_apply_reports(input int which);
     logic [31:0] value;
     int count;
     count = case_params[which][4];
@@ -72,10 +73,13 @@
       return;
     end
     register_write(ADDRESS_SHIFT, case_params[which][3]);
+    /*verilator unroll_disable*/
     for (int r = 0; r < count; r++) begin
+      /*verilator unroll_disable*/
       for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, case_reports[which][5 * r + 1 + e]);
       register_write(ADDRESS_PILOT, case_reports[which][5 * r]);
     end
+    /*verilator unroll_disable*/
     for (int i = 0; i < 32; i++) begin
       if (tracker_read(i / 4, i % 4) != case_depol[which][i]) begin
         fail($sformatf("bench tracker and model disagree on case %s DEPOL %0d: 0x%08x against 0x%08x",
@@ -83,15 +87,18 @@
       end
     end
     register_read(ADDRESS_DEPOL_VALID, value);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 32; i++) register_read(ADDRESS_DEPOL + i, value);
   endtask
 
   // all 256 elements, in order or shuffled, with LOADED checked before the last one
-  task automatic load_channel(input int which, input bit shuffle);
+  task automatic job_load_channel(input int which, input bit shuffle);
     int order [256];
     logic [31:0] status;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 256; i++) order[i] = i;
     if (shuffle) begin
+      /*verilator unroll_disable*/
       for (int i = 255; i > 0; i--) begin
         int j;
         int swap;
@@ -101,6 +108,7 @@
         order[j] = swap;
       end
     end
+    /*verilator unroll_disable*/
     for (int i = 0; i < 256; i++) begin
       if (i == 255) read_status(status);
       register_write(ADDRESS_CHANNEL + order[i], case_channel[which][order[i]]);
@@ -124,7 +132,7 @@
 
   // wait for the end, then check STATUS, CYCLES, ACTIVE and VALID
   // The length is measured up to reg_irq when STATUS was clear at START, else only bounded by polling.
-  task automatic finish_refresh(input int which, output int length);
+  task automatic job_finish_refresh(input int which, output int length);
     logic [31:0] status;
     logic [31:0] value;
     logic [7:2] outcome;
@@ -179,14 +187,13 @@
   endtask
 
   // the whole sequence, from a clean tracker
-  task automatic refresh_case(input int which, input int set, input bit shuffle, output int length);
-    load_case(which);
-    apply_reports(which);
-    load_channel(which, shuffle);
+  task automatic job_refresh_case(input int which, input int set, input bit shuffle, output int length);
+    job_apply_reports(which);
+    job_load_channel(which, shuffle);
     write_parameters(which, set);
     clear_status();
     start_refresh(which);
-    finish_refresh(which, length);
+    job_finish_refresh(which, length);
     clear_status();
     if (outcome_committed(which) && length > refresh_cycles_worst) refresh_cycles_worst = length;
   endtask
@@ -196,8 +203,10 @@
   endfunction
 
   // the case's 16 vectors on a set, checked by the bench and against the model's file
-  task automatic send_case_stream(input int which, input int set);
+  function automatic void send_case_stream(input int which, input int set);
+    /*verilator unroll_disable*/
     for (int v = 0; v < 16; v++) begin
+      /*verilator unroll_disable*/
       for (int beam = 0; beam < 8; beam++) begin
         logic [47:0] line;
         line = case_stream[which][16 * v + beam];
@@ -205,11 +214,72 @@
         push_beat(line[39:0], set, beam, beam == 7, 16 * which + v);
       end
     end
-  endtask
+  endfunction
 
   task automatic wait_drained();
     longint limit;
     limit = cycle + 20000;
     while ((queue_data.size() != 0 || source_holding || expect_head != expect_tail) && cycle < limit) @(posedge clk);
     if (cycle >= limit) fail("stream did not drain");
+  endtask
+
+  // JOB SERVER
+  // The long sequences run in one process that tests hand work to, so that each
+  // exists once in the built bench instead of once for every call.
+  typedef enum int {JOB_REFRESH, JOB_FINISH, JOB_CHANNEL, JOB_REPORTS, JOB_READ_ALL} job_kind_t;
+
+  job_kind_t job_kind;
+  int job_which;
+  int job_set;
+  bit job_shuffle;
+  int job_length;
+  bit job_busy;
+
+  task automatic run_job(input job_kind_t kind, input int which, input int set, input bit shuffle, output int length);
+    while (job_busy) @(posedge clk);
+    job_kind = kind;
+    job_which = which;
+    job_set = set;
+    job_shuffle = shuffle;
+    job_busy = 1;
+    while (job_busy) @(posedge clk);
+    length = job_length;
+  endtask
+
+  task automatic job_server();
+    forever begin
+      while (!job_busy) @(posedge clk);
+      job_length = -1;
+      case (job_kind)
+        JOB_REFRESH: job_refresh_case(job_which, job_set, job_shuffle, job_length);
+        JOB_FINISH: job_finish_refresh(job_which, job_length);
+        JOB_CHANNEL: job_load_channel(job_which, job_shuffle);
+        JOB_REPORTS: job_apply_reports(job_which);
+        default: job_read_all_registers();
+      endcase
+      job_busy = 0;
+    end
+  endtask
+
+  task automatic refresh_case(input int which, input int set, input bit shuffle, output int length);
+    run_job(JOB_REFRESH, which, set, shuffle, length);
+  endtask
+
+  task automatic finish_refresh(input int which, output int length);
+    run_job(JOB_FINISH, which, 0, 0, length);
+  endtask
+
+  task automatic load_channel(input int which, input bit shuffle);
+    int unused;
+    run_job(JOB_CHANNEL, which, 0, shuffle, unused);
+  endtask
+
+  task automatic apply_reports(input int which);
+    int unused;
+    run_job(JOB_REPORTS, which, 0, 0, unused);
+  endtask
+
+  task automatic read_all_registers();
+    int unused;
+    run_job(JOB_READ_ALL, 0, 0, 0, unused);
   endtask

@@ -169,8 +169,9 @@
     register_read(ADDRESS_STATUS, status);
   endtask
 
-  task automatic read_all_registers();
+  task automatic job_read_all_registers();
     logic [31:0] value;
+    /*verilator unroll_disable*/
     for (int address = 0; address < ADDRESS_DEPOL + 32; address++) register_read(address, value);
   endtask
 

@@ -53,6 +53,7 @@
   longint reset_high_edge;
   longint quiet_from;
   bit ready_seen_high;
+  int ready_delay;
   bit irq_previous;
 
   // stream file of a case, by tag
@@ -286,6 +287,7 @@
       if (reg_ack) fail("reg_ack high while reset is sampled low");
     end
     else if (reset_released && cycle <= reset_high_edge + READY_RISE) begin
+      if (s_axis_tready && !ready_seen_high) ready_delay = int'(cycle - reset_high_edge);
       if (s_axis_tready) ready_seen_high = 1;
       else if (ready_seen_high) fail("s_axis_tready fell again after reset");
     end

@@ -1,6 +1,51 @@
 // The runs of the testbench, one task per +test.
 
+  // Gate-level runs fill uninitialised variables at random, so every one is set here.
   task automatic bench_start();
+    errors = 0;
+    finishing = 0;
+    result_beats_checked = 0;
+    vectors_checked = 0;
+    model_vectors_checked = 0;
+    reads_checked = 0;
+    refreshes_done = 0;
+    stream_errors_injected = 0;
+    latency_seen = 0;
+    refresh_cycles_worst = 0;
+    job_busy = 0;
+    host_request = 0;
+    host_complete = 0;
+    host_aborted = 0;
+    host_gap = 0;
+    host_counter = 0;
+    host_raise_cycle = 0;
+    irq_rise_open = 0;
+    irq_rise_until = 0;
+    irq_fall_open = 0;
+    irq_fall_until = 0;
+    irq_rise_cycle = 0;
+    irq_previous = 0;
+    queue_data.delete();
+    queue_user.delete();
+    queue_last.delete();
+    queue_tag.delete();
+    source_sets.delete();
+    source_holding = 0;
+    source_random = 0;
+    source_gap_percent = 0;
+    source_beats_sent = 0;
+    beats_lost_in_reset = 0;
+    beats_discarded = 0;
+    vectors_finished = 0;
+    measuring = 0;
+    measure_vectors = 0;
+    measure_first_cycle = 0;
+    measure_last_cycle = 0;
+    expect_head = 0;
+    expect_tail = 0;
+    reset_pending = 0;
+    ready_seen_high = 0;
+    ready_delay = 0;
     rst_n = 0;
     reg_req = 0;
     reg_we = 0;
@@ -16,6 +61,7 @@
     register_monitor_enable = 0;
     cycle = 0;
     table_count = 1;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 128; i++) table_word[0][i] = 0;
     models_reset();
     stream_reset();
@@ -31,6 +77,7 @@
     resets_applied = 1;
     irq_expect_cycle = -1;
     last_stream_error = -1000;
+    load_all_cases();
   endtask
 
   task automatic wait_ready();
@@ -159,6 +206,7 @@
 
     note("START after a partial reload");
     skipped = random_below(256);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 256; i++) begin
       if (i != skipped) register_write(ADDRESS_CHANNEL + i, case_channel[CASE_IDENTITY][i]);
     end
@@ -196,33 +244,41 @@
     wait_ready();
 
     note("reset values of the whole address space");
+    /*verilator unroll_disable*/
     for (int address = 0; address < 1024; address++) register_read(address, value);
 
     note("read-write registers, patterns and walking ones");
+    /*verilator unroll_disable*/
     foreach (read_write[r]) begin
+      /*verilator unroll_disable*/
       foreach (patterns[p]) begin
         register_write(read_write[r], patterns[p]);
         register_read(read_write[r], value);
       end
+      /*verilator unroll_disable*/
       for (int b = 0; b < 32; b++) begin
         register_write(read_write[r], 32'h1 << b);
         register_read(read_write[r], value);
       end
     end
+    /*verilator unroll_disable*/
     for (int i = 0; i < 16; i++) begin
       register_write(ADDRESS_CHANNEL + 17 * i, random_word());
       register_read(ADDRESS_CHANNEL + 17 * i, value);
     end
 
     note("writes to read-only registers and to unlisted addresses next to listed ones");
+    /*verilator unroll_disable*/
     foreach (read_only[r]) register_write(read_only[r], random_word() & 32'hffff_fffe);
     read_all_registers();
+    /*verilator unroll_disable*/
     for (int address = 0; address < 1024; address++) begin
       bit near;
       near = 0;
       if (address <= ADDRESS_DEPOL_VALID || address == ADDRESS_DEPOL || address == ADDRESS_DEPOL + 31
           || address == ADDRESS_CHANNEL || address == ADDRESS_CHANNEL + 255) near = 1;
       if (near) begin
+        /*verilator unroll_disable*/
         for (int b = 0; b < 10; b++) begin
           int other;
           other = address ^ (1 << b);
@@ -251,7 +307,6 @@
     read_status(value);
 
     note("START held high for 60 cycles is taken once");
-    load_case(CASE_IDENTITY);
     apply_reports(CASE_IDENTITY);
     write_parameters(CASE_IDENTITY, 0);
     clear_status();
@@ -266,12 +321,15 @@
 
     note("PILOT held high is applied once, a second PILOT waits for the first");
     register_write(ADDRESS_SHIFT, 3);
+    /*verilator unroll_disable*/
     for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, random_word());
     register_write(ADDRESS_PILOT, 2);
+    /*verilator unroll_disable*/
     for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, random_word());
     hold_mode = 45;
     register_write(ADDRESS_PILOT, 2);
     hold_mode = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) register_read(ADDRESS_DEPOL + 8 + i, value);
     gap_after_pilot = 0;
     register_write(ADDRESS_PILOT, 3);
@@ -288,6 +346,7 @@
     register_read(ADDRESS_DEPOL + 9, value);
     register_read(ADDRESS_SET, value);
     hold_mode = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 40; i++) register_read(random_below(64), value);
     hold_mode = -1;
   endtask
@@ -306,7 +365,6 @@
     source_sets.push_back(9);
     source_sets.push_back(3);
     source_random = 1;
-    load_case(CASE_BASIC);
     load_channel(CASE_BASIC, 1);
     write_parameters(CASE_BASIC, 9);
     register_write(ADDRESS_REPORT + 0, 32'h0000_4000);
@@ -362,18 +420,22 @@
     wait_drained();
 
     beam = 7;
+    /*verilator unroll_disable*/
     for (int k = 7; k >= 0; k--) if (!depol_valid[k]) beam = k;
     note($sformatf("first report loads beam %0d, then a steady offset below 2^6 LSB converges", beam));
+    /*verilator unroll_disable*/
     for (int e = 0; e < 4; e++) begin
       base[e] = random_word() & 32'h1fff_1fff;
       register_write(ADDRESS_REPORT + e, base[e]);
     end
     register_write(ADDRESS_SHIFT, 6);
     register_write(ADDRESS_PILOT, beam);
+    /*verilator unroll_disable*/
     for (int e = 0; e < 4; e++) begin
       register_read(ADDRESS_DEPOL + 4 * beam + e, value);
       if (value != base[e]) fail($sformatf("first report did not load DEPOL %0d: 0x%08x", e, value));
     end
+    /*verilator unroll_disable*/
     for (int e = 0; e < 4; e++) begin
       logic [15:0] low;
       logic [15:0] high;
@@ -383,13 +445,16 @@
       register_write(ADDRESS_REPORT + e, target[e]);
     end
     hold_mode = 0;
+    /*verilator unroll_disable*/
     for (int i = 0; i < 400; i++) begin
       register_write(ADDRESS_PILOT, beam);
       if (i % 100 == 99) register_read(ADDRESS_DEPOL + 4 * beam + i / 100, value);
     end
     hold_mode = -1;
+    /*verilator unroll_disable*/
     for (int e = 0; e < 4; e++) begin
       register_read(ADDRESS_DEPOL + 4 * beam + e, value);
+      /*verilator unroll_disable*/
       for (int part = 0; part < 2; part++) begin
         int difference;
         difference = int'($signed(value[16 * part +: 16])) - int'($signed(target[e][16 * part +: 16]));
@@ -398,24 +463,27 @@
     end
 
     note("every shift from 0 to 7");
+    /*verilator unroll_disable*/
     for (int shift = 0; shift < 8; shift++) begin
       register_write(ADDRESS_SHIFT, shift);
+      /*verilator unroll_disable*/
       for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, random_word());
       register_write(ADDRESS_PILOT, shift);
       register_write(ADDRESS_PILOT, (shift + 3) % 8);
+      /*verilator unroll_disable*/
       for (int e = 0; e < 4; e++) register_read(ADDRESS_DEPOL + 4 * shift + e, value);
     end
     read_all_registers();
   endtask
 
   function automatic int case_params_set(int which);
-    load_case(which);
     return case_params[which][0] & 31;
   endfunction
 
   // MALFORMED STREAMS
   function automatic void push_malformed(int kind, int set, int other_set);
     logic [39:0] beats [8];
+    /*verilator unroll_disable*/
     for (int beam = 0; beam < 8; beam++) beats[beam] = random_symbols();
     stream_errors_injected++;
     case (kind)
@@ -444,8 +512,10 @@
     wait_drained();
     wait_cycles(40);
     read_status(status);
+    /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++) begin
       source_gap_percent = round == 0 ? 0 : 35;
+      /*verilator unroll_disable*/
       for (int kind = 0; kind < 8; kind++) begin
         note($sformatf("%s, %s", kinds[kind], round == 0 ? "source always valid" : "source with gaps"));
         push_random_vector(9);
@@ -463,16 +533,19 @@
     end
     note("clean vectors with gaps leave ERR_STREAM clear");
     source_gap_percent = 50;
+    /*verilator unroll_disable*/
     for (int v = 0; v < 20; v++) push_random_vector(v % 2 == 0 ? 9 : 0);
     wait_drained();
     wait_cycles(40);
     read_status(status);
     source_gap_percent = 0;
     note("reset released in the middle of a vector");
+    /*verilator unroll_disable*/
     for (int v = 0; v < 4; v++) push_random_vector(9);
     reset_at_beam = 3;
     start_reset(MINIMUM_RESET);
     while (rst_n) @(posedge clk);
+    /*verilator unroll_disable*/
     for (int v = 0; v < 3; v++) push_random_vector(9);
     wait_drained();
     wait_cycles(40);
@@ -489,6 +562,7 @@
     source_sets.push_back(0);
     source_sets.push_back(1);
     source_random = 1;
+    /*verilator unroll_disable*/
     for (int phase = 0; phase < 8; phase++) begin
       source_gap_percent = phase >= 5 ? 40 : 0;
       wait_cycles(30 + random_below(8));
@@ -503,8 +577,8 @@
       wait_cycles(60);
       register_read(ADDRESS_ALPHA, value);
       register_read(ADDRESS_VALID, value);
-      note($sformatf("reset in beam %0d: %0d beats sent since, %0d lost at the reset edge, %0d discarded in all",
-                     phase, source_beats_sent - sent_before, beats_lost_in_reset, beats_discarded));
+      note($sformatf("reset in beam %0d: s_axis_tready sampled high %0d edges after release, %0d beats sent since, %0d lost at reset edges, %0d discarded in all",
+                     phase, ready_delay, source_beats_sent - sent_before, beats_lost_in_reset, beats_discarded));
     end
     source_gap_percent = 0;
 
@@ -522,7 +596,6 @@
     read_all_registers();
 
     note("reset in the middle of a refresh: no commit, then a new refresh works");
-    load_case(CASE_IDENTITY);
     load_channel(CASE_IDENTITY, 1);
     write_parameters(CASE_IDENTITY, 0);
     clear_status();
@@ -545,12 +618,12 @@
     wait_ready();
     refresh_case(CASE_IDENTITY, 5, 0, length);
     note("beams 0 to 3 on set 5, then the source pauses");
+    /*verilator unroll_disable*/
     for (int beam = 0; beam < 4; beam++) push_beat(random_symbols(), 5, beam, 0, -1);
     while (queue_data.size() != 0 || source_holding) @(posedge clk);
     note("a refresh of set 5 commits while the vector is paused");
     refresh_case(CASE_BASIC, 5, 1, length);
     note("a second refresh of set 5 must wait for the paused vector");
-    load_case(CASE_SATURATE);
     load_channel(CASE_SATURATE, 1);
     write_parameters(CASE_SATURATE, 5);
     clear_status();
@@ -559,6 +632,7 @@
     read_status(status);
     if (!status[BUSY] || status[DONE]) fail($sformatf("refresh of set 5 finished while a vector on its page was paused, STATUS 0x%02x", status));
     note("the vector resumes: all eight beats use the first matrix");
+    /*verilator unroll_disable*/
     for (int beam = 4; beam < 8; beam++) push_beat(random_symbols(), 5, beam, beam == 7, -1);
     wait_drained();
     finish_refresh(CASE_SATURATE, length);
@@ -581,6 +655,7 @@
     source_gap_percent = 30;
     reset_at = 100 + random_below(200);
     note($sformatf("random stream with gaps and 400 random register requests, reset after %0d", reset_at));
+    /*verilator unroll_disable*/
     for (int i = 0; i < 400; i++) begin
       int draw;
       int address;

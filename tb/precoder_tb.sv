@@ -172,6 +172,8 @@ module precoder_tb;
     return int'(random_word() % limit);
   endfunction
 
+  // Loops that wait on the clock carry unroll_disable, because Verilator would
+  // otherwise copy every pass of them into every caller and the build would take minutes.
   `include "bench_models.svh"
   `include "bench_stream.svh"
   `include "bench_host.svh"
@@ -205,7 +207,13 @@ module precoder_tb;
   end
 
   // MAIN
+  // Each test has its own process, which keeps the built bench small.
+  bit started = 0;
+
   initial begin
+    string tests [10] = '{"workload", "refresh", "errors", "registers", "during_refresh", "tracker",
+                          "stream_errors", "reset", "paused_vector", "random"};
+    bit known;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_directory)) case_directory = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -214,22 +222,105 @@ module precoder_tb;
     cycle_limit = 200000;
     bench_start();
     note($sformatf("test %s, seed %0d, cases from %s", test_name, seed, case_directory));
-    case (test_name)
-      "workload": test_workload();
-      "refresh": test_refresh();
-      "errors": test_errors();
-      "registers": test_registers();
-      "during_refresh": test_during_refresh();
-      "tracker": test_tracker();
-      "stream_errors": test_stream_errors();
-      "reset": test_reset();
-      "paused_vector": test_paused_vector();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    known = 0;
+    foreach (tests[i]) if (tests[i] == test_name) known = 1;
+    if (!known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1;
+  end
+
+  task automatic end_test();
+    source_random = 0;
     wait_drained();
     repeat (30) @(posedge clk);
     finish_run();
+  endtask
+
+  initial begin
+    wait (started);
+    job_server();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "refresh") begin
+      test_refresh();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "errors") begin
+      test_errors();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      test_registers();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "during_refresh") begin
+      test_during_refresh();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tracker") begin
+      test_tracker();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stream_errors") begin
+      test_stream_errors();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset") begin
+      test_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "paused_vector") begin
+      test_paused_vector();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      end_test();
+    end
   end
 
 endmodule

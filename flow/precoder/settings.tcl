@@ -12,7 +12,7 @@ proc read_top_libraries {corner} {
 
 # CONSTRAINTS
 # The flow leaves scan_en free so that repair buffers its fanout and sees hold on the shift
-# paths. Its setup paths at the functional period are none of sign-off's: the functional mode
+# paths. Sign-off never times its setup at the functional period, because the functional mode
 # holds it low and the shift mode runs at 10 ns.
 proc read_top_flow_constraints {design} {
   read_flow_constraints $design
@@ -68,8 +68,8 @@ set tap_distance 25
 
 # PINS
 # Pins take slots of 0.192 um from the middle of the spine outward, alternating the vertical
-# layers M5 and M7, each on its own track offset. Symbols go west of the clock and the register
-# port east of it, scan and reset beyond the symbols; results leave on the north edge.
+# layers M5 and M7, each on its own track offset. Symbols go west of the clock, with reset and
+# scan beyond them, and the register port east of it. Results leave on the north edge.
 set pin_slot 0.192
 set pin_layers {M5 M7}
 set pin_track_offset {M5 0.012 M7 0.016}
@@ -94,6 +94,7 @@ set supply_pin_layer M9
 
 # PLACEMENT
 set place_density 0.6
+set tie_separation 0.5
 
 # SCAN
 # The top's own flops form eight chains from scan_in[k] to scan_out[k]. The partitions'

@@ -1,0 +1,58 @@
+# caerleon-prc: dual-polarization precoder
+
+This repository holds the dual-polarization precoder of a multibeam satellite
+gateway, in ASAP7 at 1.125 GHz (888.8 ps). Each 16-symbol vector, eight beams
+in two polarizations, is multiplied by a 16x16 complex matrix of 2x2 blocks.
+One hardened beam partition is built once and placed eight times around a
+vertical spine. The top level adds the spine stations, the update engine that
+inverts the regularized channel matrix, the depolarization tracker and a
+32-bit register port. There are 34 `fakeram_256x64` macros.
+
+<img src="doc/images/precoder_placed.png" alt="placed top level" height="480">
+<img src="doc/images/beam_partition_placed.png" alt="placed partition" height="240">
+
+The design is **not signed off**. Both levels are placed. The clock trees,
+routing, GDS and the sign-off runs are open work.
+
+## Targets and results
+
+Figures come from commit `RESULT_COMMIT`, in the runs named in the last
+column (see `runs/`). Figures that rest on the typical-only, abstract
+`fakeram_256x64` model are marked (est.).
+
+RESULTS_TABLE
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | bit-accurate Python model, accuracy analysis, case generator |
+| `tests/cases/` | generated bench cases (by `model/make_cases.py`) and flow-check inputs |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `designs/` | design descriptions read by the sign-off tool |
+| `doc/` | specification, interface, arithmetic, verification plan, review |
+| `runs/` | table of runs and the record of each run that decided something |
+
+## Tools
+
+The project needs the installed tools of this machine: Yosys with
+`read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7
+platform, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
+sign-off command `signoff`. Only a `signoff` verdict of SIGNOFF PASS counts
+as signed off.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model cases, bench and mutants at both levels, the partition flow through placement with its checks, and the early sign-off runs |
+| `make cases` | regenerates `tests/cases/` from the model |
+| `make -f Makefile.flow partition-place` | partition to placement |
+| `make -f Makefile.flow top-place` | top level to placement |
+
+`build/` is where every run writes. It may be a link to a larger disk.
