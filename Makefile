@@ -22,10 +22,10 @@ accuracy:
 
 # FUNCTION
 bench:
-	signoff run signoff/precoder.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/precoder.function
+	signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/precoder.function
 
 bench-partition:
-	signoff run signoff/beam_partition.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/beam_partition.function
+	signoff run signoff/beam_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/beam_partition.function
 
 # EARLY CONSTRAINT CHECKS
 early-partition: $(PARTITION_BUILD)/3_4_place.odb

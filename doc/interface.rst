@@ -87,7 +87,9 @@ A set that has not been refreshed since reset gives zero on every field.
 The result stream carries the eight output beams of a vector on eight
 consecutive cycles in beam order. ``m_axis_tuser`` carries the vector's set
 and the output beam, and ``m_axis_tlast`` is high with beam 7. There is no
-TREADY, so the receiver takes every beat.
+TREADY, so the receiver takes every beat. While ``m_axis_tvalid`` is low,
+``m_axis_tdata`` and ``m_axis_tuser`` hold the last beat sent and
+``m_axis_tlast`` is low. After reset they are zero until the first beat.
 
 Rate and latency
 ~~~~~~~~~~~~~~~~
@@ -162,7 +164,7 @@ Address         Name        Acc.  Content
 0x007           CYCLES      R     cycles taken by the last refresh that committed
 0x008           ACTIVE      R     active page of each set, bit n for set n
 0x009           VALID       R     bit n is 1 once set n has been refreshed
-0x00A           PILOT       W     bits 2:0, beam k: applies the held report to D(k)
+0x00A           PILOT       W     bits 2:0, beam k: applies the held report to D(k). Reads 0.
 0x00C - 0x00F   REPORT      RW    report elements R00, R01, R10, R11 as {Q, I}
 0x010           DEPOL_VALID R     bit k is 1 once beam k has had a report
 0x020 - 0x03F   DEPOL       R     D(k) element e at 0x020 + 4k + e, as {Q, I}
@@ -217,6 +219,22 @@ The sequence is:
    DONE, and CYCLES gives the refresh's length. The specification's limit is
    8,000 cycles from the START write to DONE.
 
+CYCLES counts the clock edges from the one at which the START write takes
+effect to the one at which the page swap is applied. The bench measures from
+the rising edge of ``reg_req`` to the first read of DONE, which adds the
+register port's few cycles at each end.
+
+A coefficient write waits while a vector paused in mid-stream uses the
+set's shadow page (see Page selection), so a refresh that meets such a pause
+is longer by the pause. The limit of 8,000 cycles applies to a source that
+does not pause inside a vector of the set being refreshed.
+
+The engine copies the D(k) after its elimination passes, beam 0 first. A
+report whose PILOT write was acknowledged before START is always used, one
+acknowledged after DONE never is, and for one in between which value the
+refresh uses is free. A refused START changes neither LOADED nor the
+CHANNEL window.
+
 A refresh consumes the channel matrix. The CHANNEL window is the engine's
 working memory, so after START its content is unspecified, and it must be
 loaded again in full before the next START.
@@ -260,8 +278,9 @@ on each field, where the state holds 7 more fraction bits than the report
 (rounding towards minus infinity). SHIFT gives s, 0 to 7. DEPOL reads each
 field rounded half up to the report format and saturated. A beam without a
 report reads as the identity (R00 = R11 = 1.0, the others 0) and the engine
-uses the identity for it. A report takes 4 cycles. A second PILOT write waits
-with ``reg_ack`` low until the first has finished.
+uses the identity for it. The ``reg_ack`` of a PILOT write rises only once
+the report has been applied to all four elements, so every later request
+sees the new D(k).
 
 Reset
 -----

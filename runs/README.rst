@@ -1,0 +1,26 @@
+Runs
+====
+
+One line a run, newest last. Slack is at SS with 5% OCV and 30 ps setup
+uncertainty, with ideal clocks before the clock tree. Hold is at FF. Area is
+the standard-cell area of the level's own cells, without macros, partitions
+or taps. Figures that rest on the typical-only macro model are estimates.
+
+======================== =========== ========= ======== ========= ========= ===== ===========
+Run                      Stage       WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
+======================== =========== ========= ======== ========= ========= ===== ===========
+partition, first RTL     placement   +54.7     0        --        --        --    2,469.4
+partition, Booth symbols placement   +107.8    0        --        0         --    2,377.8
+engine alone, first RTL  placement   -170.5    -421.9   --        --        --    2,876
+engine alone, reworked   placement   +37.2     0        --        --        --    2,254
+top, first floorplan     placement   -1.2      -4.6     --        --        --    4,849.7
+top, tie cells split     placement   -0.9      -1.9     -9.4      0         --    4,869.6
+======================== =========== ========= ======== ========= ========= ===== ===========
+
+The records below say what each deciding run showed and what followed.
+
+* ``01_trial_synthesis.rst``, cells by unit and the multiplier count
+* ``02_partition_placement.rst``, the partition on its floorplan
+* ``03_engine_timing.rst``, the update engine's multiplier and control paths
+* ``04_top_placement.rst``, the top on its floorplan, and the partition views
+* ``05_part_select.rst``, a register write that Yosys read wrongly
