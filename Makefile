@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_THREADS := 4
 PYTHON := python3
 
-.PHONY: all ci cases cases-check accuracy bench bench-partition early-partition early-top
+.PHONY: all ci pictures cases cases-check accuracy bench bench-partition early-partition early-top
 
 all: ci
 
@@ -36,3 +36,9 @@ early-top: $(TOP_BUILD)/1_synth.odb
 
 # CI
 ci: cases-check bench bench-partition flow-ci early-partition early-top
+
+# PICTURES
+# The README's layout pictures, scaled down from the placement reports
+pictures: $(PARTITION_BUILD)/place.png $(TOP_BUILD)/place.png
+	convert $(TOP_BUILD)/place.png -resize 200x doc/images/precoder_placed.png
+	convert $(PARTITION_BUILD)/place.png -resize 300x doc/images/beam_partition_placed.png

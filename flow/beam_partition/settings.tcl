@@ -3,7 +3,9 @@ set design beam_partition
 # FLOORPLAN
 # Utilization is (cells + macros) / core area, with the cell area of the synthesized netlist
 set utilization 0.56
-set aspect_ratio 2.0
+# The core aims below 2:1 because the die's margins add more to its height than to
+# its width, and the die must stay within 1.5:1 to 2:1.
+set aspect_ratio 1.9
 set site_width 0.054
 set row_height 0.27
 set core_margin_x 0.54
