@@ -43,6 +43,9 @@ The checks made on every cycle are these.
   beats at edges ``n + 15`` to ``n + 22``, with ``m_axis_tuser`` and
   ``m_axis_tlast`` as specified and data equal to the model. At every other
   edge ``m_axis_tvalid`` must be low.
+* While ``m_axis_tvalid`` is low, ``m_axis_tlast`` must be low and
+  ``m_axis_tdata`` and ``m_axis_tuser`` must hold the last beat sent, or zero
+  from the end of reset until the first beat.
 * ``s_axis_tready`` is high outside reset, low from the edge after the one
   that first samples ``rst_n`` low, and high again no later than 8 cycles
   after release.
@@ -52,8 +55,12 @@ The checks made on every cycle are these.
   change while it is high after a read.
 * Every read is compared with the register model. Bits that the model cannot
   know at that moment are masked: BUSY and the outcome bits while a refresh
-  runs, ERR_STREAM for 40 cycles after a malformed beat, CYCLES before it has
-  been read once, and channel elements not written since reset or START.
+  runs, the refreshed set's bits of ACTIVE and VALID and all of CYCLES until
+  the refresh is seen to end, ERR_STREAM for 40 cycles after a malformed beat,
+  and channel elements not written since reset or START.
+* CYCLES must be below the time from the START request to the rise of
+  ``reg_irq`` and within 10 cycles of it. A refresh that waits for a paused
+  vector must count at least the pause.
 * ``reg_irq`` may rise only while an event that sets a STATUS bit is open
   (a refresh, a START, a refused channel access, a malformed beat) and may
   fall only after a STATUS write that clears a bit or in reset. Three cycles
@@ -64,21 +71,46 @@ Two small monitor modules hold the protocol rules as assertions:
 set, TLAST exactly with beam 7) and ``register_protocol_monitor`` (the
 four-phase handshake). The register host randomizes its timing. It holds
 ``reg_req`` for 0 to 47 cycles after ``reg_ack``, raises the next request
-in the cycle in which ``reg_ack`` is seen low, and changes ``reg_addr``,
-``reg_wdata`` and ``reg_we`` as soon as ``reg_ack`` has risen. The symbol
+in the cycle in which ``reg_ack`` is seen low, also after a PILOT write, and
+changes ``reg_addr``, ``reg_wdata`` and ``reg_we`` as soon as ``reg_ack`` has
+risen. A DEPOL read or a REPORT write can therefore follow a report at once. The symbol
 source drives random values on ``s_axis_tdata``, ``s_axis_tuser`` and
 ``s_axis_tlast`` while ``s_axis_tvalid`` is low.
 
 Reference cases
 ---------------
 
-The model writes eight cases to ``tests/cases``. For each case the bench
-applies the pilot reports, compares its tracker model with the case's
-``depol`` file, loads the channel matrix (in order or shuffled), writes SET,
-ALPHA and SCALE, and runs the refresh. It then sends the case's 16 vectors.
-The bench computes their results from the ``coeff`` file with its own
-arithmetic and also compares them with the case's ``stream`` file, so the
-bench and the model check each other as well as the block.
+The model writes fourteen cases to ``tests/cases``. For each case the bench
+loads the channel matrix (in order or shuffled), writes SET, ALPHA and SCALE,
+applies the pilot reports and writes START right after the last PILOT is
+acknowledged, so the refresh must use every report. It compares its tracker
+model with the case's ``depol`` file and reads DEPOL back while the refresh
+runs. It then sends the case's 16 vectors. The bench computes their results
+from the ``coeff`` file with its own arithmetic and also compares them with
+the case's ``stream`` file, so the bench and the model check each other as
+well as the block.
+
+=================== ========= ==================================================
+Case                Outcome   Purpose
+=================== ========= ==================================================
+``identity``        DONE      identity channel, scale 1
+``basic``           DONE      realistic channel, no report (DR8)
+``depol``           DONE      realistic channel, 16 reports at s = 2
+``saturate``        DONE      scale 3.9, coefficients saturate (DR6)
+``tracker``         DONE      steady offset below 2^6 LSB at s = 6 (DR7)
+``wide``            DONE      channel and reports over most of their range
+``near_floor``      DONE      every pivot and D(k) just above the determinant
+                              floor, so each 1/det is between 11 and 16 and
+                              the coefficients depend on the lowest product
+                              bits
+``singular_pivot``  SINGULAR  first pivot block exactly singular (DR6)
+``singular_depol``  SINGULAR  D(3) singular (DR6)
+``overflow``        OVERFLOW  pivot inverse out of range
+``overflow_row``    OVERFLOW  scaled pivot row element out of range
+``overflow_pass``   OVERFLOW  element of an elimination pass out of range
+``overflow_det``    OVERFLOW  pivot determinant out of range
+``overflow_depol``  OVERFLOW  inverse of D(3) times SCALE out of range
+=================== ========= ==================================================
 
 A case's reports assume a tracker fresh from reset, and a case without
 reports assumes the identity, so each run refreshes cases without reports
@@ -92,21 +124,29 @@ Run                        What it does and checks                        Covers
 ========================== ============================================== ======================
 ``test=workload``          Stream of random vectors with the source       throughput, latency,
                            always valid over sets 0, 9, 17 and 30, while  refresh time, activity
-                           identity, basic and saturate are refreshed     for power
-                           into sets 0, 9 and 17. Vectors that start
-                           during a refresh of their set may use either
-                           set. Prints the three figures.
-``test=refresh``           identity, basic, saturate and depol, each      DR6 saturation, DR8,
-                           followed by its stream, then all sets          case basic
-                           together. STATUS, ``reg_irq``, CYCLES, ACTIVE,
-                           VALID and SET after each refresh.
-``test=errors``            identity on set 7, then singular_pivot and     DR6, refusals,
-                           overflow on set 7 (no commit, error bit,       ERR_UNLOADED
+                           identity, basic, saturate and wide are         for power
+                           refreshed into sets 0, 9, 17 and 30. Vectors
+                           that start during a refresh of their set may
+                           use either set. Prints the three figures.
+``test=refresh``           identity, then basic into set 9 under a        DR6 saturation, DR8,
+                           full-rate stream of set 9, identity and        engine arithmetic
+                           saturate into set 9 again without a stream,
+                           saturate into set 3, depol, and after a reset
+                           near_floor followed by 256 random vectors on
+                           its set. Then all sets together. STATUS,
+                           ``reg_irq``, CYCLES, ACTIVE, VALID and SET
+                           after each refresh.
+``test=errors``            identity on set 7, then singular_pivot,        DR6, refusals,
+                           overflow, overflow_row, overflow_pass and      ERR_UNLOADED, every
+                           overflow_det on set 7 (no commit, error bit,   range check
                            ``reg_irq``, identity still used). START and
                            CHANNEL read and write while BUSY. START
-                           without a reload after a refresh, and after
-                           255 of 256 elements. singular_depol after a
-                           reset.
+                           without a reload after a refresh. START after
+                           255 of 256 elements is refused and keeps
+                           LOADED and the window: the last element alone
+                           then sets LOADED and the refresh uses the
+                           elements written before. singular_depol and
+                           overflow_depol, each after a reset.
 ``test=registers``         Reset values of all 1024 addresses, patterns   DR1, register map
                            and walking ones on every read-write register,
                            writes to read-only registers and to every
@@ -114,12 +154,22 @@ Run                        What it does and checks                        Covers
                            register or from either end of DEPOL and
                            CHANNEL, W1C, a START held for 60 cycles taken
                            once, a PILOT held for 45 cycles applied once,
-                           PILOT writes back to back, long-held reads.
-``test=during_refresh``    While basic is refreshed into set 9: writes of DR5
-                           SET, ALPHA and SCALE, identity pilot reports
-                           to every beam, CHANNEL writes and reads
-                           (refused). The committed set must equal
-                           basic's, and SET keeps the last value written.
+                           PILOT writes back to back with DEPOL and
+                           PILOT reads and REPORT and SHIFT writes right
+                           after them, SET, ALPHA and SCALE back to back
+                           with every other kind of request, long-held
+                           reads.
+``test=during_refresh``    depol is refreshed into set 9 while the host   DR5, D(k) copies
+                           writes SET, ALPHA, SCALE (also right after
+                           START), SHIFT and START (refused), sends
+                           reports, reads and writes CHANNEL (refused)
+                           and reads DEPOL back to back. The reports
+                           equal the current readback, which leaves the
+                           readback as it is at any shift, so the
+                           committed set must equal depol's. depol again
+                           into set 3 with PILOT writes for beam 0 back
+                           to back through the copies of D(k). A report
+                           after DONE leaves the committed set as it is.
 ``test=tracker``           Identity before any report, the tracker case,  DR7, DR8
                            a first report that loads, then 400 reports
                            with an offset of up to 63 LSB at s = 6, which
@@ -133,16 +183,18 @@ Run                        What it does and checks                        Covers
                            vectors. Reset released in the middle of a
                            vector.
 ``test=reset``             Reset of 8 cycles with ``s_axis_tvalid`` high, DR2, DR3, reset
-                           once in each beam of a vector, with a register
-                           request raised in the first cycle after it.
-                           Reset while a request is held. Reset 1,500
-                           cycles into a refresh (no commit, all sets
-                           invalid, no late DONE), then a new refresh.
+                           once in each beam of a vector, with a request
+                           of a different kind raised in the first cycle
+                           after each. Reset while a request is held.
+                           Reset 1,500 cycles into a refresh (no commit,
+                           all sets invalid, no late DONE), then a new
+                           refresh.
 ``test=paused_vector``     Beams 0 to 3 on set 5, pause, a refresh of set page selection (second
                            5 commits, a second refresh of set 5 starts    review)
                            and must not finish, the vector resumes and
                            must use the first matrix entirely, then the
-                           second refresh completes.
+                           second refresh completes and its CYCLES
+                           covers the pause.
 ``test=random``            Two runs, with ``+seed=1`` and ``+seed=2``.    random traffic
                            Random gaps on the stream, three sets,
                            malformed vectors, 400 random register
@@ -158,24 +210,28 @@ Results
 -------
 
 We ran the bench on the RTL with
-``signoff run signoff/precoder.toml --only design,bench``. Every run passes,
-and the eleven runs together simulate in under 3 seconds on one core.
+``signoff run signoff/precoder.toml --only design,bench,coverage,mutants``.
+Every run passes, and the eleven runs together simulate in 2.2 seconds on one
+core.
 
-======================== ======== ============ ==============
-Run                      Cycles   Result beats Register reads
-======================== ======== ============ ==============
-``test=workload``        30,670   30,592       211
-``test=refresh``         38,875   1,112        345
-``test=errors``          45,671   7,200        426
-``test=registers``       28,533   144          1,643
-``test=during_refresh``  18,705   9,120        194
-``test=tracker``         18,282   128          242
-``test=stream_errors``   11,886   944          105
-``test=reset``           32,049   22,565       355
-``test=paused_vector``   28,786   136          151
-``test=random +seed=1``  14,045   2,956        329
-``test=random +seed=2``  13,766   3,016        322
-======================== ======== ============ ==============
+======================== ======== ============ ============== ===========
+Run                      Cycles   Result beats Register reads Idle cycles
+======================== ======== ============ ============== ===========
+``test=workload``        38,582   38,504       276            70
+``test=refresh``         66,407   12,312       544            54,078
+``test=errors``          59,895   7,600        676            52,269
+``test=registers``       30,004   144          1,767          29,852
+``test=during_refresh``  28,704   19,456       1,423          9,240
+``test=tracker``         16,180   128          241            16,044
+``test=stream_errors``   11,578   944          103            10,617
+``test=reset``           31,659   22,368       374            9,193
+``test=paused_vector``   27,968   136          147            27,824
+``test=random +seed=1``  13,454   2,826        307            10,611
+``test=random +seed=2``  13,814   2,961        312            10,836
+======================== ======== ============ ============== ===========
+
+Idle cycles are those in which the result port was checked to hold its last
+beat with ``m_axis_tvalid`` low.
 
 ================== ======== ===================
 Figure             Measured Limit
@@ -187,45 +243,72 @@ refresh_cycles     6,239    8,000
 
 The refresh time is counted from the cycle in which ``reg_req`` of the START
 write is raised to the first cycle with ``reg_irq`` high. CYCLES reads 6,236
-for the same refreshes. A refresh that starts while a vector on the shadow
-page of its set is paused takes longer (8,017 cycles in
-``test=paused_vector``), because its writes wait for that vector.
-After each reset of 8 cycles ``s_axis_tready`` is sampled high 6 edges after
-the first edge that samples ``rst_n`` high.
+for the same refreshes. The refresh in ``test=paused_vector`` that meets the
+paused vector reads 8,014 in CYCLES, of which 7,750 cycles passed between its
+START request and the end of the pause. After each reset of 8 cycles
+``s_axis_tready`` is sampled high 6 edges after the first edge that samples
+``rst_n`` high. The overflow cases stop after 27 cycles (determinant), 80
+cycles (pivot inverse), 608 cycles (pivot row and pass 0) and 5,141 cycles
+(D(3)), counted like the refresh time.
 
-``signoff run signoff/precoder.toml --only coverage,mutants`` passes. The
-runs reach every line and branch of the RTL except the branch in which a
-PILOT waits (the four-phase handshake leaves too little time for a second
-report to meet a running one, and a copy of D(k) lasts one cycle), two default
-case arms and two of the engine's three overflow checks, which no case
-reaches. Of the mutants, 29 of 30 over all modules and 15 of 20 in control
-logic are caught. The survivors are a bit of a partial product in the
-engine's multiplier, ``m_axis_tdata`` changing while ``m_axis_tvalid`` is
-low (which the interface leaves open), and four control mutants whose effect
-no run reaches: two decodes in the register port, the busy condition on the
-engine's copy of SET (the register port starts the engine only when it is
-idle) and the hold flag of one partition's write buffer.
-The gate-level runs on the synthesized netlist passed from three random
-starts and from all ones. The final netlist did not exist yet.
+Coverage passes. The runs reach every line and branch of the RTL except the
+branch in which a PILOT waits for the copy of its D(k), and two default case
+arms. The copy takes one cycle, and 448 PILOT writes for beam 0 back to back
+through a refresh did not meet it. The cases overflow_row, overflow_pass,
+overflow_det and overflow_depol reach the two overflow checks of the engine
+that no case reached before.
+
+Mutants pass: 30 of 30 over all modules and 15 of 20 in control logic are
+caught. The partial product bit of the engine's multiplier is caught by
+near_floor in ``test=refresh``, where the coefficients are one LSB off in
+many output fields. The five survivors are these.
+
+============================================= =============================================
+Survivor                                      What the bench does, and why it is not seen
+============================================= =============================================
+register port, ``state == IDLE`` stuck at 0   DEPOL is read right after PILOT writes, back
+in the logic of ``depol_read``                to back through two refreshes and in the
+                                              first cycle after reset. D(k) changes only
+                                              through PILOT, whose acknowledge comes after
+                                              the update, so the timing of a read inside
+                                              its own handshake cannot change its data.
+register port, ``is_scale`` stuck at 1 while  SCALE is written and read back to back with
+idle                                          every other kind of request, just before and
+                                              after START, during refreshes and in the
+                                              first cycle after reset. Every read of
+                                              SCALE and of the other registers agrees.
+engine, ``!state_busy`` stuck at 1 in the     SET is written and START repeated during a
+copy of SET                                   refresh. A START can reach the engine only
+                                              with LOADED high, LOADED is cleared by START,
+                                              and CHANNEL writes are refused while BUSY, so
+                                              no START reaches a busy engine.
+partition 5, write buffer ``hold_valid``      A refresh under a full-rate stream of its own
+stuck at 1                                    set, then two refreshes of that set without
+                                              a stream, each checked by a stream. The
+                                              buffer then writes its last word again,
+                                              which holds the data already written there.
+spine output, ``gather_valid`` stuck at 1 in  The result port is checked in every idle
+the load of ``m_axis_tdata``                  cycle (table above). The last gather station
+                                              keeps its last beat, so loading it again
+                                              leaves the port unchanged.
+============================================= =============================================
+
+The explanations in the right column are what the bench's results imply;
+they were not confirmed against the RTL. The gate-level runs were not
+repeated for this version of the bench.
 
 What the bench does not check
 -----------------------------
 
-* The specification does not say what a PILOT read returns, so the bench
-  masks it.
-* A DEPOL read during the four cycles of a report's update, and a REPORT or
-  SHIFT write during them, have no stated outcome. The host waits four cycles
-  after every PILOT write before its next request.
-* The moment at which the engine copies D(k) is not visible at the ports, so
-  the reports sent during a refresh are identity reports that do not change
-  D(k).
+* A report acknowledged between START and DONE may or may not reach the
+  refresh, so the reports sent during a refresh repeat the current readback
+  and cannot change D(k). Which value a refresh takes is not tested.
 * A stream error or refresh outcome in the same cycle as a clear of its STATUS
   bit cannot be timed from the ports, so that rule is not tested.
 * ``scan_out`` is tied low in the RTL but carries the chains in the netlist,
   so the bench does not check it.
-* ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` are not checked
-  while ``m_axis_tvalid`` is low, because the interface does not define them
-  there.
-* CYCLES is held to the measured refresh time within a few cycles only,
-  because the interface does not fix the cycles at which the count starts and
-  stops.
+* CYCLES is held to the measured refresh time within 10 cycles only, because
+  the edges at which START takes effect and the pages swap lie inside the
+  block.
+* While reset is low the result port is only required to keep
+  ``m_axis_tlast`` low. Its data are checked from the end of reset.

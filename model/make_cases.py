@@ -4,7 +4,7 @@ import sys
 
 import numpy as np
 
-from accuracy import quantize, realistic_channel, realistic_depolarization
+from accuracy import quantize, random_phase, realistic_channel, realistic_depolarization
 from precoder import (ONE, STATUS_BITS, DepolarizationTracker, Engine, coefficient_word,
                       pack_complex, pack_output_beat, pack_symbol_beat, partition_output)
 
@@ -35,6 +35,36 @@ def identity_channel():
 
 def channel_of(rng, gain=1.0):
     return [[quantize(value * gain) for value in row] for row in realistic_channel(rng)]
+
+
+def wide_channel(rng):
+    """Every element spread over most of its range, with diagonal gains near full scale."""
+    channel = (rng.uniform(-1, 1, (16, 16)) + 1j * rng.uniform(-1, 1, (16, 16))) * 0.45
+    for i in range(16):
+        channel[i, i] = rng.uniform(1.6, 1.99) * random_phase(rng)
+    return [[quantize(value) for value in row] for row in channel]
+
+
+def wide_reports(rng):
+    reports = []
+    for beam in range(8):
+        gain = rng.uniform(1.2, 1.9, 2) * random_phase(rng, 2)
+        leak = rng.uniform(-0.6, 0.6, 2) + 1j * rng.uniform(-0.6, 0.6, 2)
+        reports.append((beam, [quantize(value) for value in (gain[0], leak[0], leak[1], gain[1])]))
+    return reports
+
+
+def near_floor(rng):
+    """Pivot blocks and D(k) with |det| a little above the floor, so that every 1/det is large."""
+    channel = (rng.uniform(-1, 1, (16, 16)) + 1j * rng.uniform(-1, 1, (16, 16))) * 0.01
+    for i in range(16):
+        channel[i, i] = rng.uniform(0.255, 0.30) * random_phase(rng)
+    reports = []
+    for beam in range(8):
+        gain = rng.uniform(0.255, 0.3, 2) * random_phase(rng, 2)
+        leak = (rng.uniform(-1, 1, 2) + 1j * rng.uniform(-1, 1, 2)) * 0.01
+        reports.append((beam, [quantize(value) for value in (gain[0], leak[0], leak[1], gain[1])]))
+    return [[quantize(value) for value in row] for row in channel], reports
 
 
 def depolarization_reports(rng, beams):
@@ -90,6 +120,51 @@ def build_cases():
     offset = [(real + 40, imaginary + 25) for real, imaginary in base]
     reports = [(2, base)] + [(2, offset)] * 15
     cases.append(Case("tracker", 12, fixed(0.1), fixed(0.7), 6, channel_of(rng), reports, "done"))
+
+    # the checks that the overflow case above does not reach, one each
+    # pivot diag(0.5, 0.15) has an inverse element of 6.7, and 1.5 times that is out of range
+    channel = channel_of(rng)
+    alpha = fixed(0.05)
+    channel[0][0] = (fixed(0.5) - alpha, 0)
+    channel[1][1] = (fixed(0.15) - alpha, 0)
+    channel[0][1] = (0, 0)
+    channel[1][0] = (0, 0)
+    channel[1][5] = (fixed(1.5), 0)
+    cases.append(Case("overflow_row", 6, alpha, fixed(0.7), 0, channel, [], "overflow"))
+
+    # unit first pivot, so row 6 column 9 becomes 1.9 + 2 * 1.9 * 1.9 in pass 0
+    channel = channel_of(rng)
+    alpha = fixed(0.1)
+    channel[0][0] = (fixed(1.0) - alpha, 0)
+    channel[1][1] = (fixed(1.0) - alpha, 0)
+    channel[0][1] = (0, 0)
+    channel[1][0] = (0, 0)
+    for row, column, value in ((6, 0, 1.9), (6, 1, 1.9), (0, 9, -1.9), (1, 9, -1.9), (6, 9, 1.9)):
+        channel[row][column] = (fixed(value), 0)
+    cases.append(Case("overflow_pass", 6, alpha, fixed(0.7), 0, channel, [], "overflow"))
+
+    # first pivot 3.49 I, whose determinant of 12.2 is out of range
+    channel = channel_of(rng)
+    alpha = fixed(1.5)
+    channel[0][0] = (fixed(1.99), 0)
+    channel[1][1] = (fixed(1.99), 0)
+    channel[0][1] = (0, 0)
+    channel[1][0] = (0, 0)
+    cases.append(Case("overflow_det", 6, alpha, fixed(0.7), 0, channel, [], "overflow"))
+
+    # D(3) = [[0.3, 1.9], [0, 0.3]]: scale/det is 11.1, and its product with 1.9 is out of range
+    reports = depolarization_reports(rng, [0, 1])
+    reports.append((3, [(fixed(0.3), 0), (fixed(1.9), 0), (0, 0), (fixed(0.3), 0)]))
+    cases.append(Case("overflow_depol", 6, fixed(0.1), fixed(1.0), 2, channel_of(rng), reports, "overflow"))
+
+    # operands over most of the engine's range, for its multiplier
+    cases.append(Case("wide", 22, fixed(0.3), fixed(1.5), 0, wide_channel(rng), wide_reports(rng), "done"))
+
+    # Its own generator, so that the draw stays fixed when cases are added above. Reciprocals
+    # of 11 to 16 make the coefficients depend on the lowest bits of the engine's products.
+    floor_rng = np.random.default_rng(1010)
+    channel, reports = near_floor(floor_rng)
+    cases.append(Case("near_floor", 22, 0, fixed(floor_rng.uniform(0.2, 0.5)), 0, channel, reports, "done"))
     return cases
 
 

@@ -8,11 +8,18 @@
   localparam int CASE_SINGULAR_DEPOL = 5;
   localparam int CASE_OVERFLOW = 6;
   localparam int CASE_TRACKER = 7;
+  localparam int CASE_OVERFLOW_ROW = 8;
+  localparam int CASE_OVERFLOW_PASS = 9;
+  localparam int CASE_OVERFLOW_DET = 10;
+  localparam int CASE_OVERFLOW_DEPOL = 11;
+  localparam int CASE_WIDE = 12;
+  localparam int CASE_NEAR_FLOOR = 13;
 
-  string case_names [8] = '{"identity", "basic", "depol", "saturate", "singular_pivot", "singular_depol", "overflow", "tracker"};
-  logic [31:0] case_channel [8][256];
-  logic [31:0] case_reports [8][80];
-  logic [31:0] case_depol [8][32];
+  string case_names [CASES] = '{"identity", "basic", "depol", "saturate", "singular_pivot", "singular_depol", "overflow", "tracker",
+                                "overflow_row", "overflow_pass", "overflow_det", "overflow_depol", "wide", "near_floor"};
+  logic [31:0] case_channel [CASES][256];
+  logic [31:0] case_reports [CASES][80];
+  logic [31:0] case_depol [CASES][32];
 
   // scratch arrays for reading files
   logic [31:0] file_channel [256];
@@ -59,13 +66,12 @@
   endfunction
 
   function automatic void load_all_cases();
-    for (int which = 0; which < 8; which++) load_case(which);
+    for (int which = 0; which < CASES; which++) load_case(which);
   endfunction
 
   // REFRESH STEPS
   // The reports assume a tracker fresh from reset, and a case without reports assumes identity.
   task automatic job_apply_reports(input int which);
-    logic [31:0] value;
     int count;
     count = case_params[which][4];
     if (!tracker_clean()) begin
@@ -86,6 +92,10 @@
                        case_names[which], i, tracker_read(i / 4, i % 4), case_depol[which][i]));
       end
     end
+  endtask
+
+  task automatic job_read_depol();
+    logic [31:0] value;
     register_read(ADDRESS_DEPOL_VALID, value);
     /*verilator unroll_disable*/
     for (int i = 0; i < 32; i++) register_read(ADDRESS_DEPOL + i, value);
@@ -173,7 +183,7 @@
     register_read(ADDRESS_CYCLES, value);
     if (outcome[DONE]) begin
       if (int'(value) > int'(cycle - refresh_start_cycle) || value == 0) fail($sformatf("CYCLES reads %0d, longer than the refresh", value));
-      if (length >= 0 && (int'(value) > length + 2 || int'(value) < length - 10)) begin
+      if (length >= 0 && (int'(value) >= length || int'(value) < length - 10)) begin
         fail($sformatf("CYCLES reads %0d, refresh measured %0d cycles from START to reg_irq", value, length));
       end
       model_cycles = value;
@@ -187,12 +197,15 @@
   endtask
 
   // the whole sequence, from a clean tracker
+  // The last PILOT is acknowledged just before START, so the refresh must use it.
+  // DEPOL is read back while the refresh runs.
   task automatic job_refresh_case(input int which, input int set, input bit shuffle, output int length);
-    job_apply_reports(which);
     job_load_channel(which, shuffle);
     write_parameters(which, set);
     clear_status();
+    job_apply_reports(which);
     start_refresh(which);
+    job_read_depol();
     job_finish_refresh(which, length);
     clear_status();
     if (outcome_committed(which) && length > refresh_cycles_worst) refresh_cycles_worst = length;
@@ -254,7 +267,10 @@
         JOB_REFRESH: job_refresh_case(job_which, job_set, job_shuffle, job_length);
         JOB_FINISH: job_finish_refresh(job_which, job_length);
         JOB_CHANNEL: job_load_channel(job_which, job_shuffle);
-        JOB_REPORTS: job_apply_reports(job_which);
+        JOB_REPORTS: begin
+          job_apply_reports(job_which);
+          job_read_depol();
+        end
         default: job_read_all_registers();
       endcase
       job_busy = 0;

@@ -11,7 +11,6 @@
   logic [31:0] host_wdata;
   logic [31:0] host_rdata;
   int host_hold;
-  int host_gap;
   int host_counter;
   bit host_event;
   bit host_clear;
@@ -21,7 +20,6 @@
 
   // request timing
   int hold_mode;
-  int gap_after_pilot;
 
   function automatic void host_scramble();
     reg_addr = random_word() & 10'h3ff;
@@ -36,7 +34,6 @@
       host_complete = 1;
     end
     host_state = HOST_IDLE;
-    host_gap = 0;
     reg_req = 0;
   endfunction
 
@@ -128,13 +125,11 @@
         else begin
           host_state = HOST_IDLE;
           host_complete = 1;
-          host_gap = (host_we && host_address == ADDRESS_PILOT) ? gap_after_pilot : 0;
         end
       end
     endcase
     if (host_state == HOST_IDLE) begin
-      if (host_gap > 0) host_gap--;
-      else if (host_request) host_raise();
+      if (host_request) host_raise();
     end
     if (host_state == HOST_IDLE) begin
       reg_req = 0;

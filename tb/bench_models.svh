@@ -11,7 +11,7 @@
 
   // COEFFICIENT TABLES
   // Table 0 is all zero and stands for a set that has not been refreshed.
-  localparam int TABLES = 16;
+  localparam int TABLES = 20;
   logic [63:0] table_word [TABLES][128];
   int table_count;
   int set_table [32];
@@ -223,7 +223,6 @@
       value = model_valid;
       if (model_busy) mask[window_set] = 0;
     end
-    else if (address == ADDRESS_PILOT) mask = 0;
     else if (address >= ADDRESS_REPORT && address < ADDRESS_REPORT + 4) value = model_report[address - ADDRESS_REPORT];
     else if (address == ADDRESS_DEPOL_VALID) begin
       for (int k = 0; k < 8; k++) value[k] = depol_valid[k];

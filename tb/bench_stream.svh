@@ -57,9 +57,14 @@
   bit irq_previous;
 
   // stream file of a case, by tag
-  logic [47:0] case_stream [8][256];
-  int case_table [8];
-  logic [31:0] case_params [8][8];
+  logic [47:0] case_stream [CASES][256];
+  int case_table [CASES];
+  logic [31:0] case_params [CASES][8];
+
+  // last result beat, held while m_axis_tvalid is low
+  logic [47:0] held_data;
+  logic [7:0] held_user;
+  longint held_checked;
 
   function automatic void push_beat(logic [39:0] data, int set, int beam, bit last, int tag);
     queue_data.push_back(data);
@@ -198,6 +203,21 @@
   // RESULT CHECKS
   function automatic void check_results();
     if (cycle < quiet_from) return;
+
+    // idle result port holds the last beat, zero after reset
+    if (!m_axis_tvalid) begin
+      if (m_axis_tlast) fail("m_axis_tlast high while m_axis_tvalid is low");
+      if (reset_released && cycle > reset_high_edge && (m_axis_tdata != held_data || m_axis_tuser != held_user)) begin
+        fail($sformatf("idle result port shows data 0x%012x tuser 0x%02x, the last beat was 0x%012x tuser 0x%02x",
+                       m_axis_tdata, m_axis_tuser, held_data, held_user));
+      end
+      held_checked++;
+    end
+    else begin
+      held_data = m_axis_tdata;
+      held_user = m_axis_tuser;
+    end
+
     if (m_axis_tvalid && m_axis_tuser[2:0] == 0 && expect_head != expect_tail) begin
       int seen;
       seen = int'(cycle - (expect_due[expect_head % RING] - LATENCY));
@@ -260,6 +280,8 @@
         host_reset();
         irq_rise_open = 0;
         irq_fall_open = 0;
+        held_data = 0;
+        held_user = 0;
       end
       rst_n = 0;
     end

@@ -11,12 +11,14 @@
     refreshes_done = 0;
     stream_errors_injected = 0;
     latency_seen = 0;
+    held_data = 0;
+    held_user = 0;
+    held_checked = 0;
     refresh_cycles_worst = 0;
     job_busy = 0;
     host_request = 0;
     host_complete = 0;
     host_aborted = 0;
-    host_gap = 0;
     host_counter = 0;
     host_raise_cycle = 0;
     irq_rise_open = 0;
@@ -67,7 +69,6 @@
     stream_reset();
     host_state = HOST_IDLE;
     hold_mode = -1;
-    gap_after_pilot = 4;
     reset_at_beam = -1;
     reset_low_edge = 0;
     reset_high_edge = 0;
@@ -110,7 +111,7 @@
   endfunction
 
   // WORKLOAD
-  // Sustained stream over refreshed and unrefreshed sets while three refreshes run.
+  // Sustained stream over refreshed and unrefreshed sets while four refreshes run.
   task automatic test_workload();
     int length;
     wait_ready();
@@ -126,6 +127,8 @@
     send_case_stream(CASE_BASIC, 9);
     refresh_case(CASE_SATURATE, 17, 1, length);
     send_case_stream(CASE_SATURATE, 17);
+    refresh_case(CASE_WIDE, 30, 1, length);
+    send_case_stream(CASE_WIDE, 30);
     wait_cycles(3000);
     measuring = 0;
     stop_source();
@@ -140,15 +143,33 @@
     note("identity, basic (refresh before any report) and saturate, then depol with its reports");
     refresh_case(CASE_IDENTITY, 0, 0, length);
     send_case_stream(CASE_IDENTITY, 0);
+    note("basic into set 9 under a full-rate stream of set 9, then identity and saturate into set 9 without a stream");
+    source_sets.push_back(9);
+    source_random = 1;
     refresh_case(CASE_BASIC, 9, 1, length);
+    stop_source();
     send_case_stream(CASE_BASIC, 9);
+    wait_drained();
+    refresh_case(CASE_IDENTITY, 9, 1, length);
+    refresh_case(CASE_SATURATE, 9, 1, length);
+    send_case_stream(CASE_SATURATE, 9);
     refresh_case(CASE_SATURATE, 3, 1, length);
     send_case_stream(CASE_SATURATE, 3);
     wait_drained();
+    source_sets.delete();
     refresh_case(CASE_DEPOL, 31, 1, length);
     send_case_stream(CASE_DEPOL, 31);
     wait_drained();
+    note("reset, then near_floor, whose pivots and D(k) are just above the determinant floor");
+    reset_block(MINIMUM_RESET);
+    refresh_case(CASE_NEAR_FLOOR, 22, 1, length);
+    send_case_stream(CASE_NEAR_FLOOR, 22);
+    // a coefficient one LSB off moves an output field in about one vector in thirty
+    /*verilator unroll_disable*/
+    for (int v = 0; v < 256; v++) push_random_vector(22);
+    wait_drained();
     note("all sets at once, with unrefreshed sets");
+    source_sets.push_back(22);
     source_sets.push_back(0);
     source_sets.push_back(9);
     source_sets.push_back(3);
@@ -176,6 +197,12 @@
     send_case_stream(CASE_SINGULAR_PIVOT, 7);
     refresh_case(CASE_OVERFLOW, 7, 1, length);
     send_case_stream(CASE_OVERFLOW, 7);
+    note("overflow in a pivot row, in a pass and in a determinant: no commit");
+    refresh_case(CASE_OVERFLOW_ROW, 7, 1, length);
+    send_case_stream(CASE_OVERFLOW_ROW, 7);
+    refresh_case(CASE_OVERFLOW_PASS, 7, 1, length);
+    refresh_case(CASE_OVERFLOW_DET, 7, 1, length);
+    send_case_stream(CASE_OVERFLOW_DET, 7);
     wait_drained();
 
     note("START and CHANNEL accesses while busy");
@@ -204,7 +231,7 @@
     read_all_registers();
     clear_status();
 
-    note("START after a partial reload");
+    note("START after a partial reload is refused and keeps LOADED and the window");
     skipped = random_below(256);
     /*verilator unroll_disable*/
     for (int i = 0; i < 256; i++) begin
@@ -214,8 +241,11 @@
     register_write(ADDRESS_CONTROL, 1);
     wait_cycles(100);
     read_status(value);
+    register_read(ADDRESS_CHANNEL + (skipped + 1) % 256, value);
+    register_read(ADDRESS_CHANNEL + (skipped + 17) % 256, value);
     clear_status();
-    load_channel(CASE_IDENTITY, 1);
+    register_write(ADDRESS_CHANNEL + skipped, case_channel[CASE_IDENTITY][skipped]);
+    read_status(value);
     write_parameters(CASE_IDENTITY, 10);
     clear_status();
     start_refresh(CASE_IDENTITY);
@@ -228,6 +258,13 @@
     reset_block(MINIMUM_RESET);
     refresh_case(CASE_SINGULAR_DEPOL, 5, 1, length);
     send_case_stream(CASE_SINGULAR_DEPOL, 5);
+    wait_drained();
+    read_all_registers();
+
+    note("reset, then overflow_depol, whose D(3) has an inverse out of range");
+    reset_block(MINIMUM_RESET);
+    refresh_case(CASE_OVERFLOW_DEPOL, 6, 1, length);
+    send_case_stream(CASE_OVERFLOW_DEPOL, 6);
     wait_drained();
     read_all_registers();
   endtask
@@ -331,14 +368,35 @@
     hold_mode = 0;
     /*verilator unroll_disable*/
     for (int i = 0; i < 4; i++) register_read(ADDRESS_DEPOL + 8 + i, value);
-    gap_after_pilot = 0;
     register_write(ADDRESS_PILOT, 3);
     register_write(ADDRESS_PILOT, 4);
     register_write(ADDRESS_PILOT, 2);
-    gap_after_pilot = 4;
-    wait_cycles(6);
+    register_read(ADDRESS_DEPOL + 8, value);
+    register_write(ADDRESS_PILOT, 2);
+    register_read(ADDRESS_PILOT, value);
+    register_write(ADDRESS_REPORT, random_word());
+    register_write(ADDRESS_PILOT, 2);
+    register_write(ADDRESS_SHIFT, 0);
+    register_read(ADDRESS_DEPOL + 9, value);
+    register_read(ADDRESS_DEPOL + 8, value);
     hold_mode = -1;
     read_all_registers();
+
+    note("SCALE, ALPHA and SET next to every other request, back to back");
+    hold_mode = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 48; i++) begin
+      int address;
+      address = random_below(3) == 0 ? ADDRESS_CHANNEL + random_below(256) : random_below(64);
+      if (address == ADDRESS_CONTROL || address == ADDRESS_PILOT || address == ADDRESS_STATUS) address = ADDRESS_SHIFT;
+      register_write(ADDRESS_SET + i % 3, random_word());
+      if (i % 2 == 0) register_write(address, random_word());
+      else register_read(address, value);
+      register_read(ADDRESS_SET + (i + 1) % 3, value);
+      register_write(ADDRESS_SET + (i + 2) % 3, random_word());
+      register_read(ADDRESS_SET + i % 3, value);
+    end
+    hold_mode = -1;
 
     note("reads held high for a long time keep their data");
     hold_mode = 30;
@@ -352,7 +410,14 @@
   endtask
 
   // REQUESTS DURING A REFRESH
-  // Identity reports leave D as the identity whenever the engine copies it.
+  // A report equal to the current readback leaves the readback as it is, whatever the
+  // shift, so the reports sent here cannot change the D(k) that the engine copies.
+  task automatic neutral_report(input int beam);
+    /*verilator unroll_disable*/
+    for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, tracker_read(beam, e));
+    register_write(ADDRESS_PILOT, beam);
+  endtask
+
   task automatic test_during_refresh();
     int length;
     int step;
@@ -360,45 +425,83 @@
     logic [31:0] status;
     logic [31:0] value;
     longint start;
+    longint burst_end;
+    int longest_pilot;
     wait_ready();
     refresh_case(CASE_IDENTITY, 3, 0, length);
     source_sets.push_back(9);
     source_sets.push_back(3);
     source_random = 1;
-    load_channel(CASE_BASIC, 1);
-    write_parameters(CASE_BASIC, 9);
-    register_write(ADDRESS_REPORT + 0, 32'h0000_4000);
-    register_write(ADDRESS_REPORT + 1, 32'h0);
-    register_write(ADDRESS_REPORT + 2, 32'h0);
-    register_write(ADDRESS_REPORT + 3, 32'h0000_4000);
+    load_channel(CASE_DEPOL, 1);
+    write_parameters(CASE_DEPOL, 9);
     clear_status();
-    start_refresh(CASE_BASIC);
+    apply_reports(CASE_DEPOL);
+    register_write(ADDRESS_ALPHA, case_params[CASE_DEPOL][1]);
+    hold_mode = 0;
+    register_write(ADDRESS_SCALE, case_params[CASE_DEPOL][2]);
+    start_refresh(CASE_DEPOL);
     start = cycle;
+    register_write(ADDRESS_SCALE, random_word());
+    register_write(ADDRESS_SET, random_word());
+    register_write(ADDRESS_ALPHA, random_word());
     step = 0;
     beam = 0;
-    note("SET, ALPHA, SCALE, PILOT and CHANNEL requests while the refresh runs");
+    note("SET, ALPHA, SCALE, SHIFT, START, PILOT, CHANNEL and DEPOL requests while the refresh runs");
+    hold_mode = 0;
     while (1) begin
       read_status(status);
       if (!status[BUSY]) break;
-      case (step % 6)
+      case (step % 8)
         0: register_write(ADDRESS_SET, random_word());
-        1: register_write(ADDRESS_ALPHA, random_word());
-        2: register_write(ADDRESS_SCALE, random_word());
-        3: begin
-          register_write(ADDRESS_PILOT, beam);
+        1: if (cycle - start < length / 2) register_write(ADDRESS_CONTROL, 1);
+        2: register_write(ADDRESS_ALPHA, random_word());
+        3: register_write(ADDRESS_SCALE, random_word());
+        4: begin
+          register_write(ADDRESS_SHIFT, random_word());
+          neutral_report(beam);
           beam = (beam + 1) % 8;
         end
-        4: if (cycle - start < length / 2) register_write(ADDRESS_CHANNEL + random_below(256), random_word());
-        default: if (cycle - start < length / 2) register_read(ADDRESS_CHANNEL + random_below(256), value);
+        5: if (cycle - start < length / 2) register_write(ADDRESS_CHANNEL + random_below(256), random_word());
+        6: if (cycle - start < length / 2) register_read(ADDRESS_CHANNEL + random_below(256), value);
+        default: register_write(ADDRESS_SET, 9);
       endcase
       step++;
-      wait_cycles(20 + random_below(200));
+      // DEPOL reads back to back until the next request
+      burst_end = cycle + 20 + random_below(200);
+      while (cycle < burst_end) register_read(ADDRESS_DEPOL + random_below(32), value);
       if (cycle - start > REFRESH_TIMEOUT) break;
     end
+    hold_mode = -1;
     note($sformatf("%0d requests during the refresh", step));
-    finish_refresh(CASE_BASIC, length);
+    finish_refresh(CASE_DEPOL, length);
+    note("depol again into set 3, with PILOT for beam 0 back to back through the copies of D(k)");
+    load_channel(CASE_DEPOL, 1);
+    write_parameters(CASE_DEPOL, 3);
+    clear_status();
+    /*verilator unroll_disable*/
+    for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, tracker_read(0, e));
+    start_refresh(CASE_DEPOL);
+    hold_mode = 0;
+    step = 0;
+    longest_pilot = 0;
+    status[BUSY] = 1;
+    while (status[BUSY]) begin
+      register_write(ADDRESS_PILOT, 0);
+      if (host_ack_cycle - host_raise_cycle > longest_pilot) longest_pilot = int'(host_ack_cycle - host_raise_cycle);
+      if (step % 2 == 1) register_read(ADDRESS_DEPOL + (step / 2) % 4, value);
+      if (step % 16 == 15) read_status(status);
+      step++;
+    end
+    hold_mode = -1;
+    note($sformatf("%0d PILOT writes during the refresh, the longest acknowledged after %0d cycles", step, longest_pilot));
+    finish_refresh(CASE_DEPOL, length);
+    send_case_stream(CASE_DEPOL, 3);
+
+    note("a report after DONE does not change the committed set");
+    register_write(ADDRESS_REPORT + 1, 32'h1000_1000);
+    register_write(ADDRESS_PILOT, 0);
     stop_source();
-    send_case_stream(CASE_BASIC, 9);
+    send_case_stream(CASE_DEPOL, 9);
     wait_drained();
     read_all_registers();
   endtask
@@ -571,11 +674,22 @@
       start_reset(MINIMUM_RESET);
       while (rst_n) @(posedge clk);
       // a request raised in the first cycle after reset
-      if (phase % 2 == 0) register_read(ADDRESS_ID, value);
-      else register_write(ADDRESS_ALPHA, random_word());
+      case (phase)
+        0: register_read(ADDRESS_ID, value);
+        1: register_write(ADDRESS_ALPHA, random_word());
+        2: register_write(ADDRESS_SCALE, random_word());
+        3: register_read(ADDRESS_DEPOL + 5, value);
+        4: register_write(ADDRESS_SET, random_word());
+        5: register_write(ADDRESS_PILOT, 1);
+        6: register_write(ADDRESS_CHANNEL + random_below(256), random_word());
+        default: register_read(ADDRESS_STATUS, value);
+      endcase
       if (host_raise_cycle != reset_high_edge) fail("bench fault: the request was not raised in the first cycle after reset");
       wait_cycles(60);
       register_read(ADDRESS_ALPHA, value);
+      register_read(ADDRESS_SCALE, value);
+      register_read(ADDRESS_SET, value);
+      register_read(ADDRESS_DEPOL + 4, value);
       register_read(ADDRESS_VALID, value);
       note($sformatf("reset in beam %0d: s_axis_tready sampled high %0d edges after release, %0d beats sent since, %0d lost at reset edges, %0d discarded in all",
                      phase, ready_delay, source_beats_sent - sent_before, beats_lost_in_reset, beats_discarded));
@@ -615,6 +729,7 @@
   task automatic test_paused_vector();
     int length;
     logic [31:0] status;
+    longint resumed;
     wait_ready();
     refresh_case(CASE_IDENTITY, 5, 0, length);
     note("beams 0 to 3 on set 5, then the source pauses");
@@ -634,8 +749,13 @@
     note("the vector resumes: all eight beats use the first matrix");
     /*verilator unroll_disable*/
     for (int beam = 4; beam < 8; beam++) push_beat(random_symbols(), 5, beam, beam == 7, -1);
+    resumed = cycle;
     wait_drained();
     finish_refresh(CASE_SATURATE, length);
+    if (model_cycles < resumed - refresh_start_cycle - 10) begin
+      fail($sformatf("CYCLES reads %0d, but the refresh waited %0d cycles for the paused vector", model_cycles, resumed - refresh_start_cycle));
+    end
+    note($sformatf("the refresh that met the pause took %0d cycles, %0d of them paused", model_cycles, resumed - refresh_start_cycle));
     clear_status();
     send_case_stream(CASE_SATURATE, 5);
     wait_drained();

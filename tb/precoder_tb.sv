@@ -11,6 +11,7 @@ module precoder_tb;
   localparam int REFRESH_TIMEOUT = 20000;
   localparam int ACK_TIMEOUT = 1000;
   localparam int ERROR_LIMIT = 20;
+  localparam int CASES = 14;
 
   // REGISTER MAP
   localparam int ADDRESS_ID = 'h000;
@@ -151,8 +152,8 @@ module precoder_tb;
     finishing = 1;
     $display("checked %0d result beats in %0d vectors, %0d of them against the model's stream file",
              result_beats_checked, vectors_checked, model_vectors_checked);
-    $display("checked %0d register reads, %0d refreshes, %0d resets, %0d malformed stream beats",
-             reads_checked, refreshes_done, resets_applied, stream_errors_injected);
+    $display("checked %0d register reads, %0d refreshes, %0d resets, %0d malformed stream beats, %0d idle result cycles",
+             reads_checked, refreshes_done, resets_applied, stream_errors_injected, held_checked);
     $display("run %s took %0d cycles", test_name, cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
