@@ -293,6 +293,26 @@ the load of ``m_axis_tdata``                  cycle (table above). The last gath
                                               leaves the port unchanged.
 ============================================= =============================================
 
+The partition's own mutant draw (``signoff run signoff/beam_partition.toml
+--only mutants``) passes, and leaves these survivors. Most are reset terms
+that the minimum reset length hides, because eight cycles of reset with the
+inputs held invalid drain every pipeline stage whether or not the stage's
+reset works. They show only from a random power-up state, which the
+gate-level runs start from.
+
+============================================= =============================================
+Survivor                                      Why the bench does not see it
+============================================= =============================================
+reset term of ``valid_stage``, of the         the stages drain during the 8 reset cycles
+``beat_valid`` qualifier, and of the enables
+of ``u_gate_partial`` and ``u_gate_row``
+scan enable of one clock gate inverted        scan mode only, which the bench holds off
+``address[5]`` of ``u_coeff_o0`` stuck at 0   every word of that macro moves together, so
+                                              reads and writes still agree
+one bit of the rounding's saturation test     that bit of the rounded sum is never set
+                                              without a higher bit also set
+============================================= =============================================
+
 The explanations in the right column are what the bench's results imply;
 they were not confirmed against the RTL. The gate-level runs were not
 repeated for this version of the bench.
