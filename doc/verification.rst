@@ -307,8 +307,9 @@ reset term of ``valid_stage``, of the         the stages drain during the 8 rese
 ``beat_valid`` qualifier, and of the enables
 of ``u_gate_partial`` and ``u_gate_row``
 scan enable of one clock gate inverted        scan mode only, which the bench holds off
-``address[5]`` of ``u_coeff_o0`` stuck at 0   every word of that macro moves together, so
-                                              reads and writes still agree
+``address[5]`` of ``u_coeff_o0`` stuck at 0   two sets that differ only in that address
+                                              bit then share words, and no run refreshes
+                                              and streams two such sets (a gap)
 one bit of the rounding's saturation test     that bit of the rounded sum is never set
                                               without a higher bit also set
 ============================================= =============================================
