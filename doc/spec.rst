@@ -21,17 +21,17 @@ Levels and names
 
 The locked limits and the sign-off configurations use these names.
 
-======================================== ==========================================
-Item                                     Name
-======================================== ==========================================
-top level, module, sign-off configuration ``precoder``
-partition, module, sign-off configuration ``beam_partition``
-partition instances                      ``u_beam0`` to ``u_beam7``, index = output beam
-clock port, SDC clock                    ``clk``, ``core_clk``
-reset                                    ``rst_n``, synchronous, active low
-modes                                    ``func`` (scan_en 0, 888.8 ps), ``shift`` (scan_en 1, 10 ns)
-sizing parameter                         ``COMPLEX_MULTIPLIERS`` of ``beam_partition``, 4 (2 legal)
-======================================== ==========================================
+========================================== ==========================================
+Item                                       Name
+========================================== ==========================================
+top level, module, sign-off configuration  ``precoder``
+partition, module, sign-off configuration  ``beam_partition``
+partition instances                        ``u_beam0`` to ``u_beam7``, index = output beam
+clock port, SDC clock                      ``clk``, ``core_clk``
+reset                                      ``rst_n``, synchronous, active low
+modes                                      ``func`` (scan_en 0, 888.8 ps), ``shift`` (scan_en 1, 10 ns)
+sizing parameter                           ``COMPLEX_MULTIPLIERS`` of ``beam_partition``, 4 (2 legal)
+========================================== ==========================================
 
 Odd beams are east instances. Row 0 is the north row with ``u_beam0`` and
 ``u_beam1``, and row 3 the south row with ``u_beam6`` and ``u_beam7``.
@@ -112,15 +112,15 @@ the final rounding. Outputs are 12-bit I and Q.
 Latency from the handshake of beam 7 to the first output beat, for the north
 row, which is the last to finish:
 
-============================================ ======
-Step                                         Cycles
-============================================ ======
-input port register and page lookup          1
-broadcast, one station per row, south to north 4
-partition R0 to R7                           8
-north gather station and output register     2
-total                                        15
-============================================ ======
+=============================================== ======
+Step                                            Cycles
+=============================================== ======
+input port register and page lookup             1
+broadcast, one station per row, south to north  4
+partition R0 to R7                              8
+north gather station and output register        2
+total                                           15
+=============================================== ======
 
 The limit is 20 cycles, which leaves five cycles for extra spine stations if
 placement needs them. Rows further south finish one cycle per row earlier, so

@@ -15,6 +15,8 @@ engine alone, first RTL  placement   -170.5    -421.9   --        --        --  
 engine alone, reworked   placement   +37.2     0        --        --        --    2,254
 top, first floorplan     placement   -1.2      -4.6     --        --        --    4,849.7
 top, tie cells split     placement   -0.9      -1.9     -9.4      0         --    4,869.6
+partition, die 1.89:1    placement   +132.6    0        --        0         --    2,408.7
+top, REPORT fix          placement   -12.0     -76.3    --        0         --    4,907.4
 ======================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -24,3 +26,4 @@ The records below say what each deciding run showed and what followed.
 * ``03_engine_timing.rst``, the update engine's multiplier and control paths
 * ``04_top_placement.rst``, the top on its floorplan, and the partition views
 * ``05_part_select.rst``, a register write that Yosys read wrongly
+* ``06_clean_build.rst``, both levels placed from a clean checkout

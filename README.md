@@ -22,16 +22,16 @@ column (see `runs/`). Figures that rest on the typical-only, abstract
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition WNS +132.6 ps, top -0.9 ps at placement, ideal clock | runs 02, 04 |
+| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | placed WNS +132.6 ps partition, -12.0 ps top, ideal clock | run 06 |
 | Vectors | one per 8 cycles | 8.0 cycles a vector | bench `test=workload` |
 | Latency | at most 20 cycles | 15 cycles | bench `test=workload` |
 | Refresh | at most 8,000 cycles | 6,239 cycles | bench `test=refresh` |
-| Partition size | planned 24,000 cells, corrected to 18,000 | 17,732 synthesized, 17,317 placed | runs 01, 02 |
-| Top size, own cells | planned 17,000, corrected to 34,000 | 33,982 synthesized, 30,443 placed | runs 01, 04 |
-| Starting utilization | 56% | 55.99% | CI flow |
-| Partition shape | 1.5:1 to 2:1 | 1.89:1 | CI flow |
+| Partition size | planned 24,000 cells, corrected to 18,000 | 17,732 synthesized, 17,497 placed | runs 01, 06 |
+| Top size, own cells | planned 17,000, corrected to 34,000 | 33,982 synthesized, 30,673 placed | runs 01, 06 |
+| Starting utilization | 56% | 55.99% | run 06 |
+| Partition shape | 1.5:1 to 2:1 | 1.89:1 (die 71.280 x 135.000 um) | run 06 |
 | Channels between partitions | at most 10 um | 3.0 um | run 04 |
-| SLVT share | at most 35% a level | 0% partition, 2.1% top, at placement | runs 02, 04 |
+| SLVT share | at most 35% a level | 0% partition, 3.3% top, at placement | run 06 |
 | Insertion delay, skew | 595 ps, 100 ps | not yet measured (no clock tree) | |
 | Hold at FF | 8 ps uncertainty | not yet measured (no clock tree) | |
 | Static IR drop | 1.0% partition, 2.0% top | not yet run | |
