@@ -16,7 +16,7 @@ routing, GDS and the sign-off runs are open work.
 
 ## Targets and results
 
-Figures come from commit `RESULT_COMMIT`, in the runs named in the last
+Figures come from commit `0e09428`, in the runs named in the last
 column (see `runs/`). Figures that rest on the typical-only, abstract
 `fakeram_256x64` model are marked (est.).
 
