@@ -34,7 +34,7 @@ foreach pin [sta::all_registers -clock_pins] {
     set slew_worst $slew
     set slew_pin [get_full_name $pin]
   }
-  if {[[[$pin instance] cell] is_macro]} {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     record [format "macro clock %s: %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   } else {
     lappend arrivals [get_property $pin arrival_max_rise]
@@ -50,7 +50,6 @@ record [format "registers %d: insertion min %.1f, mean %.1f, max %.1f ps, spread
   [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 record [format "mean register arrival (port budgets) %.1f ps" [mean_clock_arrival core_clk]]
 record [format "worst clock-pin slew %.1f ps at %s" $slew_worst $slew_pin]
-tee -file $report -append {report_clock_skew -digits 1}
 
 # TIMING
 # Functional mode with scan_en held low, as sign-off reads it

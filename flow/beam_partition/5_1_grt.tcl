@@ -26,8 +26,10 @@ report_corner_timing {SS FF}
 
 # REPAIR
 # Routed wires replace the placement estimate. Cells that repair moves or adds are routed again.
+# Extraction read fast-corner hold up to 8 ps worse than this estimate on port paths, and flat
+# timing of the top reads another 4 to 6 ps worse, hence the wide hold margin here.
 set setup_margin 10
-set hold_margin 6
+set hold_margin 20
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -4,8 +4,13 @@ source flow/beam_partition/settings.tcl
 read_db [stage_path $design 5_2_route]
 
 # FILL
-# Plain fillers only: decap cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only: decap cells added after routing can break spacing to the wires. Each
+# flavour's gaps take that flavour's fillers.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Fillers join the supply nets

@@ -108,3 +108,80 @@ set port_buffer BUFx2_ASAP7_75t_L
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
+# CLOCK TREE
+# A trunk of large buffers runs up the spine from the clock pin, with a repeater halfway between
+# rows and a tap at the height of each row's partition clock pins. Each tap feeds the next, a
+# driver for each of the row's two partition clock pins, and the heads of the row's register and
+# clock gate trees. The south band hangs on heads at the root. The partitions' own insertion
+# delay comes from their Liberty views.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_partition_buffer BUFx16f_ASAP7_75t_L
+set clock_head_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 12
+set clock_cluster_diameter 25
+
+# Every group of registers (the ungated registers of a head, those behind each clock gate, the
+# port registers of each partition) is brought to the latest group's mean arrival by delay
+# buffers ahead of its head, gate or partition driver.
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+
+# The last buffer of a chain at a leaf drives that leaf's registers, some of them far apart.
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_delay_step 32.0
+set clock_balance_passes 3
+
+# The engine macros' inputs need 50 ps of hold, so their clock leads the registers.
+set macro_clock_pin clk
+set macro_clock_lead 80
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+
+# CORNERS
+# Repair after the tree sees the slow and the fast corner in one session, the partitions by
+# their view of each corner.
+proc read_top_corner_libraries {corners} {
+  global library_dir partition_views partition_master
+  define_corners {*}$corners
+  set groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+  foreach corner $corners {
+    foreach flavour {LVT RVT SLVT} {
+      foreach {group date} $groups {
+        set files [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib*]
+        if {[llength $files] != 1} {
+          error "no single Liberty file for $group $flavour $corner"
+        }
+        read_liberty -corner $corner [lindex $files 0]
+      }
+    }
+    read_liberty -corner $corner $library_dir/fakeram_256x64.lib
+    read_liberty -corner $corner $partition_views/${partition_master}_$corner.lib
+  }
+}
+
+# The platform estimates clock wires at the mean of all layers. The tree runs on M5 and above.
+proc set_clock_wire_estimate {} {
+  set_wire_rc -clock -layer M5
+}
+
+proc report_corner_timing {corners} {
+  foreach corner $corners {
+    puts [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+}
+
+# The partition's insertion delay at a corner: the max clock tree path of its view's clock pin
+proc partition_insertion {corner} {
+  global partition_views partition_master
+  set channel [open $partition_views/${partition_master}_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"\)}
+  if {![regexp $pattern $text -> value]} {
+    error "no max clock tree path in the $corner view"
+  }
+  return $value
+}

@@ -1,0 +1,549 @@
+source flow/common/setup.tcl
+source flow/precoder/settings.tcl
+
+read_db [stage_path $design 3_4_place]
+read_top_libraries SS
+read_top_flow_constraints $design
+set_parasitics_estimate
+set_clock_wire_estimate
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc centre_y {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc new_clock_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_clock_buffer {name master x y input} {
+  global block db dbu
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [new_clock_net ${name}_out]
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# CLOCK SINKS
+# The clock port's net reaches the partitions, the engine macros, the registers and the clock
+# gates. Partitions and macros leave it here; registers and gates are sorted by height into the
+# south band or a row.
+set clock_port [$block findBTerm $clock_pin]
+set clock_net [$clock_port getNet]
+set partition_clocks {}
+set macro_clocks {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq $partition_master} {
+    dict set partition_clocks [$inst getName] $iterm
+  } elseif {[$master isBlock]} {
+    lappend macro_clocks $iterm
+  } else {
+    lappend sinks $iterm
+  }
+}
+foreach iterm [concat [dict values $partition_clocks] $macro_clocks $sinks] {
+  $iterm disconnect
+}
+puts "Clock sinks: [dict size $partition_clocks] partitions, [llength $macro_clocks] macros, [llength $sinks] registers and gates"
+
+# Rows by height, north first, from their partitions. A row's band reaches halfway into the
+# channels on either side; the south band lies below the south row's.
+set rows [llength $partition_rows]
+set row_pins {}
+set row_low {}
+set row_high {}
+foreach pair $partition_rows {
+  set box [[$block findInst [lindex $pair 0]] getBBox]
+  lappend row_low [$box yMin]
+  lappend row_high [$box yMax]
+  lassign [[dict get $partition_clocks [lindex $pair 0]] getAvgXY] found x y
+  lappend row_pins $y
+}
+set channel [expr {[lindex $row_low 0] - [lindex $row_high 1]}]
+set south_edge [expr {[lindex $row_low end] - $channel / 2}]
+
+proc band_of {y} {
+  global south_edge row_low channel rows
+  if {$y < $south_edge} {
+    return south
+  }
+  for {set row 0} {$row < $rows} {incr row} {
+    if {$y >= [lindex $row_low $row] - $channel / 2} {
+      return $row
+    }
+  }
+  return [expr {$rows - 1}]
+}
+
+# Registers and clock gates of each band share one head, so that the tree builder balances the
+# gates' deeper branches against the registers.
+set band_sinks {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set band [band_of [centre_y $inst]]
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
+  set previous [expr {[dict exists $band_sinks $band $kind] ? [dict get $band_sinks $band $kind] : {}}]
+  dict set band_sinks $band $kind [linsert $previous end $iterm]
+}
+foreach band [lsort [dict keys $band_sinks]] {
+  set kinds [dict get $band_sinks $band]
+  puts "Band $band: [llength [expr {[dict exists $kinds registers] ? [dict get $kinds registers] : {}}]] registers,\
+    [llength [expr {[dict exists $kinds gates] ? [dict get $kinds gates] : {}}]] clock gates"
+}
+
+# A head at the middle of the band's sinks, on the spine
+proc add_head {band feed} {
+  global band_sinks heads spine_x clock_head_buffer
+  if {![dict exists $band_sinks $band]} {
+    return
+  }
+  set iterms [concat {*}[dict values [dict get $band_sinks $band]]]
+  set total 0
+  foreach iterm $iterms {
+    incr total [centre_y [$iterm getInst]]
+  }
+  set head [new_clock_buffer clkbuf_registers_$band $clock_head_buffer $spine_x \
+    [microns [expr {$total / [llength $iterms]}]] $feed]
+  foreach iterm $iterms {
+    $iterm connect [[$head findITerm Y] getNet]
+  }
+  dict set heads registers_$band $head
+}
+
+# TRUNK
+# Root at the clock pin, then a repeater and a tap for each row, south row first. The trunk
+# nets get double width and spacing.
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set spine_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set core_y [microns [[$block getCoreArea] yMin]]
+set root [new_clock_buffer clkbuf_root $clock_root_buffer $spine_x [expr {$core_y + 1.0}] $clock_net]
+set feed [[$root findITerm Y] getNet]
+set trunk_nets [list $feed]
+set heads {}
+add_head south $feed
+
+set previous_y [expr {$core_y + 1.0}]
+for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
+  set y [microns [lindex $row_pins $row]]
+  set repeater [new_clock_buffer clkbuf_trunk_${row}_repeater $clock_trunk_buffer $spine_x \
+    [expr {($previous_y + $y) / 2}] $feed]
+  set tap [new_clock_buffer clkbuf_trunk_$row $clock_trunk_buffer $spine_x $y \
+    [[$repeater findITerm Y] getNet]]
+  set feed [[$tap findITerm Y] getNet]
+  lappend trunk_nets [[$repeater findITerm Y] getNet] $feed
+  set previous_y $y
+
+  # One driver for each partition clock pin, beside it in the spine
+  foreach name [lindex $partition_rows $row] side {-1 1} {
+    set driver [new_clock_buffer clkbuf_partition_$name $clock_partition_buffer \
+      [expr {$spine_x + $side * 2.0}] $y $feed]
+    [dict get $partition_clocks $name] connect [[$driver findITerm Y] getNet]
+    dict set heads partition_$name $driver
+  }
+  add_head $row $feed
+}
+
+set trunk_rule [create_ndr -name clock_trunk -spacing *2 -width *2]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# GROUPS
+# Registers behind each clock gate, found before the tree buffers them
+proc gated_registers {inst} {
+  set registers {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    set load_inst [$load getInst]
+    if {[$load getIoType] ne "INPUT" || $load_inst eq $inst} {
+      continue
+    }
+    if {[string match ICG* [[$load_inst getMaster] getName]]} {
+      lappend registers {*}[gated_registers $load_inst]
+    } else {
+      lappend registers [$load_inst getName]
+    }
+  }
+  return $registers
+}
+
+# Each group is {input pin, registers}: a head's or a partition driver's input.
+set groups {}
+set gated_nets {}
+dict for {name head} $heads {
+  set registers {}
+  foreach iterm [[[$head findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $head || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gated_nets [[$inst findITerm GCLK] getNet]
+      lappend registers {*}[gated_registers $inst]
+    } else {
+      lappend registers [$inst getName]
+    }
+  }
+  dict set groups $name [list [$head findITerm A] $registers]
+}
+
+# TREES
+# The tree builder works below the heads and the clock gates only, so the trunk stays as built.
+set tree_nets [lmap name [dict keys $heads] {
+  expr {[string match partition_* $name] ? [continue] : [[[[dict get $heads $name] findITerm Y] getNet] getName]}
+}]
+lappend tree_nets {*}[lmap net $gated_nets {$net getName}]
+repair_clock_inverters
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -root_buf $clock_head_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels \
+  -repair_clock_nets
+
+# BALANCE
+# A partition's port registers see its clock pin's arrival plus its own insertion delay.
+set insertion_ss [partition_insertion SS]
+puts "Partition insertion delay at SS: $insertion_ss ps"
+set_propagated_clock [all_clocks]
+
+proc group_arrival {name} {
+  global groups insertion_ss
+  lassign [dict get $groups $name] input registers
+  if {[string match partition_* $name]} {
+    set driver [$input getInst]
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        return [expr {[get_property $pin arrival_max_rise] + $insertion_ss}]
+      }
+    }
+  }
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [get_property [get_pins $register/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+proc group_arrivals {} {
+  global groups
+  set arrivals {}
+  foreach name [dict keys $groups] {
+    dict set arrivals $name [group_arrival $name]
+  }
+  return $arrivals
+}
+
+proc report_arrivals {arrivals} {
+  global groups
+  set all {}
+  dict for {name group} $groups {
+    foreach register [lindex $group 1] {
+      lappend all [get_property [get_pins $register/CLK] arrival_max_rise]
+    }
+  }
+  puts [format "  %d registers, arrival from %.1f to %.1f ps" [llength $all] \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  set values [dict values $arrivals]
+  puts [format "  %d groups, mean arrival from %.1f to %.1f ps" [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  foreach name [lsort [dict keys $arrivals]] {
+    if {![string match gate_* $name]} {
+      puts [format "  %-24s %6.1f ps" $name [dict get $arrivals $name]]
+    }
+  }
+  set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0 9]
+  foreach {name arrival} $latest {
+    if {[string match gate_* $name]} {
+      puts [format "  %-24s %6.1f ps" $name $arrival]
+    }
+  }
+}
+
+# Delay buffers go ahead of the group's input pin, beside it. The step is the mean delay that
+# one buffer gave in the pass before.
+set delay_count 0
+set delay_step $clock_delay_step
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals [group_arrivals]
+  if {$pass > 0} {
+    set total 0.0
+    set count 0
+    dict for {name buffers} $added {
+      if {$buffers > 0} {
+        set total [expr {$total + ([dict get $arrivals $name] - [dict get $before $name]) / $buffers}]
+        incr count
+      }
+    }
+    if {$count} {
+      set delay_step [expr {$total / $count}]
+    }
+  }
+  if {$pass == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  puts [format "Pass %d: target %.1f ps, step %.1f ps" $pass $target $delay_step]
+  report_arrivals $arrivals
+
+  set before $arrivals
+  set added {}
+  set moved 0
+  dict for {name group} $groups {
+    set input [lindex $group 0]
+    set buffers [expr {int(floor(($target - [dict get $arrivals $name]) / $delay_step + 0.5))}]
+    dict set added $name $buffers
+    lassign [$input getAvgXY] found x y
+    for {set index 0} {$index < $buffers} {incr index} {
+      set feed [$input getNet]
+      $input disconnect
+      set delay [new_clock_buffer clkbuf_delay_$delay_count $clock_delay_buffer \
+        [microns $x] [microns $y] $feed]
+      $input connect [[$delay findITerm Y] getNet]
+      incr delay_count
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+estimate_parasitics -placement
+set arrivals [group_arrivals]
+puts "Groups balanced with $delay_count delay buffers"
+report_arrivals $arrivals
+
+# LEAVES
+# The tree builder balances each net apart, so the branches behind clock gates and the far
+# clusters of a group still spread. Each leaf driver of registers is brought to the latest
+# leaf's mean arrival in the same way, ahead of its input.
+proc leaf_arrivals {} {
+  global groups
+  set leaves {}
+  dict for {name group} $groups {
+    foreach register [lindex $group 1] {
+      set driver [net_driver [[[[ord::get_db_block] findInst $register] findITerm CLK] getNet]]
+      dict lappend leaves [[$driver getInst] getName] [get_property [get_pins $register/CLK] arrival_max_rise]
+    }
+  }
+  set means {}
+  dict for {driver values} $leaves {
+    dict set means $driver [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+set leaf_count 0
+for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+  estimate_parasitics -placement
+  set means [leaf_arrivals]
+  if {$pass == 0} {
+    set leaf_target [tcl::mathfunc::max {*}[dict values $means] {*}[dict values [group_arrivals]]]
+  }
+  set values [lsort -real [dict values $means]]
+  puts [format "Leaf pass %d: %d leaves, mean arrival from %.1f to %.1f ps, target %.1f ps" $pass \
+    [llength $values] [lindex $values 0] [lindex $values end] $leaf_target]
+  set moved 0
+  # A first buffer that drives registers adds more than a step, so the first pass stops half a
+  # step short and the later ones fill in.
+  set slack [expr {$pass == 0 ? 0.0 : 0.5}]
+  dict for {driver mean} $means {
+    set buffers [expr {int(floor(($leaf_target - $mean) / $delay_step + $slack))}]
+    if {$buffers <= 0} {
+      continue
+    }
+
+    # The chain hangs on the driver's output and takes over its registers only, so that other
+    # branches on the same net keep their arrival.
+    set inst [$block findInst $driver]
+    set output [lindex [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+    }] 0]
+    set net [$output getNet]
+    set registers [lmap iterm [$net getITerms] {
+      set load [$iterm getInst]
+      expr {$load ne $inst && [$iterm getIoType] eq "INPUT" && [string match SDFH* [[$load getMaster] getName]] ? $iterm : [continue]}
+    }]
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [microns [expr {$x / [llength $registers]}]]
+    set y [microns [expr {$y / [llength $registers]}]]
+    set feed $net
+    for {set index 0} {$index < $buffers} {incr index} {
+      set master [expr {$index == $buffers - 1 ? $clock_leaf_buffer : $clock_delay_buffer}]
+      set delay [new_clock_buffer clkbuf_delay_$delay_count $master $x $y $feed]
+      set feed [[$delay findITerm Y] getNet]
+      incr delay_count
+      incr leaf_count
+      incr moved
+    }
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+  }
+  if {!$moved} {
+    break
+  }
+}
+
+# Partitions follow the leaves' target.
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  dict for {name group} $groups {
+    if {![string match partition_* $name]} {
+      continue
+    }
+    set input [lindex $group 0]
+    set buffers [expr {int(floor(($leaf_target - [group_arrival $name]) / $delay_step + 0.5))}]
+    lassign [$input getAvgXY] found x y
+    for {set index 0} {$index < $buffers} {incr index} {
+      set feed [$input getNet]
+      $input disconnect
+      set delay [new_clock_buffer clkbuf_delay_$delay_count $clock_delay_buffer \
+        [microns $x] [microns $y] $feed]
+      $input connect [[$delay findITerm Y] getNet]
+      incr delay_count
+    }
+  }
+}
+
+estimate_parasitics -placement
+set arrivals [group_arrivals]
+puts "Balanced with $delay_count delay buffers, $leaf_count of them at leaves"
+report_arrivals $arrivals
+set register_target $leaf_target
+
+# MACROS ON THE REGISTER TREE
+# Each engine macro's clock comes off the south band's ungated tree, from the net whose driver
+# is nearest in time to the macro's target less the two buffers that it adds. A buffer stands
+# beside that driver and another beside the macro, so the tree sees a small load and the pin
+# a sharp edge.
+proc under_clock_gate {net} {
+  while {[set driver [net_driver $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set macro_target [expr {$register_target - $macro_clock_lead}]
+set buffer_master [$db findMaster $macro_clock_buffer]
+set index 0
+foreach macro_clock $macro_clocks {
+  set macro [$macro_clock getInst]
+  lassign [$macro_clock getAvgXY] found pin_x pin_y
+  set macro_box [$macro getBBox]
+  set side [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
+  set pin_buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_${index}_pin]
+  set pin_net [new_clock_net clknet_macro_${index}_pin]
+  [$pin_buffer findITerm Y] connect $pin_net
+  $macro_clock connect $pin_net
+  $pin_buffer setLocation [expr {$pin_x + $side * round(($macro_halo_x + 1.0) * $dbu)}] $pin_y
+  $pin_buffer setPlacementStatus PLACED
+  set branch_buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_${index}_branch]
+  set branch_net [new_clock_net clknet_macro_${index}_branch]
+  [$branch_buffer findITerm Y] connect $branch_net
+  [$pin_buffer findITerm A] connect $branch_net
+  $branch_buffer setPlacementStatus PLACED
+
+  # The ten nets whose drivers come nearest, counting 100 ps for the two buffers and the wire
+  # to the macro, are tried.
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clknet_macro_* [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [under_clock_gate $net]} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {![string match *clkbuf* [$driver_inst getName]] || [band_of [centre_y $driver_inst]] ne "south"} {
+      continue
+    }
+    set arrival [get_property [get_pins [$driver_inst getName]/Y] arrival_max_rise]
+    lappend candidates [list $net [expr {abs($arrival + 100.0 - $macro_target)}]]
+  }
+  set pin [get_pins [$macro getName]/$macro_clock_pin]
+  set best ""
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 9] {
+    set net [lindex $candidate 0]
+    $branch_buffer setLocation {*}[[[net_driver $net] getInst] getLocation]
+    [$branch_buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([get_property $pin arrival_max_rise] - $macro_target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $branch_buffer setLocation {*}[[[net_driver $best] getInst] getLocation]
+  [$branch_buffer findITerm A] connect $best
+  incr index
+}
+estimate_parasitics -placement
+foreach macro_clock $macro_clocks {
+  set pin [get_pins [[$macro_clock getInst] getName]/$macro_clock_pin]
+  puts [format "%s clock arrival %.1f ps, target %.1f ps" [[$macro_clock getInst] getName] \
+    [get_property $pin arrival_max_rise] $macro_target]
+}
+
+# LEGALISATION
+detailed_placement
+check_placement -verbose
+
+# New buffers join the supply nets
+global_connect
+
+# REPORT
+estimate_parasitics -placement
+puts "Group arrivals, legalised"
+report_arrivals [group_arrivals]
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+write_db [stage_path $design 4_1_cts]

@@ -1,0 +1,50 @@
+source flow/common/setup.tcl
+source flow/precoder/settings.tcl
+
+read_db [stage_path $design 4_3_hold]
+read_top_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_top_flow_constraints $design
+
+# Sign-off holds scan_en in every mode (see the repair stage)
+set_false_path -from [get_ports scan_en]
+
+set_parasitics_estimate
+set_flow_dont_use
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Signals on M2 to M7, clocks from M4. M8 and M9 carry power only.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file build/$design/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+puts "Global route, before repair"
+report_corner_timing {SS FF}
+write_db build/$design/5_1_grt_unrepaired.odb
+
+# REPAIR
+# Routed wires replace the placement estimate. Cells that repair moves or adds are routed again.
+# Effort bounded as after the tree
+set setup_margin 10
+set hold_margin 6
+set setup_iterations 1500
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $setup_iterations
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$design/reports/congestion_repair.rpt
+check_placement -verbose
+
+# New buffers join the supply nets
+global_connect
+
+estimate_parasitics -global_routing
+puts "Global route, after repair"
+report_corner_timing {SS FF}
+
+write_db [stage_path $design 5_1_grt]

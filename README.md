@@ -22,7 +22,7 @@ column (see `runs/`). Figures that rest on the typical-only, abstract
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | placed WNS +132.6 ps partition, -12.0 ps top, ideal clock | run 06 |
+| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | placed WNS +132.6 ps partition, -12.0 ps top, ideal clock (est.) | run 06 |
 | Vectors | one per 8 cycles | 8.0 cycles a vector | bench `test=workload` |
 | Latency | at most 20 cycles | 15 cycles | bench `test=workload` |
 | Refresh | at most 8,000 cycles | 6,239 cycles | bench `test=refresh` |
