@@ -11,8 +11,11 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_placed.png" alt="placed top level" height="480">
 <img src="doc/images/beam_partition_placed.png" alt="placed partition" height="240">
 
-The design is **not signed off**. Both levels are placed. The clock trees,
-routing, GDS and the sign-off runs are open work.
+The design is **not signed off**. Both levels are placed from a clean
+checkout. The partition has been routed to GDS once and has passed every
+sign-off check but the figure record, on a build whose outline predates the
+current floorplan settings. The top's clock tree, routing, GDS, flat timing
+and sign-off are open work.
 
 ## Targets and results
 
@@ -32,12 +35,13 @@ column (see `runs/`). Figures that rest on the typical-only, abstract
 | Partition shape | 1.5:1 to 2:1 | 1.89:1 (die 71.280 x 135.000 um) | run 06 |
 | Channels between partitions | at most 10 um | 3.0 um | run 04 |
 | SLVT share | at most 35% a level | 0% partition, 3.3% top, at placement | run 06 |
-| Insertion delay, skew | 595 ps, 100 ps | not yet measured (no clock tree) | |
-| Hold at FF | 8 ps uncertainty | not yet measured (no clock tree) | |
-| Static IR drop | 1.0% partition, 2.0% top | not yet run | |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | partition alone 204 ps, 31 ps; top not built | run 07 |
+| Hold at FF | 8 ps uncertainty | partition +12.6 ps; top not built | run 07 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.49% (est.); top not run | run 07 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.7% branches (top) | CI |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (top) | CI |
-| DRC, LVS, flat timing | clean | not yet run | |
+| DRC, LVS | clean | partition 0 and clean; top not run | run 07 |
+| Flat timing, port table | all ports, eight contexts | not yet run | |
 
 ## Layout of the repository
 
