@@ -45,5 +45,49 @@ power on the workload            --            31.1 mW (est.)
 ================================ ============= =============
 
 Every check of the second run passed except ``record``, which needs its row in
-``runs/signoff.csv``. The power and the macro paths rest on the macro's
-typical-only model and are estimates.
+``runs/signoff.csv``. A third run with ``--record`` wrote that row and gave
+SIGNOFF PASS for ``beam_partition`` on this database:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    6 of 6 items passed, 21 s
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  design       14 of 14 items passed, 28 s
+   PASS  lvs          7 of 7 items passed, 58 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  crossings    2 of 2 items passed, 94 s
+   PASS  parasitics   3 of 3 items passed, 128 s
+   PASS  slack        36 of 36 items passed, 128 s
+   PASS  electrical   13 of 13 items passed, 128 s
+   PASS  corners      11 of 11 items passed, 128 s
+   PASS  grid         7 of 7 items passed, 134 s
+   PASS  routing      6 of 6 items passed, 163 s
+   PASS  placement    4 of 4 items passed, 194 s
+   PASS  clocks       10 of 10 items passed, 229 s
+   PASS  exceptions   3 of 3 items passed, 229 s
+   PASS  constrained  19 of 19 items passed, 229 s
+   PASS  sdc          20 of 20 items passed, 229 s
+   PASS  macros       7 of 7 items passed, 277 s
+   PASS  coverage     3 of 3 items passed, 313 s
+   PASS  bench        14 of 14 items passed, 320 s
+   PASS  power        3 of 3 items passed, 353 s
+   PASS  ir           2 of 2 items passed, 428 s
+   PASS  rtl          6 of 6 items passed, 433 s
+   PASS  gatesim      22 of 22 items passed, 505 s
+   PASS  drc          3 of 3 items passed, 586 s
+   PASS  mutants      2 of 2 items passed, 621 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS beam_partition: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+The power and the macro paths rest on the macro's typical-only model and are
+estimates. The pass holds for this database only: a clean build of the
+committed scripts gives the 1.9:1 outline of run 06, which has not been
+routed yet.

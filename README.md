@@ -12,9 +12,9 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/beam_partition_placed.png" alt="placed partition" height="240">
 
 The design is **not signed off**. Both levels are placed from a clean
-checkout. The partition has been routed to GDS once and has passed every
-sign-off check but the figure record, on a build whose outline predates the
-current floorplan settings. The top's clock tree, routing, GDS, flat timing
+checkout. The partition has been routed to GDS once and gave SIGNOFF PASS
+(run 07), on a build whose outline predates the current floorplan settings,
+so it must be routed and signed off again on the committed scripts. The top's clock tree, routing, GDS, flat timing
 and sign-off are open work.
 
 ## Targets and results
