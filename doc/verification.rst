@@ -129,13 +129,17 @@ Run                        What it does and checks                        Covers
                            that start during a refresh of their set may
                            use either set. Prints the three figures.
 ``test=refresh``           identity, then basic into set 9 under a        DR6 saturation, DR8,
-                           full-rate stream of set 9, identity and        engine arithmetic
-                           saturate into set 9 again without a stream,
-                           saturate into set 3, depol, and after a reset
-                           near_floor followed by 256 random vectors on
-                           its set. Then all sets together. STATUS,
-                           ``reg_irq``, CYCLES, ACTIVE, VALID and SET
-                           after each refresh.
+                           full-rate stream of set 9, identity and        engine arithmetic,
+                           saturate into set 9 again without a stream,    set bits of the
+                           saturate into set 3, depol. After a reset,     coefficient address
+                           identity, basic and saturate into sets 23,
+                           20, 18, 30 and 6, one bit of the set number
+                           away from set 22 each, then near_floor into
+                           set 22. The six case streams, random vectors
+                           alternating between set 22 and each of the
+                           five, 256 random vectors on set 22, then all
+                           sets together. STATUS, ``reg_irq``, CYCLES,
+                           ACTIVE, VALID and SET after each refresh.
 ``test=errors``            identity on set 7, then singular_pivot,        DR6, refusals,
                            overflow, overflow_row, overflow_pass and      ERR_UNLOADED, every
                            overflow_det on set 7 (no commit, error bit,   range check
@@ -202,6 +206,14 @@ Run                        What it does and checks                        Covers
                            random point.
 ========================== ============================================== ======================
 
+The six sets after the reset in ``test=refresh`` are each refreshed once,
+so all of them are written to the same page, and each bit of the set number
+separates set 22 from exactly one of the five others. A coefficient address
+that loses or forces one set bit makes set 22 and that neighbour share words.
+The set written first then reads the other's coefficients, and its stream
+fails. near_floor differs from identity, basic and saturate in every
+coefficient word, so any shared word shows.
+
 DR4 is covered by the gate-level runs of the sign-off command, which start
 from random and all-ones states and repeat every run above. DR9 and DR10 are
 not bench matters.
@@ -211,14 +223,14 @@ Results
 
 We ran the bench on the RTL with
 ``signoff run signoff/precoder.toml --only design,bench,coverage,mutants``.
-Every run passes, and the eleven runs together simulate in 2.2 seconds on one
+Every run passes, and the eleven runs together simulate in 2.8 seconds on one
 core.
 
 ======================== ======== ============ ============== ===========
 Run                      Cycles   Result beats Register reads Idle cycles
 ======================== ======== ============ ============== ===========
 ``test=workload``        38,582   38,504       276            70
-``test=refresh``         66,407   12,312       544            54,078
+``test=refresh``         112,050  13,272       952            98,761
 ``test=errors``          59,895   7,600        676            52,269
 ``test=registers``       30,004   144          1,767          29,852
 ``test=during_refresh``  28,704   19,456       1,423          9,240
@@ -294,7 +306,10 @@ the load of ``m_axis_tdata``                  cycle (table above). The last gath
 ============================================= =============================================
 
 The partition's own mutant draw (``signoff run signoff/beam_partition.toml
---only mutants``) passes, and leaves these survivors. Most are reset terms
+--only mutants``) passes. It catches ``address[5]`` of ``u_coeff_o0`` stuck
+at 0 in ``test=refresh``, where the first vector of set 30, which was refreshed
+before set 22 and is one bit (bit 3) away from it, gives wrong results. It
+leaves these survivors. Most are reset terms
 that the minimum reset length hides, because eight cycles of reset with the
 inputs held invalid drain every pipeline stage whether or not the stage's
 reset works. They show only from a random power-up state, which the
@@ -307,9 +322,6 @@ reset term of ``valid_stage``, of the         the stages drain during the 8 rese
 ``beat_valid`` qualifier, and of the enables
 of ``u_gate_partial`` and ``u_gate_row``
 scan enable of one clock gate inverted        scan mode only, which the bench holds off
-``address[5]`` of ``u_coeff_o0`` stuck at 0   two sets that differ only in that address
-                                              bit then share words, and no run refreshes
-                                              and streams two such sets (a gap)
 one bit of the rounding's saturation test     that bit of the rounded sum is never set
                                               without a higher bit also set
 ============================================= =============================================

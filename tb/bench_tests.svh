@@ -139,6 +139,8 @@
   // REFRESH CASES
   task automatic test_refresh();
     int length;
+    // near_floor has reports, so the neighbours take cases without reports
+    int neighbour_cases [5] = '{CASE_IDENTITY, CASE_BASIC, CASE_SATURATE, CASE_BASIC, CASE_IDENTITY};
     wait_ready();
     note("identity, basic (refresh before any report) and saturate, then depol with its reports");
     refresh_case(CASE_IDENTITY, 0, 0, length);
@@ -160,16 +162,34 @@
     refresh_case(CASE_DEPOL, 31, 1, length);
     send_case_stream(CASE_DEPOL, 31);
     wait_drained();
-    note("reset, then near_floor, whose pivots and D(k) are just above the determinant floor");
+    note("reset, then the five sets one bit away from set 22, then near_floor into set 22");
     reset_block(MINIMUM_RESET);
+    // Each of the six sets is refreshed once after the reset, so all of them are written
+    // to the same page. A set bit lost in a coefficient address then makes set 22 and
+    // one neighbour share words, and the set written first reads the other's coefficients.
+    /*verilator unroll_disable*/
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      refresh_case(neighbour_cases[bit_index], 22 ^ (1 << bit_index), 1, length);
+    end
     refresh_case(CASE_NEAR_FLOOR, 22, 1, length);
+    note("case streams of the six sets, then random vectors alternating between set 22 and each neighbour");
     send_case_stream(CASE_NEAR_FLOOR, 22);
+    /*verilator unroll_disable*/
+    for (int bit_index = 0; bit_index < 5; bit_index++) send_case_stream(neighbour_cases[bit_index], 22 ^ (1 << bit_index));
+    /*verilator unroll_disable*/
+    for (int v = 0; v < 40; v++) push_random_vector(v % 2 == 0 ? 22 : 22 ^ (1 << (v / 2 % 5)));
+    wait_drained();
+    read_all_registers();
     // a coefficient one LSB off moves an output field in about one vector in thirty
     /*verilator unroll_disable*/
     for (int v = 0; v < 256; v++) push_random_vector(22);
     wait_drained();
     note("all sets at once, with unrefreshed sets");
     source_sets.push_back(22);
+    source_sets.push_back(23);
+    source_sets.push_back(20);
+    source_sets.push_back(18);
+    source_sets.push_back(6);
     source_sets.push_back(0);
     source_sets.push_back(9);
     source_sets.push_back(3);
