@@ -13,6 +13,7 @@ module depol_tracker (
 
   input  logic         read_request,    // a DEPOL read needs read_data next
   input  logic [4:0]   read_index,      // 4 * beam + element
+  input  logic [7:0]   read_hot,        // one-hot of read_index[4:2], registered with it
   output logic [31:0]  read_data,       // one cycle after read_index
   output logic [7:0]   beam_valid,
 
@@ -58,6 +59,7 @@ module depol_tracker (
   logic [1:0] count;                    // element read in stage 1
   logic [1:0] write_element;
   logic [2:0] update_beam;
+  logic [7:0] update_hot;               // one-hot of update_beam
   logic [2:0] update_shift;
   logic       first_report;
 
@@ -90,10 +92,12 @@ module depol_tracker (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       update_beam  <= 3'd0;
+      update_hot   <= 8'd1;
       update_shift <= 3'd0;
       first_report <= 1'b0;
     end else if (pilot_valid) begin
       update_beam  <= pilot_beam;
+      update_hot   <= 8'd1 << pilot_beam;
       update_shift <= beam_valid[pilot_beam] ? shift : 3'd0;
       first_report <= !beam_valid[pilot_beam];
     end
@@ -141,28 +145,27 @@ module depol_tracker (
   // waits in its PILOT state while a report is applied. The copy takes the
   // multiplexer only in a cycle that neither of them needs.
   logic               grant_now;
-  logic [2:0]         select_beam;
+  logic [7:0]         depol_hot;
+  logic [7:0]         beam_hot;
   logic [ELEMENT-1:0] beam_state [4];
   logic [127:0]       beam_rounded;
   logic [ELEMENT-1:0] selected;
 
-  always_comb begin
-    if (grant_now) begin
-      select_beam = depol_beam;
-    end else if (reading) begin
-      select_beam = update_beam;
-    end else begin
-      select_beam = read_index[4:2];
-    end
-  end
-
+  // The select is one-hot, and the update's and the register read's are
+  // registered as one-hot, so that no decoder stands between the register
+  // address and the multiplexer (the top's worst path after placement).
   // One-hot AND-OR rather than a multiplexer tree, because it maps onto
   // complex gates with about half the cells.
-  logic [7:0] beam_hot;
+  assign depol_hot = 8'd1 << depol_beam;
 
   always_comb begin
-    beam_hot = 8'd0;
-    beam_hot[select_beam] = 1'b1;
+    if (grant_now) begin
+      beam_hot = depol_hot;
+    end else if (reading) begin
+      beam_hot = update_hot;
+    end else begin
+      beam_hot = read_hot;
+    end
   end
 
   for (genvar position = 0; position < 4; position++) begin : g_position

@@ -29,7 +29,11 @@ module precoder #(
   output logic [7:0]  scan_out
 );
 
-  // Chains are stitched by the flow
+  // Top chain k enters u_beam(k) at scan_in[k] and runs through its four
+  // chains in turn. The flow joins the end of the fourth, through a lockup
+  // latch, to the top's own flops of chain k, and those to scan_out[k].
+  logic [3:0] beam_scan [8];
+
   assign scan_out = 8'd0;
 
   // RESET
@@ -389,8 +393,8 @@ module precoder #(
     .res_valid     (beam0_valid),
     .res_data      (beam0_data),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:0]),
-    .scan_out      ()
+    .scan_in       ({beam_scan[0][2:0], scan_in[0]}),
+    .scan_out      (beam_scan[0])
   );
 
   beam_partition u_beam1 (
@@ -408,8 +412,8 @@ module precoder #(
     .res_valid     (beam1_valid),
     .res_data      (beam1_data),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
-    .scan_out      ()
+    .scan_in       ({beam_scan[1][2:0], scan_in[1]}),
+    .scan_out      (beam_scan[1])
   );
 
   beam_partition u_beam2 (
@@ -427,8 +431,8 @@ module precoder #(
     .res_valid     (beam2_valid),
     .res_data      (beam2_data),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:0]),
-    .scan_out      ()
+    .scan_in       ({beam_scan[2][2:0], scan_in[2]}),
+    .scan_out      (beam_scan[2])
   );
 
   beam_partition u_beam3 (
@@ -446,8 +450,8 @@ module precoder #(
     .res_valid     (beam3_valid),
     .res_data      (beam3_data),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
-    .scan_out      ()
+    .scan_in       ({beam_scan[3][2:0], scan_in[3]}),
+    .scan_out      (beam_scan[3])
   );
 
   beam_partition u_beam4 (
@@ -465,8 +469,8 @@ module precoder #(
     .res_valid     (beam4_valid),
     .res_data      (beam4_data),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:0]),
-    .scan_out      ()
+    .scan_in       ({beam_scan[4][2:0], scan_in[4]}),
+    .scan_out      (beam_scan[4])
   );
 
   beam_partition u_beam5 (
@@ -484,8 +488,8 @@ module precoder #(
     .res_valid     (beam5_valid),
     .res_data      (beam5_data),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
-    .scan_out      ()
+    .scan_in       ({beam_scan[5][2:0], scan_in[5]}),
+    .scan_out      (beam_scan[5])
   );
 
   beam_partition u_beam6 (
@@ -503,8 +507,8 @@ module precoder #(
     .res_valid     (beam6_valid),
     .res_data      (beam6_data),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[3:0]),
-    .scan_out      ()
+    .scan_in       ({beam_scan[6][2:0], scan_in[6]}),
+    .scan_out      (beam_scan[6])
   );
 
   beam_partition u_beam7 (
@@ -522,8 +526,8 @@ module precoder #(
     .res_valid     (beam7_valid),
     .res_data      (beam7_data),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
-    .scan_out      ()
+    .scan_in       ({beam_scan[7][2:0], scan_in[7]}),
+    .scan_out      (beam_scan[7])
   );
 
   // OUTPUT STAGE
@@ -565,6 +569,7 @@ module precoder #(
   logic         pilot_done;
   logic         depol_read;
   logic [4:0]   depol_index;
+  logic [7:0]   depol_hot;
   logic [31:0]  depol_rdata;
   logic [7:0]   depol_valid;
 
@@ -604,6 +609,7 @@ module precoder #(
     .pilot_done     (pilot_done),
     .depol_read     (depol_read),
     .depol_index    (depol_index),
+    .depol_hot      (depol_hot),
     .depol_rdata    (depol_rdata),
     .depol_valid    (depol_valid)
   );
@@ -627,6 +633,7 @@ module precoder #(
     .report        (report),
     .read_request  (depol_read),
     .read_index    (depol_index),
+    .read_hot      (depol_hot),
     .read_data     (depol_rdata),
     .beam_valid    (depol_valid),
     .depol_request (depol_request),

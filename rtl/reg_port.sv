@@ -40,6 +40,7 @@ module reg_port (
   input  logic         pilot_done,
   output logic         depol_read,      // depol_index is sampled this cycle
   output logic [4:0]   depol_index,
+  output logic [7:0]   depol_hot,       // one-hot of depol_index[4:2]
   input  logic [31:0]  depol_rdata,     // one cycle after depol_index
   input  logic [7:0]   depol_valid
 );
@@ -51,6 +52,7 @@ module reg_port (
   logic        request;
   logic        write;
   logic [9:0]  address;
+  logic [7:0]  address_beam_hot;        // one-hot of address[4:2]
   logic [31:0] wdata;
 
   always_ff @(posedge clk) begin
@@ -65,6 +67,7 @@ module reg_port (
   always_ff @(posedge clk) begin
     write   <= reg_we;
     address <= reg_addr;
+    address_beam_hot <= 8'd1 << reg_addr[4:2];
     wdata   <= reg_wdata;
   end
 
@@ -160,6 +163,7 @@ module reg_port (
   assign pilot_beam      = wdata[2:0];
   assign depol_read      = (state == IDLE) & request & (address[9:5] == 5'h01);
   assign depol_index     = address[4:0];
+  assign depol_hot       = address_beam_hot;
 
   logic acknowledge;
 
