@@ -199,8 +199,10 @@ module engine_multiplier (
   logic [WIDTH-1:0] imag_saved [2];
 
   always_ff @(posedge clk) begin
-    real_saved <= real_rows;
-    imag_saved <= imag_rows;
+    real_saved[0] <= real_rows[0];
+    real_saved[1] <= real_rows[1];
+    imag_saved[0] <= imag_rows[0];
+    imag_saved[1] <= imag_rows[1];
   end
 
   // FINAL ADDERS

@@ -655,18 +655,29 @@ module update_engine (
   logic     landing_to_word;
   detail_t  landing_detail;
 
-  assign product_negate = control_stage[1].negate;
-  assign accumulate_first = control_stage[LATENCY].first;
-  assign accumulate_base = control_stage[LATENCY].base;
-  assign accumulate_to_q = control_stage[LATENCY].to_q;
-  assign accumulate_rounding = detail_stage[LATENCY].rounding;
-  assign landing_to_p = control_stage[LAND].to_p;
-  assign landing_to_det = control_stage[LAND].to_det;
-  assign landing_to_w = control_stage[LAND].to_w;
-  assign landing_to_ring = control_stage[LAND].to_ring;
-  assign landing_to_write = control_stage[LAND].to_write;
-  assign landing_to_hold = control_stage[LAND].to_hold;
-  assign landing_to_word = control_stage[LAND].to_word;
+  control_t control_first;
+  control_t control_accumulate;
+  control_t control_landing;
+  detail_t  detail_accumulate;
+
+  // Whole elements first, because Icarus cannot select a field of an array element
+  assign control_first = control_stage[1];
+  assign control_accumulate = control_stage[LATENCY];
+  assign control_landing = control_stage[LAND];
+  assign detail_accumulate = detail_stage[LATENCY];
+
+  assign product_negate = control_first.negate;
+  assign accumulate_first = control_accumulate.first;
+  assign accumulate_base = control_accumulate.base;
+  assign accumulate_to_q = control_accumulate.to_q;
+  assign accumulate_rounding = detail_accumulate.rounding;
+  assign landing_to_p = control_landing.to_p;
+  assign landing_to_det = control_landing.to_det;
+  assign landing_to_w = control_landing.to_w;
+  assign landing_to_ring = control_landing.to_ring;
+  assign landing_to_write = control_landing.to_write;
+  assign landing_to_hold = control_landing.to_hold;
+  assign landing_to_word = control_landing.to_word;
   assign landing_detail = detail_stage[LAND];
 
   // ACCUMULATOR
