@@ -9,6 +9,7 @@ PYTHON := python3
 all: ci
 
 include Makefile.flow
+include Makefile.checks
 
 # REFERENCE MODEL
 cases:
@@ -35,7 +36,7 @@ early-top: $(TOP_BUILD)/1_synth.odb
 	signoff run signoff/precoder.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_THREADS) --out build/signoff/precoder.early
 
 # CI
-ci: cases-check bench bench-partition flow-ci early-partition early-top top-floorplan-check
+ci: cases-check four-state four-state-fails bench bench-partition flow-ci early-partition early-top top-floorplan-check
 
 # PICTURES
 # The README's layout pictures, scaled down from the placement reports
