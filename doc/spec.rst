@@ -231,6 +231,31 @@ pins are on M6. The top adds M7 straps over the partitions and an M8 and M9
 mesh fed from bumps. The static IR drop limit of 3% per rail is shared as 1.0%
 inside the partition and 2.0% at the top, with 3 mW for each SRAM macro.
 
+The bumps stand in an array over the whole die, in columns 43.2 um apart (two
+pitches of the M9 straps) and rows 50 um apart, with VDD and VSS alternating
+along each row and each column. Each bump has a 16 um pad over an M9 strap of
+its own net. On the 158.0 x 623.4 um die this gives 13 rows of 4, 26 bumps on
+each rail. The top's sign-off configuration lists them as its power sources,
+three points along the strap under each pad, generated from the power grid.
+
+Scan
+----
+
+Every flip-flop of both levels is a scan flop (``SDFHx``, whose only output
+is inverted, so each chain inverts at every stage). The partition has four
+chains, ``scan_in[j]`` to ``scan_out[j]``, stitched by placement. The top has
+eight: chain ``k`` enters ``u_beam(k)`` at ``scan_in[k]``, runs through its
+four chains in turn (the top wires ``scan_out[j]`` of the partition to its
+``scan_in[j+1]``), leaves through a lockup latch, and runs through an eighth
+of the top's own flops, stitched by placement, to ``scan_out[k]``.
+
+A lockup latch (``DLLx1``, open while the clock is low) stands wherever a
+chain leaves a partition or passes from one band of the top's clock tree into
+another (the south band or a row). It is clocked from the launching flop's
+band and stands beside the capturing flop, so the long wire has a whole cycle
+and the latch's half cycle covers only the last short step. In the functional
+mode the latches reach only scan inputs.
+
 Budgets and flat timing
 -----------------------
 

@@ -19,6 +19,7 @@ partition, die 1.89:1    placement   +132.6    0        --        0         --  
 top, REPORT fix          placement   -12.0     -76.3    --        0         --    4,907.4
 partition, first route   GDS         +42.9     0        +12.6     0         0     2,540.1
 top, first clock trunk   global rt.  -37.4     -3,556   +1.5      0         --    --
+partition, clean build   GDS         +74.3     0        +10.9     0         0     2,566.1
 ======================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -31,3 +32,4 @@ The records below say what each deciding run showed and what followed.
 * ``06_clean_build.rst``, both levels placed from a clean checkout
 * ``07_partition_route.rst``, the partition's clock tree, routing and first sign-off run
 * ``08_top_clock.rst``, the top's first clock trunk, stopped at global route
+* ``09_partition_clean.rst``, the partition from a clean build, signed off
