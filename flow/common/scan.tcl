@@ -43,8 +43,9 @@ proc scan_swap_flops {block scan_enable} {
 # The scan flops are cut into equal chains by height, and each chain runs in strips of the given
 # height, west to east and back, from the north. Chain k runs from scan_in[k] to scan_out[k]
 # through a buffer at each pin, like every other port. The flops' QN outputs make each chain
-# inverting from stage to stage.
-proc scan_stitch {block chains strip_height buffer} {
+# inverting from stage to stage. Where starts gives a net for chain k, the chain begins there
+# instead of at scan_in[k].
+proc scan_stitch {block chains strip_height buffer {starts {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
   foreach inst [$block getInsts] {
@@ -76,7 +77,11 @@ proc scan_stitch {block chains strip_height buffer} {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
       error "no scan ports for chain $chain"
     }
-    set net [scan_port_buffer $block $scan_in [scan_port_net $block $scan_in] $buffer input]
+    if {[dict exists $starts $chain]} {
+      set net [dict get $starts $chain]
+    } else {
+      set net [scan_port_buffer $block $scan_in [scan_port_net $block $scan_in] $buffer input]
+    }
     foreach flop $ordered {
       set inst [lindex $flop 0]
       [$inst findITerm SI] connect $net
@@ -151,7 +156,9 @@ proc scan_release_port {block bterm} {
 }
 
 # Chain lengths traced from scan_in[k] through SI and QN to scan_out[k]; -1 for a broken chain.
-# The trace passes through buffers, which port buffering and repair put on the chain's nets.
+# The trace passes through buffers, which port buffering and repair put on the chain's nets,
+# through lockup latches from D to Q, and through a hardened block from its scan_in[j] to its
+# scan_out[j]. Only flops of this level are counted.
 proc scan_trace {block} {
   set lengths {}
   set limit [llength [$block getInsts]]
@@ -195,12 +202,38 @@ proc scan_reach {net} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
+      set master [$inst getMaster]
       if {$pin eq "SI"} {
         lappend flops $inst
-      } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+      } elseif {$pin eq "A" && [string match BUF* [$master getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
+      } elseif {$pin eq "D" && [string match DLL* [$master getName]]} {
+        lappend pending [[$inst findITerm Q] getNet]
+      } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        lappend pending [[$inst findITerm "scan_out\[$index\]"] getNet]
       }
     }
   }
   return [list $ports $flops]
+}
+
+# LOCKUP LATCHES
+# A latch that is open while the clock is low, put between net and the scan input si (an ITerm):
+# what the launching flop sends at a rising edge is held until the next falling edge, so a
+# later clock at the capturing flop cannot take it a cycle early. The latch stands at (x, y)
+# in microns and is clocked by the clock net. Returns the latch.
+proc scan_lockup {block name master clock_net net si x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm Q] connect $output
+  if {$si ne ""} {
+    $si disconnect
+    $si connect $output
+  }
+  $latch setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $latch setPlacementStatus PLACED
+  return $latch
 }

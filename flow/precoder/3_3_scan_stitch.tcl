@@ -4,9 +4,97 @@ source flow/precoder/settings.tcl
 
 read_db [stage_path $design 3_2_place_global]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm $clock_pin] getNet]
+
+# BANDS
+# Bands as the clock tree sees them: each row's reaches halfway into the channels on either
+# side, and the south band lies below the south row's.
+set row_low {}
+set row_high {}
+foreach row $partition_rows {
+  set box [[$block findInst [lindex $row 0]] getBBox]
+  lappend row_low [$box yMin]
+  lappend row_high [$box yMax]
+}
+set channel [expr {[lindex $row_low 0] - [lindex $row_high 1]}]
+proc band_of {inst} {
+  global row_low channel partition_rows
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set rows [llength $partition_rows]
+  for {set row 0} {$row < $rows} {incr row} {
+    if {$y >= [lindex $row_low $row] - $channel / 2} {
+      return $row
+    }
+  }
+  return south
+}
+
+# LOCKUPS
+# A lockup latch is clocked from the launching flop's band, which its name carries for the clock
+# tree, and stands beside the capturing flop: the long wire then has a whole cycle from the
+# launching edge, and the latch's half cycle covers only the short step to the flop.
+set latches 0
+proc add_lockup {band net si} {
+  global block lockup_latch clock_net latches dbu
+  lassign [[$si getInst] getLocation] x y
+  scan_lockup $block scan_lockup_${band}_$latches $lockup_latch $clock_net $net $si \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+  incr latches
+}
+
+proc scan_input_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  return ""
+}
 
 # CHAINS
-set lengths [scan_stitch $block $scan_chains $scan_strip_height $port_buffer]
+# The top's part of chain k starts at the end of the fourth chain of u_beam(k).
+set starts {}
+set rows_of {}
+set row_index 0
+foreach row $partition_rows {
+  foreach name $row {
+    regexp {(\d+)$} $name -> chain
+    set iterm [[$block findInst $name] findITerm "scan_out\[3\]"]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block ${name}_scan_end]
+      $iterm connect $net
+    }
+    dict set starts $chain $net
+    dict set rows_of $chain $row_index
+  }
+  incr row_index
+}
+set lengths [scan_stitch $block $scan_chains $scan_strip_height $port_buffer $starts]
+
+# Each chain takes a latch where it leaves its partition and wherever it passes from one band
+# into another.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [dict get $starts $chain]
+  set si [scan_input_on $net]
+  add_lockup [dict get $rows_of $chain] $net $si
+  set previous [$si getInst]
+  while {1} {
+    set net [[$previous findITerm QN] getNet]
+    set si [scan_input_on $net]
+    if {$si eq ""} {
+      break
+    }
+    set inst [$si getInst]
+    if {[band_of $previous] ne [band_of $inst]} {
+      add_lockup [band_of $previous] $net $si
+    }
+    set previous $inst
+  }
+}
+
 set traced [scan_trace $block]
 if {$traced ne $lengths} {
   error "chains traced as $traced, stitched as $lengths"
@@ -15,13 +103,14 @@ if {$traced ne $lengths} {
 set report [open build/$design/reports/scan_chains.txt w]
 set chain 0
 foreach length $lengths {
-  puts $report "scan_in\[$chain\] to scan_out\[$chain\]: $length flops"
+  puts $report "scan_in\[$chain\] to scan_out\[$chain\]: u_beam$chain, then $length flops"
   incr chain
 }
+puts $report "lockup latches: $latches"
 close $report
-puts "Stitched $scan_chains chains of $lengths flops"
+puts "Stitched $scan_chains chains of $lengths flops after the partitions, with $latches lockup latches"
 
-# New buffers join the supply nets
+# New buffers and latches join the supply nets
 global_connect
 
 write_db [stage_path $design 3_3_scan_stitch]

@@ -103,12 +103,14 @@ proc band_of {y} {
   return [expr {$rows - 1}]
 }
 
-# Registers and clock gates of each band share one head, so that the tree builder balances the
-# gates' deeper branches against the registers.
+# Each band has two heads: one for its ungated registers and lockup latches, one for its clock
+# gates. The gates' registers sit a gate and a tree deeper, so they are balanced apart.
 set band_sinks {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set band [band_of [centre_y $inst]]
+  # A lockup latch belongs to its launching flop's band, which its name gives.
+  regexp {^scan_lockup_([0-9]+|south)_} [$inst getName] -> band
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
   set previous [expr {[dict exists $band_sinks $band $kind] ? [dict get $band_sinks $band $kind] : {}}]
   dict set band_sinks $band $kind [linsert $previous end $iterm]
@@ -119,28 +121,32 @@ foreach band [lsort [dict keys $band_sinks]] {
     [llength [expr {[dict exists $kinds gates] ? [dict get $kinds gates] : {}}]] clock gates"
 }
 
-# A head at the middle of the band's sinks, on the spine
-proc add_head {band feed} {
+# A head on the spine at the mean height of its sinks
+proc add_head {band kind feed} {
   global band_sinks heads spine_x clock_head_buffer
-  if {![dict exists $band_sinks $band]} {
+  if {![dict exists $band_sinks $band $kind]} {
     return
   }
-  set iterms [concat {*}[dict values [dict get $band_sinks $band]]]
+  set iterms [dict get $band_sinks $band $kind]
   set total 0
   foreach iterm $iterms {
     incr total [centre_y [$iterm getInst]]
   }
-  set head [new_clock_buffer clkbuf_registers_$band $clock_head_buffer $spine_x \
+  set head [new_clock_buffer clkbuf_${kind}_$band $clock_head_buffer $spine_x \
     [microns [expr {$total / [llength $iterms]}]] $feed]
   foreach iterm $iterms {
     $iterm connect [[$head findITerm Y] getNet]
   }
-  dict set heads registers_$band $head
+  dict set heads ${kind}_$band $head
 }
 
 # TRUNK
-# Root at the clock pin, then a repeater and a tap for each row, south row first. The trunk
-# nets get double width and spacing.
+# A chain of repeaters up the spine from the clock pin, at most clock_trunk_step apart, with one
+# at the height of each row's partition clock pins. The chain carries nothing else, so that its
+# delay is the buffers' and hardly the wires': the estimate and the routed wire differ least.
+# At each row a tap hangs on the chain and feeds a driver for each partition clock pin and the
+# row's two heads; the south band's tap hangs on the root. The trunk's nets get double spacing
+# but the normal width, so that the routed wire is the one that the estimate assumed.
 set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
 set spine_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set core_y [microns [[$block getCoreArea] yMin]]
@@ -148,30 +154,46 @@ set root [new_clock_buffer clkbuf_root $clock_root_buffer $spine_x [expr {$core_
 set feed [[$root findITerm Y] getNet]
 set trunk_nets [list $feed]
 set heads {}
-add_head south $feed
+set taps {}
+set tap [new_clock_buffer clkbuf_tap_south $clock_tap_buffer [expr {$spine_x + 1.0}] [expr {$core_y + 3.0}] $feed]
+set tap_net [[$tap findITerm Y] getNet]
+lappend trunk_nets $tap_net
+dict set taps south $tap
+add_head south registers $tap_net
+add_head south gates $tap_net
 
 set previous_y [expr {$core_y + 1.0}]
+set repeaters 0
 for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
   set y [microns [lindex $row_pins $row]]
-  set repeater [new_clock_buffer clkbuf_trunk_${row}_repeater $clock_trunk_buffer $spine_x \
-    [expr {($previous_y + $y) / 2}] $feed]
-  set tap [new_clock_buffer clkbuf_trunk_$row $clock_trunk_buffer $spine_x $y \
-    [[$repeater findITerm Y] getNet]]
-  set feed [[$tap findITerm Y] getNet]
-  lappend trunk_nets [[$repeater findITerm Y] getNet] $feed
+  set steps [expr {int(ceil(($y - $previous_y) / $clock_trunk_step))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set repeater [new_clock_buffer clkbuf_trunk_$repeaters $clock_trunk_buffer \
+      [expr {$spine_x - 1.0}] [expr {$previous_y + ($y - $previous_y) * $step / $steps}] $feed]
+    set feed [[$repeater findITerm Y] getNet]
+    lappend trunk_nets $feed
+    incr repeaters
+  }
   set previous_y $y
+
+  set tap [new_clock_buffer clkbuf_tap_$row $clock_tap_buffer [expr {$spine_x + 1.0}] $y $feed]
+  set tap_net [[$tap findITerm Y] getNet]
+  lappend trunk_nets $tap_net
+  dict set taps $row $tap
 
   # One driver for each partition clock pin, beside it in the spine
   foreach name [lindex $partition_rows $row] side {-1 1} {
     set driver [new_clock_buffer clkbuf_partition_$name $clock_partition_buffer \
-      [expr {$spine_x + $side * 2.0}] $y $feed]
+      [expr {$spine_x + $side * 3.0}] $y $tap_net]
     [dict get $partition_clocks $name] connect [[$driver findITerm Y] getNet]
     dict set heads partition_$name $driver
   }
-  add_head $row $feed
+  add_head $row registers $tap_net
+  add_head $row gates $tap_net
 }
+puts "Trunk: $repeaters repeaters and $rows taps"
 
-set trunk_rule [create_ndr -name clock_trunk -spacing *2 -width *2]
+set trunk_rule [create_ndr -name clock_trunk -spacing *2]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -194,8 +216,11 @@ proc gated_registers {inst} {
   return $registers
 }
 
-# Each group is {input pin, registers}: a head's or a partition driver's input.
+# Each group is {input pin, registers}: a head's, a partition driver's or a clock gate's input.
+# A gates head's group holds every register behind its gates; each of its gates is a group of
+# its own as well, balanced after the heads.
 set groups {}
+set gate_groups {}
 set gated_nets {}
 dict for {name head} $heads {
   set registers {}
@@ -206,13 +231,33 @@ dict for {name head} $heads {
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend gated_nets [[$inst findITerm GCLK] getNet]
-      lappend registers {*}[gated_registers $inst]
+      set behind [gated_registers $inst]
+      lappend registers {*}$behind
+      if {[llength $behind]} {
+        dict set gate_groups gate_[$inst getName] [list [$inst findITerm CLK] $behind $name]
+      }
     } else {
       lappend registers [$inst getName]
     }
   }
   dict set groups $name [list [$head findITerm A] $registers]
 }
+# Each band is a group too: its tap's input, and the heads and partitions that the tap feeds.
+# Its arrival is their latest one, and the delay that brings it to the target goes ahead of the
+# tap, where every path inside the band shares it.
+set band_groups {}
+dict for {band tap} $taps {
+  set members {}
+  foreach name [dict keys $groups] {
+    if {[regexp "^(registers|gates)_$band\$" $name]} {
+      lappend members $name
+    } elseif {$band ne "south" && [regexp {^partition_(.*)$} $name -> instance] && $instance in [lindex $partition_rows $band]} {
+      lappend members $name
+    }
+  }
+  dict set band_groups band_$band [list [$tap findITerm A] $members]
+}
+puts "Groups: [dict size $band_groups] bands, [dict size $groups] heads and partitions, [dict size $gate_groups] clock gates"
 
 # TREES
 # The tree builder works below the heads and the clock gates only, so the trunk stays as built.
@@ -228,7 +273,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels \
   -repair_clock_nets
 
 # BALANCE
@@ -237,8 +281,24 @@ set insertion_ss [partition_insertion SS]
 puts "Partition insertion delay at SS: $insertion_ss ps"
 set_propagated_clock [all_clocks]
 
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [get_property [get_pins $register/CLK] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+# A group's arrival: a partition's from its clock pin, a gates head's that of its latest gate,
+# any other the mean of its registers.
 proc group_arrival {name} {
-  global groups insertion_ss
+  global groups gate_groups band_groups insertion_ss
+  if {[dict exists $band_groups $name]} {
+    return [tcl::mathfunc::max {*}[lmap member [lindex [dict get $band_groups $name] 1] {group_arrival $member}]]
+  }
+  if {[dict exists $gate_groups $name]} {
+    return [mean_arrival [lindex [dict get $gate_groups $name] 1]]
+  }
   lassign [dict get $groups $name] input registers
   if {[string match partition_* $name]} {
     set driver [$input getInst]
@@ -249,105 +309,129 @@ proc group_arrival {name} {
       }
     }
   }
-  set total 0.0
-  foreach register $registers {
-    set total [expr {$total + [get_property [get_pins $register/CLK] arrival_max_rise]}]
+  if {[string match gates_* $name]} {
+    set latest ""
+    dict for {gate group} $gate_groups {
+      if {[lindex $group 2] eq $name} {
+        set arrival [mean_arrival [lindex $group 1]]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+    if {$latest ne ""} {
+      return $latest
+    }
   }
-  return [expr {$total / [llength $registers]}]
+  return [mean_arrival $registers]
 }
 
-proc group_arrivals {} {
-  global groups
+proc group_arrivals {names} {
   set arrivals {}
-  foreach name [dict keys $groups] {
+  foreach name $names {
     dict set arrivals $name [group_arrival $name]
   }
   return $arrivals
 }
 
-proc report_arrivals {arrivals} {
-  global groups
+proc report_arrivals {} {
+  global groups gate_groups
   set all {}
   dict for {name group} $groups {
     foreach register [lindex $group 1] {
       lappend all [get_property [get_pins $register/CLK] arrival_max_rise]
     }
   }
-  puts [format "  %d registers, arrival from %.1f to %.1f ps" [llength $all] \
-    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
-  set values [dict values $arrivals]
-  puts [format "  %d groups, mean arrival from %.1f to %.1f ps" [llength $values] \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  puts [format "  %d registers, arrival from %.1f to %.1f ps, mean %.1f ps" [llength $all] \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean]
+  set arrivals [group_arrivals [dict keys $groups]]
   foreach name [lsort [dict keys $arrivals]] {
-    if {![string match gate_* $name]} {
-      puts [format "  %-24s %6.1f ps" $name [dict get $arrivals $name]]
-    }
+    puts [format "  %-24s %6.1f ps" $name [dict get $arrivals $name]]
   }
-  set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0 9]
-  foreach {name arrival} $latest {
-    if {[string match gate_* $name]} {
-      puts [format "  %-24s %6.1f ps" $name $arrival]
-    }
+  set gates [group_arrivals [dict keys $gate_groups]]
+  if {[dict size $gates]} {
+    set values [dict values $gates]
+    puts [format "  %d clock gates, mean arrival from %.1f to %.1f ps" [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }
 
-# Delay buffers go ahead of the group's input pin, beside it. The step is the mean delay that
-# one buffer gave in the pass before.
+# Delay buffers go ahead of a group's input pin, beside it. The step is the mean delay that one
+# buffer gave in the pass before.
 set delay_count 0
 set delay_step $clock_delay_step
-for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
-  estimate_parasitics -placement
-  set arrivals [group_arrivals]
-  if {$pass > 0} {
-    set total 0.0
-    set count 0
-    dict for {name buffers} $added {
-      if {$buffers > 0} {
-        set total [expr {$total + ([dict get $arrivals $name] - [dict get $before $name]) / $buffers}]
-        incr count
+proc balance {names target} {
+  global groups gate_groups band_groups delay_count delay_step clock_balance_passes clock_delay_buffer
+  for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals [group_arrivals $names]
+    if {$pass > 0} {
+      set total 0.0
+      set count 0
+      dict for {name buffers} $added {
+        if {$buffers > 0} {
+          set total [expr {$total + ([dict get $arrivals $name] - [dict get $before $name]) / $buffers}]
+          incr count
+        }
+      }
+      if {$count} {
+        set delay_step [expr {$total / $count}]
       }
     }
-    if {$count} {
-      set delay_step [expr {$total / $count}]
+    set values [dict values $arrivals]
+    puts [format "  pass %d: target %.1f ps, step %.1f ps, groups from %.1f to %.1f ps" $pass $target \
+      $delay_step [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    set before $arrivals
+    set added {}
+    set moved 0
+    foreach name $names {
+      if {[dict exists $gate_groups $name]} {
+        set input [lindex [dict get $gate_groups $name] 0]
+      } elseif {[dict exists $band_groups $name]} {
+        set input [lindex [dict get $band_groups $name] 0]
+      } else {
+        set input [lindex [dict get $groups $name] 0]
+      }
+      set buffers [expr {int(floor(($target - [dict get $arrivals $name]) / $delay_step + 0.5))}]
+      dict set added $name [expr {max($buffers, 0)}]
+      lassign [$input getAvgXY] found x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        set feed [$input getNet]
+        $input disconnect
+        set delay [new_clock_buffer clkbuf_delay_$delay_count $clock_delay_buffer \
+          [microns $x] [microns $y] $feed]
+        $input connect [[$delay findITerm Y] getNet]
+        incr delay_count
+        incr moved
+      }
     }
-  }
-  if {$pass == 0} {
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-  }
-  puts [format "Pass %d: target %.1f ps, step %.1f ps" $pass $target $delay_step]
-  report_arrivals $arrivals
-
-  set before $arrivals
-  set added {}
-  set moved 0
-  dict for {name group} $groups {
-    set input [lindex $group 0]
-    set buffers [expr {int(floor(($target - [dict get $arrivals $name]) / $delay_step + 0.5))}]
-    dict set added $name $buffers
-    lassign [$input getAvgXY] found x y
-    for {set index 0} {$index < $buffers} {incr index} {
-      set feed [$input getNet]
-      $input disconnect
-      set delay [new_clock_buffer clkbuf_delay_$delay_count $clock_delay_buffer \
-        [microns $x] [microns $y] $feed]
-      $input connect [[$delay findITerm Y] getNet]
-      incr delay_count
-      incr moved
+    if {!$moved} {
+      break
     }
-  }
-  if {!$moved} {
-    break
   }
 }
+
+# Bands first, to the latest of them; then heads and partitions, then each clock gate, to the
+# same target.
 estimate_parasitics -placement
-set arrivals [group_arrivals]
+puts "Before balancing"
+report_arrivals
+set target [tcl::mathfunc::max {*}[dict values [group_arrivals [dict keys $groups]]]]
+puts [format "Bands to %.1f ps" $target]
+balance [dict keys $band_groups] $target
+puts [format "Heads and partitions to %.1f ps" $target]
+balance [dict keys $groups] $target
+puts [format "Clock gates to %.1f ps" $target]
+balance [dict keys $gate_groups] $target
+estimate_parasitics -placement
 puts "Groups balanced with $delay_count delay buffers"
-report_arrivals $arrivals
+report_arrivals
 
 # LEAVES
-# The tree builder balances each net apart, so the branches behind clock gates and the far
-# clusters of a group still spread. Each leaf driver of registers is brought to the latest
-# leaf's mean arrival in the same way, ahead of its input.
+# The tree builder balances each net apart, so the far clusters of a group still spread. Each
+# leaf driver of registers whose mean arrival is early by more than half a step is brought to
+# the target in the same way, ahead of its input. Late leaves stay as they are.
 proc leaf_arrivals {} {
   global groups
   set leaves {}
@@ -368,18 +452,12 @@ set leaf_count 0
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
   estimate_parasitics -placement
   set means [leaf_arrivals]
-  if {$pass == 0} {
-    set leaf_target [tcl::mathfunc::max {*}[dict values $means] {*}[dict values [group_arrivals]]]
-  }
   set values [lsort -real [dict values $means]]
   puts [format "Leaf pass %d: %d leaves, mean arrival from %.1f to %.1f ps, target %.1f ps" $pass \
-    [llength $values] [lindex $values 0] [lindex $values end] $leaf_target]
+    [llength $values] [lindex $values 0] [lindex $values end] $target]
   set moved 0
-  # A first buffer that drives registers adds more than a step, so the first pass stops half a
-  # step short and the later ones fill in.
-  set slack [expr {$pass == 0 ? 0.0 : 0.5}]
   dict for {driver mean} $means {
-    set buffers [expr {int(floor(($leaf_target - $mean) / $delay_step + $slack))}]
+    set buffers [expr {int(floor(($target - $mean) / $delay_step + 0.5))}]
     if {$buffers <= 0} {
       continue
     }
@@ -395,6 +473,9 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
       set load [$iterm getInst]
       expr {$load ne $inst && [$iterm getIoType] eq "INPUT" && [string match SDFH* [[$load getMaster] getName]] ? $iterm : [continue]}
     }]
+    if {![llength $registers]} {
+      continue
+    }
     set x 0
     set y 0
     foreach iterm $registers {
@@ -423,32 +504,13 @@ for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
   }
 }
 
-# Partitions follow the leaves' target.
-for {set pass 0} {$pass < 2} {incr pass} {
-  estimate_parasitics -placement
-  dict for {name group} $groups {
-    if {![string match partition_* $name]} {
-      continue
-    }
-    set input [lindex $group 0]
-    set buffers [expr {int(floor(($leaf_target - [group_arrival $name]) / $delay_step + 0.5))}]
-    lassign [$input getAvgXY] found x y
-    for {set index 0} {$index < $buffers} {incr index} {
-      set feed [$input getNet]
-      $input disconnect
-      set delay [new_clock_buffer clkbuf_delay_$delay_count $clock_delay_buffer \
-        [microns $x] [microns $y] $feed]
-      $input connect [[$delay findITerm Y] getNet]
-      incr delay_count
-    }
-  }
-}
+# Partitions follow the target again, since the heads' nets changed load.
+balance [lmap name [dict keys $groups] {expr {[string match partition_* $name] ? $name : [continue]}}] $target
 
 estimate_parasitics -placement
-set arrivals [group_arrivals]
 puts "Balanced with $delay_count delay buffers, $leaf_count of them at leaves"
-report_arrivals $arrivals
-set register_target $leaf_target
+report_arrivals
+set register_target $target
 
 # MACROS ON THE REGISTER TREE
 # Each engine macro's clock comes off the south band's ungated tree, from the net whose driver
@@ -542,7 +604,7 @@ global_connect
 # REPORT
 estimate_parasitics -placement
 puts "Group arrivals, legalised"
-report_arrivals [group_arrivals]
+report_arrivals
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 

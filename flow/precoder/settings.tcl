@@ -97,11 +97,14 @@ set place_density 0.6
 set tie_separation 0.5
 
 # SCAN
-# The top's own flops form eight chains from scan_in[k] to scan_out[k]. The partitions'
-# chains are not joined to them yet.
+# Top chain k runs from scan_in[k] through the four chains of u_beam(k) in turn, then through a
+# lockup latch to the top's own flops of chain k, and on to scan_out[k]. A chain that passes from
+# one band of the clock tree into another (the south band or a row) does so through another
+# lockup latch.
 set scan_chains 8
 set scan_strip_height 5.4
 set port_buffer BUFx2_ASAP7_75t_L
+set lockup_latch DLLx1_ASAP7_75t_L
 
 # ROUTING
 # Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
@@ -110,22 +113,26 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 # CLOCK TREE
-# A trunk of large buffers runs up the spine from the clock pin, with a repeater halfway between
-# rows and a tap at the height of each row's partition clock pins. Each tap feeds the next, a
-# driver for each of the row's two partition clock pins, and the heads of the row's register and
-# clock gate trees. The south band hangs on heads at the root. The partitions' own insertion
-# delay comes from their Liberty views.
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_trunk_buffer BUFx16f_ASAP7_75t_L
-set clock_partition_buffer BUFx16f_ASAP7_75t_L
+# A chain of large buffers runs up the spine from the clock pin, at most clock_trunk_step apart
+# and with one at the height of each row's partition clock pins. Near 100 um a step costs the
+# least delay for its length on M5 (about 0.38 ps/um at SS, against 0.54 at 46 um). A tap hangs on the chain at each
+# row and feeds a driver for each of the row's two partition clock pins, a head for the row's
+# ungated registers and one for its clock gates. The south band's tap hangs on the root. The
+# partitions' own insertion delay comes from their Liberty views. Trunk, taps and drivers are
+# SLVT, the fastest flavour, since they set the insertion delay of the whole tree.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_step 100.0
+set clock_tap_buffer BUFx16f_ASAP7_75t_SL
+set clock_partition_buffer BUFx16f_ASAP7_75t_SL
 set clock_head_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 12
 set clock_cluster_diameter 25
 
 # Every group of registers (the ungated registers of a head, those behind each clock gate, the
-# port registers of each partition) is brought to the latest group's mean arrival by delay
-# buffers ahead of its head, gate or partition driver.
+# port registers of each partition) is brought to the latest head's or partition's mean arrival
+# by delay buffers ahead of its head, gate or partition driver, and then each early leaf.
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 
 # The last buffer of a chain at a leaf drives that leaf's registers, some of them far apart.
