@@ -57,6 +57,7 @@ module depol_tracker (
   logic       writing;                  // stage 2 active
   logic       busy;
   logic [1:0] count;                    // element read in stage 1
+  logic [3:0] count_hot;                // one-hot of count
   logic [1:0] write_element;
   logic [2:0] update_beam;
   logic [7:0] update_hot;               // one-hot of update_beam
@@ -69,14 +70,17 @@ module depol_tracker (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      reading <= 1'b0;
-      count   <= 2'd0;
+      reading   <= 1'b0;
+      count     <= 2'd0;
+      count_hot <= 4'b0001;
     end else if (pilot_valid) begin
-      reading <= 1'b1;
-      count   <= 2'd0;
+      reading   <= 1'b1;
+      count     <= 2'd0;
+      count_hot <= 4'b0001;
     end else if (reading) begin
-      reading <= (count != 2'd3);
-      count   <= count + 2'd1;
+      reading   <= (count != 2'd3);
+      count     <= count + 2'd1;
+      count_hot <= {count_hot[2:0], count_hot[3]};
     end
   end
 
@@ -182,7 +186,14 @@ module depol_tracker (
     assign beam_rounded[32*position +: 32] = readback(merged, |(beam_hot & beam_valid), 2'(position));
   end
 
-  assign selected = beam_state[count];
+  // The element and report selects are one-hot AND-OR, because count fans out
+  // to 78 bits of each position (the top's worst path at global route).
+  always_comb begin
+    selected = '0;
+    for (int position = 0; position < 4; position++) begin
+      selected = selected | ({ELEMENT{count_hot[position]}} & beam_state[position]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -200,7 +211,13 @@ module depol_tracker (
   logic [FIELD:0]     difference_i;
   logic [FIELD:0]     difference_q;
 
-  assign report_element = report[{count, 5'd0} +: 32];
+  always_comb begin
+    report_element = '0;
+    for (int position = 0; position < 4; position++) begin
+      report_element = report_element | ({32{count_hot[position]}} & report[32*position +: 32]);
+    end
+  end
+
   assign base_i         = first_report ? '0 : selected[FIELD-1:0];
   assign base_q         = first_report ? '0 : selected[ELEMENT-1:FIELD];
   assign difference_i   = {report_element[15], report_element[15:0], 7'd0} - {base_i[FIELD-1], base_i};
