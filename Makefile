@@ -43,3 +43,37 @@ ci: cases-check four-state four-state-fails bench bench-partition flow-ci early-
 pictures: $(PARTITION_BUILD)/place.png $(TOP_BUILD)/place.png
 	convert $(TOP_BUILD)/place.png -resize 200x doc/images/precoder_placed.png
 	convert $(PARTITION_BUILD)/place.png -resize 300x doc/images/beam_partition_placed.png
+
+# Pictures of the final layouts, for the README
+pictures-final: $(PARTITION_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb scripts/picture.tcl
+	PICTURE_LEVEL=$(PARTITION) PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+	PICTURE_LEVEL=$(TOP) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+	convert $(TOP_BUILD)/final.png -resize 200x doc/images/precoder_final.png
+	convert $(PARTITION_BUILD)/final.png -resize 300x doc/images/beam_partition_final.png
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then sign-off and the own checks. The partition's
+# views come from its routed database, each corner in a session of its own, before the top
+# starts. Every check runs even when one before it fails; the target fails if any did.
+SIGNOFF_RUN_THREADS := 8
+OWN_CHECKS := figures-partition figures-top figures-fails four-state four-state-fails \
+  scan-shift-partition scan-shift-top scan-shift-fails bumps-check bumps-fails
+
+.PHONY: signoff signoff-partition signoff-top own-checks
+signoff:
+	$(MAKE) partition-place partition-final
+	$(MAKE) partition-views
+	$(MAKE) top-place top-cts top-final pictures-final
+	status=0; \
+	$(MAKE) signoff-partition || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-partition:
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_RUN_THREADS) --out build/signoff/$(PARTITION)
+
+signoff-top:
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_RUN_THREADS) --out build/signoff/$(TOP)
+
+own-checks: $(OWN_CHECKS)

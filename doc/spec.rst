@@ -251,10 +251,11 @@ of the top's own flops, stitched by placement, to ``scan_out[k]``.
 
 A lockup latch (``DLLx1``, open while the clock is low) stands wherever a
 chain leaves a partition or passes from one band of the top's clock tree into
-another (the south band or a row). It is clocked from the launching flop's
-band and stands beside the capturing flop, so the long wire has a whole cycle
-and the latch's half cycle covers only the last short step. In the functional
-mode the latches reach only scan inputs.
+another (the south band or a row). It stands beside the launching flop, or the
+partition's scan output pin, and is clocked from that band, so its clock comes
+from a nearby leaf. The wire on to the capturing flop then has the half cycle
+after the falling edge, 5 ns in the shift mode. In the functional mode the
+latches reach only scan inputs, whose checks ``scan_en`` holds off.
 
 Budgets and flat timing
 -----------------------

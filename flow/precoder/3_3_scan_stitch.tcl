@@ -32,13 +32,14 @@ proc band_of {inst} {
 }
 
 # LOCKUPS
-# A lockup latch is clocked from the launching flop's band, which its name carries for the clock
-# tree, and stands beside the capturing flop: the long wire then has a whole cycle from the
-# launching edge, and the latch's half cycle covers only the short step to the flop.
+# A lockup latch stands beside the launching flop, or beside the partition's scan output pin,
+# and is clocked from that band, which its name carries for the clock tree; so its clock comes
+# from a nearby leaf. The wire to the capturing flop then has the half cycle from the falling
+# edge, which matters only in the shift mode: in the functional mode scan_en holds every scan
+# flop's SI checks off.
 set latches 0
-proc add_lockup {band net si} {
+proc add_lockup {band net si x y} {
   global block lockup_latch clock_net latches dbu
-  lassign [[$si getInst] getLocation] x y
   scan_lockup $block scan_lockup_${band}_$latches $lockup_latch $clock_net $net $si \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
   incr latches
@@ -79,7 +80,9 @@ set lengths [scan_stitch $block $scan_chains $scan_strip_height $port_buffer $st
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [dict get $starts $chain]
   set si [scan_input_on $net]
-  add_lockup [dict get $rows_of $chain] $net $si
+  set name [lindex [lindex $partition_rows [dict get $rows_of $chain]] [expr {$chain % 2}]]
+  lassign [[[$block findInst $name] findITerm "scan_out\[3\]"] getAvgXY] found x y
+  add_lockup [dict get $rows_of $chain] $net $si $x $y
   set previous [$si getInst]
   while {1} {
     set net [[$previous findITerm QN] getNet]
@@ -89,7 +92,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set inst [$si getInst]
     if {[band_of $previous] ne [band_of $inst]} {
-      add_lockup [band_of $previous] $net $si
+      lassign [$previous getLocation] x y
+      add_lockup [band_of $previous] $net $si $x $y
     }
     set previous $inst
   }
