@@ -58,6 +58,7 @@ module depol_tracker (
   logic       busy;
   logic [1:0] count;                    // element read in stage 1
   logic [3:0] count_hot;                // one-hot of count
+  logic [31:0] update_select;           // one-hot of the state read in stage 1
   logic [1:0] write_element;
   logic [2:0] update_beam;
   logic [7:0] update_hot;               // one-hot of update_beam
@@ -73,14 +74,17 @@ module depol_tracker (
       reading   <= 1'b0;
       count     <= 2'd0;
       count_hot <= 4'b0001;
+      update_select <= 32'd1;
     end else if (pilot_valid) begin
       reading   <= 1'b1;
       count     <= 2'd0;
       count_hot <= 4'b0001;
+      update_select <= 32'd1 << {pilot_beam, 2'd0};
     end else if (reading) begin
       reading   <= (count != 2'd3);
       count     <= count + 2'd1;
       count_hot <= {count_hot[2:0], count_hot[3]};
+      update_select <= update_select << 1;
     end
   end
 
@@ -186,12 +190,13 @@ module depol_tracker (
     assign beam_rounded[32*position +: 32] = readback(merged, |(beam_hot & beam_valid), 2'(position));
   end
 
-  // The element and report selects are one-hot AND-OR, because count fans out
-  // to 78 bits of each position (the top's worst path at global route).
+  // The update reads its state element by a one-hot select of its own, kept
+  // in a register, and not through the shared multiplexer, whose select waits
+  // for the engine's grant (the top's worst placed path through the shared one).
   always_comb begin
     selected = '0;
-    for (int position = 0; position < 4; position++) begin
-      selected = selected | ({ELEMENT{count_hot[position]}} & beam_state[position]);
+    for (int index = 0; index < 32; index++) begin
+      selected = selected | ({ELEMENT{update_select[index]}} & state[index]);
     end
   end
 
@@ -211,6 +216,7 @@ module depol_tracker (
   logic [FIELD:0]     difference_i;
   logic [FIELD:0]     difference_q;
 
+  // One-hot AND-OR, because count fans out to the 32 bits of each position
   always_comb begin
     report_element = '0;
     for (int position = 0; position < 4; position++) begin

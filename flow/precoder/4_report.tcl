@@ -31,9 +31,11 @@ proc record {line} {
 # INSERTION DELAY AND SKEW
 # Late rising arrivals at the top's registers, and at each partition's port registers as its
 # clock pin's arrival plus the insertion delay in its view. Clock gates are left out: their
-# clock pins lead their registers by design.
+# clock pins lead their registers by design. Lockup latches, which pass data in the shift mode
+# only, are counted apart.
 set insertion [partition_insertion $corner]
 set arrivals {}
+set latch_arrivals {}
 set slew_worst 0.0
 set slew_pin ""
 foreach pin [sta::all_registers -clock_pins] {
@@ -51,6 +53,8 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend arrivals [expr {$arrival + $insertion}]
   } elseif {[$master isBlock]} {
     record [format "macro clock %s: %.1f ps" [get_full_name $pin] $arrival]
+  } elseif {[string match DLL* [$master getName]]} {
+    lappend latch_arrivals $arrival
   } elseif {![string match ICG* [$master getName]]} {
     lappend arrivals $arrival
   }
@@ -64,6 +68,11 @@ record [format "partition insertion delay in the %s view: %.1f ps" $corner $inse
 record [format "registers %d: insertion min %.1f, mean %.1f, max %.1f ps, skew %.1f ps" \
   [llength $arrivals] [lindex $arrivals 0] [expr {$total / [llength $arrivals]}] [lindex $arrivals end] \
   [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+if {[llength $latch_arrivals]} {
+  set latch_arrivals [lsort -real $latch_arrivals]
+  record [format "lockup latches %d: clock from %.1f to %.1f ps" [llength $latch_arrivals] \
+    [lindex $latch_arrivals 0] [lindex $latch_arrivals end]]
+}
 record [format "mean register arrival (port budgets) %.1f ps" [mean_clock_arrival core_clk]]
 record [format "worst clock-pin slew %.1f ps at %s" $slew_worst $slew_pin]
 
