@@ -57,7 +57,7 @@ pictures-final: $(PARTITION_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb scripts/
 # starts. Every check runs even when one before it fails; the target fails if any did.
 SIGNOFF_RUN_THREADS := 8
 OWN_CHECKS := figures-partition figures-top figures-fails four-state four-state-fails \
-  scan-shift-partition scan-shift-top scan-shift-fails bumps-check bumps-fails
+  scan-shift-partition scan-shift-top scan-shift-fails bumps-check bumps-fails flat-timing flat-timing-fails
 
 .PHONY: signoff signoff-partition signoff-top own-checks
 signoff:

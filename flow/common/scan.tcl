@@ -44,8 +44,10 @@ proc scan_swap_flops {block scan_enable} {
 # height, west to east and back, from the north. Chain k runs from scan_in[k] to scan_out[k]
 # through a buffer at each pin, like every other port. The flops' QN outputs make each chain
 # inverting from stage to stage. Where starts gives a net for chain k, the chain begins there
-# instead of at scan_in[k].
-proc scan_stitch {block chains strip_height buffer {starts {}}} {
+# instead of at scan_in[k]. Where band names a procedure, which gives each flop's band of the
+# clock tree as a number counted from the north, the strips of each band are taken in turn, so
+# that a chain passes from one band into the next once at most.
+proc scan_stitch {block chains strip_height buffer {starts {}} {band ""}} {
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
   foreach inst [$block getInsts] {
@@ -66,6 +68,9 @@ proc scan_stitch {block chains strip_height buffer {starts {}}} {
     foreach flop [lrange $flops $first $last] {
       lassign $flop inst x y
       set row [expr {-($y / $strip)}]
+      if {$band ne ""} {
+        set row [expr {[$band $inst] * 1000000 + $row}]
+      }
       lappend ordered [list $inst [expr {$row % 2 ? -$x : $x}] $row]
     }
     # lsort is stable, so x order holds within each strip

@@ -31,18 +31,44 @@ proc band_of {inst} {
   return south
 }
 
+# Bands counted from the north, for the order of the chains
+proc band_number {inst} {
+  global partition_rows
+  set band [band_of $inst]
+  return [expr {$band eq "south" ? [llength $partition_rows] : $band}]
+}
+
 # LOCKUPS
 # A lockup latch stands beside the launching flop, or beside the partition's scan output pin,
 # and is clocked from that band, which its name carries for the clock tree; so its clock comes
-# from a nearby leaf. The wire to the capturing flop then has the half cycle from the falling
-# edge, which matters only in the shift mode: in the functional mode scan_en holds every scan
-# flop's SI checks off.
+# from a nearby leaf. The route on to the capturing flop has the half cycle after the falling
+# edge, in the functional mode too, where sign-off still times the SI pins: a route longer than
+# scan_repeater_step gets repeaters along the straight line, placed by legalisation.
 set latches 0
+set repeaters 0
 proc add_lockup {band net si x y} {
-  global block lockup_latch clock_net latches dbu
-  scan_lockup $block scan_lockup_${band}_$latches $lockup_latch $clock_net $net $si \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+  global block lockup_latch clock_net latches repeaters dbu scan_repeater scan_repeater_step
+  set latch [scan_lockup $block scan_lockup_${band}_$latches $lockup_latch $clock_net $net $si \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr latches
+
+  lassign [[$si getInst] getLocation] to_x to_y
+  set length [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
+  set count [expr {int($length / $scan_repeater_step)}]
+  set master [[ord::get_db] findMaster $scan_repeater]
+  set feed [[$latch findITerm Q] getNet]
+  $si disconnect
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set buffer [odb::dbInst_create $block $master scan_repeater_$repeaters]
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block scan_repeater_${repeaters}_out]
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation [expr {round($x + ($to_x - $x) * $share)}] [expr {round($y + ($to_y - $y) * $share)}]
+    $buffer setPlacementStatus PLACED
+    incr repeaters
+  }
+  $si connect $feed
 }
 
 proc scan_input_on {net} {
@@ -73,7 +99,7 @@ foreach row $partition_rows {
   }
   incr row_index
 }
-set lengths [scan_stitch $block $scan_chains $scan_strip_height $port_buffer $starts]
+set lengths [scan_stitch $block $scan_chains $scan_strip_height $port_buffer $starts band_number]
 
 # Each chain takes a latch where it leaves its partition and wherever it passes from one band
 # into another.
@@ -110,7 +136,7 @@ foreach length $lengths {
   puts $report "scan_in\[$chain\] to scan_out\[$chain\]: u_beam$chain, then $length flops"
   incr chain
 }
-puts $report "lockup latches: $latches"
+puts $report "lockup latches: $latches, with $repeaters repeaters on their routes"
 close $report
 puts "Stitched $scan_chains chains of $lengths flops after the partitions, with $latches lockup latches"
 

@@ -275,6 +275,65 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -repair_clock_nets
 
+# SLOW LEAVES
+# The tree builder leaves a few leaf nets with sinks far apart (u_writes' registers along the
+# spine: 131 ps of slew at TT, against sign-off's 60 ps). Such a net's sinks are cut into groups
+# at most clock_leaf_span across, each behind a buffer of its own at its centre.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$worst <= $clock_leaf_slew || [llength $sinks] < 2} {
+    continue
+  }
+  set span [expr {round($clock_leaf_span * $dbu)}]
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 2 $sinks] {
+    if {[llength $group] && ([lindex $sink 2] - [lindex $group 0 2] > $span
+        || abs([lindex $sink 1] - [lindex $group 0 1]) > $span)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach sink $group {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set buffer [new_clock_buffer clkbuf_split_$split $clock_leaf_buffer [microns [expr {$x / [llength $group]}]] \
+      [microns [expr {$y / [llength $group]}]] $net]
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect [[$buffer findITerm Y] getNet]
+    }
+    incr split
+  }
+  puts [format "Leaf %s: %.1f ps of slew, %d sinks in %d groups" [$net getName] $worst [llength $sinks] [llength $groups]]
+}
+
 # BALANCE
 # A partition's port registers see its clock pin's arrival plus its own insertion delay.
 set insertion_ss [partition_insertion SS]
@@ -449,60 +508,64 @@ proc leaf_arrivals {} {
 }
 
 set leaf_count 0
-for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
-  estimate_parasitics -placement
-  set means [leaf_arrivals]
-  set values [lsort -real [dict values $means]]
-  puts [format "Leaf pass %d: %d leaves, mean arrival from %.1f to %.1f ps, target %.1f ps" $pass \
-    [llength $values] [lindex $values 0] [lindex $values end] $target]
-  set moved 0
-  dict for {driver mean} $means {
-    set buffers [expr {int(floor(($target - $mean) / $delay_step + 0.5))}]
-    if {$buffers <= 0} {
-      continue
-    }
+proc balance_leaves {target} {
+  global block delay_count leaf_count delay_step clock_balance_passes clock_leaf_buffer clock_delay_buffer
+  for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    set means [leaf_arrivals]
+    set values [lsort -real [dict values $means]]
+    puts [format "Leaf pass %d: %d leaves, mean arrival from %.1f to %.1f ps, target %.1f ps" $pass \
+      [llength $values] [lindex $values 0] [lindex $values end] $target]
+    set moved 0
+    dict for {driver mean} $means {
+      set buffers [expr {int(floor(($target - $mean) / $delay_step + 0.5))}]
+      if {$buffers <= 0} {
+        continue
+      }
 
-    # The chain hangs on the driver's output and takes over its registers only, so that other
-    # branches on the same net keep their arrival.
-    set inst [$block findInst $driver]
-    set output [lindex [lmap iterm [$inst getITerms] {
-      expr {[$iterm isOutputSignal] ? $iterm : [continue]}
-    }] 0]
-    set net [$output getNet]
-    set registers [lmap iterm [$net getITerms] {
-      set load [$iterm getInst]
-      expr {$load ne $inst && [$iterm getIoType] eq "INPUT" && [string match SDFH* [[$load getMaster] getName]] ? $iterm : [continue]}
-    }]
-    if {![llength $registers]} {
-      continue
+      # The chain hangs on the driver's output and takes over its registers only, so that other
+      # branches on the same net keep their arrival.
+      set inst [$block findInst $driver]
+      set output [lindex [lmap iterm [$inst getITerms] {
+        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+      }] 0]
+      set net [$output getNet]
+      set registers [lmap iterm [$net getITerms] {
+        set load [$iterm getInst]
+        expr {$load ne $inst && [$iterm getIoType] eq "INPUT" && [string match SDFH* [[$load getMaster] getName]] ? $iterm : [continue]}
+      }]
+      if {![llength $registers]} {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach iterm $registers {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set x [microns [expr {$x / [llength $registers]}]]
+      set y [microns [expr {$y / [llength $registers]}]]
+      set feed $net
+      for {set index 0} {$index < $buffers} {incr index} {
+        set master [expr {$index == $buffers - 1 ? $clock_leaf_buffer : $clock_delay_buffer}]
+        set delay [new_clock_buffer clkbuf_delay_$delay_count $master $x $y $feed]
+        set feed [[$delay findITerm Y] getNet]
+        incr delay_count
+        incr leaf_count
+        incr moved
+      }
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $feed
+      }
     }
-    set x 0
-    set y 0
-    foreach iterm $registers {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
+    if {!$moved} {
+      break
     }
-    set x [microns [expr {$x / [llength $registers]}]]
-    set y [microns [expr {$y / [llength $registers]}]]
-    set feed $net
-    for {set index 0} {$index < $buffers} {incr index} {
-      set master [expr {$index == $buffers - 1 ? $clock_leaf_buffer : $clock_delay_buffer}]
-      set delay [new_clock_buffer clkbuf_delay_$delay_count $master $x $y $feed]
-      set feed [[$delay findITerm Y] getNet]
-      incr delay_count
-      incr leaf_count
-      incr moved
-    }
-    foreach iterm $registers {
-      $iterm disconnect
-      $iterm connect $feed
-    }
-  }
-  if {!$moved} {
-    break
   }
 }
+balance_leaves $target
 
 # Partitions follow the target again, since the heads' nets changed load.
 balance [lmap name [dict keys $groups] {expr {[string match partition_* $name] ? $name : [continue]}}] $target
@@ -595,6 +658,18 @@ foreach macro_clock $macro_clocks {
 }
 
 # LEGALISATION
+# Legalising spreads the delay buffers that stood on one spot and moves arrivals by tens of ps,
+# so a second round brings early bands, groups, gates and leaves to the target again. It only
+# adds delay.
+detailed_placement
+estimate_parasitics -placement
+puts "Legalised"
+report_arrivals
+puts "Second round"
+balance [dict keys $band_groups] $target
+balance [dict keys $groups] $target
+balance [dict keys $gate_groups] $target
+balance_leaves $target
 detailed_placement
 check_placement -verbose
 

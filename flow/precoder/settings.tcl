@@ -105,6 +105,8 @@ set scan_chains 8
 set scan_strip_height 5.4
 set port_buffer BUFx2_ASAP7_75t_L
 set lockup_latch DLLx1_ASAP7_75t_L
+set scan_repeater BUFx4_ASAP7_75t_L
+set scan_repeater_step 60.0
 
 # ROUTING
 # Partitions route up to M6 and the top up to M7. M8 and M9 carry power only.
@@ -137,6 +139,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 
 # The last buffer of a chain at a leaf drives that leaf's registers, some of them far apart.
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
+
+# A leaf net whose sinks see more slew than this at SS, in ps, is cut into groups at most
+# clock_leaf_span um across, each behind a leaf buffer (sign-off allows 60 ps at TT).
+set clock_leaf_slew 50.0
+set clock_leaf_span 20.0
 set clock_delay_step 32.0
 set clock_balance_passes 3
 
