@@ -219,12 +219,19 @@ uses M8 and M9 for power. With a partition near 73 x 147 um, the die is about
 Clock tree and power grid
 -------------------------
 
-The clock enters at the south edge on the spine. A trunk on M7 runs up the
-spine with one tap per row, and each tap drives that row's station and the
-two partitions' clock pins. We plan 200 to 250 ps of insertion inside the
-partition and balance the top so that spine registers and partition port
-registers see the same arrival. SRAM clock pins are taken off the macro tree
-and hung on the register tree.
+The clock enters at the south edge on the spine. A chain of SLVT repeaters
+runs up the spine, at most 100 um apart, and carries nothing else. A tap hangs
+on it at each row's partition clock pins and feeds a driver for each of the
+two partition pins, a head for the row's ungated registers and one for its
+clock gates; the south band's tap hangs on the root. The partition has about
+206 ps of insertion at SS (its view), and the top is balanced so that spine
+registers and partition port registers see the same arrival. Each band's delay
+stands ahead of its tap, so that every path inside a band shares it; heads,
+partitions, clock gates and early leaves are then brought to the same target.
+The plan put the trunk on M7. The router takes M4 and M5 for it, and the trunk
+nets keep the normal width with double spacing, so that the routed wire is the
+one the tree was balanced on. SRAM clock pins are taken off the macro tree and
+hung on the register tree.
 
 The partition grid uses M1 and M2 rails with M5 and M6 straps, and its supply
 pins are on M6. The top adds M7 straps over the partitions and an M8 and M9
@@ -251,11 +258,13 @@ of the top's own flops, stitched by placement, to ``scan_out[k]``.
 
 A lockup latch (``DLLx1``, open while the clock is low) stands wherever a
 chain leaves a partition or passes from one band of the top's clock tree into
-another (the south band or a row). It stands beside the launching flop, or the
-partition's scan output pin, and is clocked from that band, so its clock comes
-from a nearby leaf. The wire on to the capturing flop then has the half cycle
-after the falling edge, 5 ns in the shift mode. In the functional mode the
-latches reach only scan inputs, whose checks ``scan_en`` holds off.
+another (the south band or a row); the chains take each band's strips in turn,
+so a chain crosses a band edge once at most. The latch stands beside the flop
+that it feeds and is clocked from the launching side's band, by a spur of
+buffers of its own from that band's register head. The long route to it, with
+repeaters every 60 um, has a whole cycle; the half cycle after the falling
+edge covers only the short step on to the flop. Sign-off times SI pins in the
+functional mode too, so both steps must meet the functional period.
 
 Budgets and flat timing
 -----------------------

@@ -36,14 +36,24 @@ Scan
 Each top chain now runs through its partition's four chains, then a lockup
 latch, then its share of the top's flops. Latches placed beside the capturing
 flop but clocked from the launching band had clock leaves running across bands
-(177 ps of slew); beside the launching side their clocks are local. Their
-outputs then reach the capturing flop half a cycle after the falling edge. In
-the flow, where scan_en is free, that was timed at the functional period and
-read -253 ps on a 350 um route from a row 1 partition to the engine; sign-off's
-functional mode never times an SI pin (scan_en 0 turns the Liberty's checks
-off) and its shift mode gives 5 ns. The flow therefore leaves out the setup of
-paths through a latch's output, after checking that each output reaches one SI
-pin only; hold stays.
+(177 ps of slew); beside the launching side their clocks are local, and their
+outputs reach the capturing flop half a cycle after the falling edge. That
+half cycle is timed in the functional mode too: the SDFH Liberty's SI checks
+carry conditions on scan_en, but OpenSTA times them with scan_en held at 0,
+and a 350 um route from a row 1 partition to the engine read -235 ps. A setup
+exception tried in the flow for these routes was therefore dropped. Instead
+the chains take each band's strips in turn, so a chain crosses from one band
+into the next once at most (44 latches before, where strips straddled band
+edges), and a latch's route longer than 60 um gets repeaters along it. With
+the latch still beside the launching side, the half-cycle step kept routes of
+up to 350 um (a row 1 partition to the engine) and read -124.8 ps after
+repair. The latch now stands beside the capturing flop, so the long route has
+the whole cycle, and takes its clock from the launching band by a spur of
+buffers of its own, hung after the tree.
+
+The flat timing run on the first trunk's global route (development inputs,
+not a sign-off figure) showed the same kind of path from the top's scan_in
+ports into the partitions' SI pins, -65 ps.
 
 RTL
 ---

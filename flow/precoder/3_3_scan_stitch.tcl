@@ -39,25 +39,27 @@ proc band_number {inst} {
 }
 
 # LOCKUPS
-# A lockup latch stands beside the launching flop, or beside the partition's scan output pin,
-# and is clocked from that band, which its name carries for the clock tree; so its clock comes
-# from a nearby leaf. The route on to the capturing flop has the half cycle after the falling
-# edge, in the functional mode too, where sign-off still times the SI pins: a route longer than
+# A lockup latch is clocked from the launching side's band, which its name carries for the
+# clock tree, and stands beside the capturing flop. The long route from the launching flop or
+# partition pin to the latch then has a whole cycle, and the half cycle after the falling edge
+# covers only the short step on to the flop; sign-off times that step in the functional mode
+# too. The clock tree reaches the latch by a spur of its own from its band. A route longer than
 # scan_repeater_step gets repeaters along the straight line, placed by legalisation.
 set latches 0
 set repeaters 0
 proc add_lockup {band net si x y} {
   global block lockup_latch clock_net latches repeaters dbu scan_repeater scan_repeater_step
+  lassign [[$si getInst] getLocation] to_x to_y
   set latch [scan_lockup $block scan_lockup_${band}_$latches $lockup_latch $clock_net $net $si \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    [expr {$to_x / double($dbu)}] [expr {$to_y / double($dbu)}]]
   incr latches
 
-  lassign [[$si getInst] getLocation] to_x to_y
   set length [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
   set count [expr {int($length / $scan_repeater_step)}]
   set master [[ord::get_db] findMaster $scan_repeater]
-  set feed [[$latch findITerm Q] getNet]
-  $si disconnect
+  set input [$latch findITerm D]
+  $input disconnect
+  set feed $net
   for {set index 1} {$index <= $count} {incr index} {
     set share [expr {double($index) / ($count + 1)}]
     set buffer [odb::dbInst_create $block $master scan_repeater_$repeaters]
@@ -68,7 +70,7 @@ proc add_lockup {band net si x y} {
     $buffer setPlacementStatus PLACED
     incr repeaters
   }
-  $si connect $feed
+  $input connect $feed
 }
 
 proc scan_input_on {net} {

@@ -57,6 +57,7 @@ set clock_port [$block findBTerm $clock_pin]
 set clock_net [$clock_port getNet]
 set partition_clocks {}
 set macro_clocks {}
+set latch_clocks {}
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -65,14 +66,17 @@ foreach iterm [$clock_net getITerms] {
     dict set partition_clocks [$inst getName] $iterm
   } elseif {[$master isBlock]} {
     lappend macro_clocks $iterm
+  } elseif {[string match scan_lockup_* [$inst getName]]} {
+    lappend latch_clocks $iterm
   } else {
     lappend sinks $iterm
   }
 }
-foreach iterm [concat [dict values $partition_clocks] $macro_clocks $sinks] {
+foreach iterm [concat [dict values $partition_clocks] $macro_clocks $latch_clocks $sinks] {
   $iterm disconnect
 }
-puts "Clock sinks: [dict size $partition_clocks] partitions, [llength $macro_clocks] macros, [llength $sinks] registers and gates"
+puts "Clock sinks: [dict size $partition_clocks] partitions, [llength $macro_clocks] macros,\
+  [llength $latch_clocks] lockup latches, [llength $sinks] registers and gates"
 
 # Rows by height, north first, from their partitions. A row's band reaches halfway into the
 # channels on either side; the south band lies below the south row's.
@@ -109,8 +113,6 @@ set band_sinks {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set band [band_of [centre_y $inst]]
-  # A lockup latch belongs to its launching flop's band, which its name gives.
-  regexp {^scan_lockup_([0-9]+|south)_} [$inst getName] -> band
   set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
   set previous [expr {[dict exists $band_sinks $band $kind] ? [dict get $band_sinks $band $kind] : {}}]
   dict set band_sinks $band $kind [linsert $previous end $iterm]
@@ -278,7 +280,8 @@ clock_tree_synthesis \
 # SLOW LEAVES
 # The tree builder leaves a few leaf nets with sinks far apart (u_writes' registers along the
 # spine: 131 ps of slew at TT, against sign-off's 60 ps). Such a net's sinks are cut into groups
-# at most clock_leaf_span across, each behind a buffer of its own at its centre.
+# at most clock_leaf_span across, each behind a buffer of its own at its centre. Only nets that
+# drive registers or clock gates alone are cut: cutting one further up made a whole branch late.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set split 0
@@ -296,6 +299,10 @@ foreach net [$block getNets] {
     if {$iterm eq $driver || [$iterm getIoType] ne "INPUT"} {
       continue
     }
+    if {![regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    }
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     lassign [$iterm getAvgXY] found x y
@@ -305,33 +312,33 @@ foreach net [$block getNets] {
     continue
   }
   set span [expr {round($clock_leaf_span * $dbu)}]
-  set groups {}
-  set group {}
+  set clusters {}
+  set cluster {}
   foreach sink [lsort -integer -index 2 $sinks] {
-    if {[llength $group] && ([lindex $sink 2] - [lindex $group 0 2] > $span
-        || abs([lindex $sink 1] - [lindex $group 0 1]) > $span)} {
-      lappend groups $group
-      set group {}
+    if {[llength $cluster] && ([lindex $sink 2] - [lindex $cluster 0 2] > $span
+        || abs([lindex $sink 1] - [lindex $cluster 0 1]) > $span)} {
+      lappend clusters $cluster
+      set cluster {}
     }
-    lappend group $sink
+    lappend cluster $sink
   }
-  lappend groups $group
-  foreach group $groups {
+  lappend clusters $cluster
+  foreach cluster $clusters {
     set x 0
     set y 0
-    foreach sink $group {
+    foreach sink $cluster {
       incr x [lindex $sink 1]
       incr y [lindex $sink 2]
     }
-    set buffer [new_clock_buffer clkbuf_split_$split $clock_leaf_buffer [microns [expr {$x / [llength $group]}]] \
-      [microns [expr {$y / [llength $group]}]] $net]
-    foreach sink $group {
+    set buffer [new_clock_buffer clkbuf_split_$split $clock_leaf_buffer [microns [expr {$x / [llength $cluster]}]] \
+      [microns [expr {$y / [llength $cluster]}]] $net]
+    foreach sink $cluster {
       [lindex $sink 0] disconnect
       [lindex $sink 0] connect [[$buffer findITerm Y] getNet]
     }
     incr split
   }
-  puts [format "Leaf %s: %.1f ps of slew, %d sinks in %d groups" [$net getName] $worst [llength $sinks] [llength $groups]]
+  puts [format "Leaf %s: %.1f ps of slew, %d sinks in %d groups" [$net getName] $worst [llength $sinks] [llength $clusters]]
 }
 
 # BALANCE
@@ -656,6 +663,33 @@ foreach macro_clock $macro_clocks {
   puts [format "%s clock arrival %.1f ps, target %.1f ps" [[$macro_clock getInst] getName] \
     [get_property $pin arrival_max_rise] $macro_target]
 }
+
+# LOCKUP LATCHES ON SPURS
+# A lockup latch stands beside the flop that it feeds but takes its clock from the launching
+# side's band, which its name gives: a spur of buffers at most clock_spur_step apart runs to it
+# from that band's register head. Its clock then comes some tens of ps after the band's
+# registers, which only widens its margins: the latch closes later on a whole-cycle route and
+# opens half a cycle before the flop beside it samples.
+set spur_count 0
+foreach latch_clock $latch_clocks {
+  set latch [$latch_clock getInst]
+  regexp {^scan_lockup_([0-9]+|south)_} [$latch getName] -> band
+  set head [dict get $heads registers_$band]
+  lassign [[$head findITerm Y] getAvgXY] found from_x from_y
+  lassign [$latch_clock getAvgXY] found to_x to_y
+  set length [microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  set count [expr {max(1, int(ceil($length / $clock_spur_step)))}]
+  set feed [[$head findITerm Y] getNet]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    set buffer [new_clock_buffer clkbuf_spur_$spur_count $clock_spur_buffer \
+      [microns [expr {$from_x + ($to_x - $from_x) * $share}]] [microns [expr {$from_y + ($to_y - $from_y) * $share}]] $feed]
+    set feed [[$buffer findITerm Y] getNet]
+    incr spur_count
+  }
+  $latch_clock connect $feed
+}
+puts "Lockup latches hung on $spur_count spur buffers"
 
 # LEGALISATION
 # Legalising spreads the delay buffers that stood on one spot and moves arrivals by tens of ps,

@@ -32,12 +32,14 @@ write_db build/$design/5_1_grt_unrepaired.odb
 set setup_margin 10
 set hold_margin 6
 set setup_iterations 1500
-global_route -start_incremental
+# The incremental global route stopped with GRT-0228 (an edge usage of 65535) when repair began,
+# so the nets are routed again in full after repair.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $setup_iterations
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file build/$design/reports/congestion_repair.rpt
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file build/$design/reports/congestion_repair.rpt
 check_placement -verbose
 
 # New buffers join the supply nets
