@@ -667,9 +667,9 @@ foreach macro_clock $macro_clocks {
 # LOCKUP LATCHES ON SPURS
 # A lockup latch stands beside the flop that it feeds but takes its clock from the launching
 # side's band, which its name gives: a spur of buffers at most clock_spur_step apart runs to it
-# from that band's register head. Its clock then comes some tens of ps after the band's
-# registers, which only widens its margins: the latch closes later on a whole-cycle route and
-# opens half a cycle before the flop beside it samples.
+# from that band's register head. Its clock then comes up to about 150 ps after the band's
+# registers: the latch closes later on its whole-cycle route, and still opens well before the
+# flop beside it samples.
 set spur_count 0
 foreach latch_clock $latch_clocks {
   set latch [$latch_clock getInst]

@@ -140,9 +140,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 # The last buffer of a chain at a leaf drives that leaf's registers, some of them far apart.
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 
-# Lockup latches take their clock by spurs of their own from their band's register head.
-set clock_spur_buffer BUFx4_ASAP7_75t_L
-set clock_spur_step 60.0
+# Lockup latches take their clock by spurs of their own from their band's register head, built
+# like the trunk: with BUFx4 every 60 um a 350 um spur took 450 ps at placement and 780 ps at
+# global route.
+set clock_spur_buffer BUFx16f_ASAP7_75t_SL
+set clock_spur_step 100.0
 
 # A leaf net whose sinks see more slew than this at SS, in ps, is cut into groups at most
 # clock_leaf_span um across, each behind a leaf buffer (sign-off allows 60 ps at TT).
