@@ -289,6 +289,16 @@ cells a partition and 34,000 for the top, about 178,000 as placed, and left
 the function as it was. ``COMPLEX_MULTIPLIERS`` is 4, which is the legal value
 nearest the plan and the one the symbol rate needs.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit fb9414e. The changes before it that the physical
+runs called for are recorded in the runs (top second pass): one-hot beam
+selects in the register port and the tracker, the tracker update's own select,
+and element-wise array assignments that Icarus can read. From here on the
+outlines are fixed: the partition die is 71.280 x 135.000 um and the top die
+158.004 x 623.430 um, both as the floorplan scripts make them.
+
 Verification figures
 --------------------
 

@@ -8,47 +8,69 @@ vertical spine. The top level adds the spine stations, the update engine that
 inverts the regularized channel matrix, the depolarization tracker and a
 32-bit register port. There are 34 `fakeram_256x64` macros.
 
-<img src="doc/images/precoder_placed.png" alt="placed top level" height="480">
-<img src="doc/images/beam_partition_placed.png" alt="placed partition" height="240">
+<img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
+<img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
-The design is **not signed off**. Both levels are placed from a clean
-checkout. The partition has been routed to GDS once and gave SIGNOFF PASS
-(run 07), on a build whose outline predates the current floorplan settings,
-so it must be routed and signed off again on the committed scripts. The top's clock tree, routing, GDS, flat timing
-and sign-off are open work.
+The design is **not signed off**. The partition gives SIGNOFF PASS from a clean
+build (run 09). The top has reached GDS once, on the first pass of its clock
+tree and scan stitching (run 11); its sign-off run is open, with the misses
+listed in `signoff/pending`.
+
+## RTL freeze and outlines
+
+The RTL is frozen at commit `fb9414e` (the tracker's update select, the last
+change that a run called for); later commits change scripts and documents
+only. The outlines follow from the floorplan scripts and are fixed from here
+on: the partition die is 71.280 x 135.000 um (1.89:1), the top die
+158.004 x 623.430 um.
 
 ## Targets and results
 
-Figures come from commit `0e09428`, in the runs named in the last
-column (see `runs/`). Figures that rest on the typical-only, abstract
-`fakeram_256x64` model are marked (est.).
+Figures name their run (see `runs/`). Figures that rest on the typical-only,
+abstract `fakeram_256x64` model are marked (est.).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | placed WNS +132.6 ps partition, -12.0 ps top, ideal clock (est.) | run 06 |
+| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +74.3 ps extracted; top: see run 11 | runs 09, 11 |
+| Hold | 8 ps uncertainty, SS and FF | partition +10.9 ps at FF; top: see run 11 | runs 09, 11 |
 | Vectors | one per 8 cycles | 8.0 cycles a vector | bench `test=workload` |
 | Latency | at most 20 cycles | 15 cycles | bench `test=workload` |
 | Refresh | at most 8,000 cycles | 6,239 cycles | bench `test=refresh` |
-| Partition size | planned 24,000 cells, corrected to 18,000 | 17,732 synthesized, 17,497 placed | runs 01, 06 |
-| Top size, own cells | planned 17,000, corrected to 34,000 | 33,982 synthesized, 30,673 placed | runs 01, 06 |
-| Starting utilization | 56% | 55.99% | run 06 |
-| Partition shape | 1.5:1 to 2:1 | 1.89:1 (die 71.280 x 135.000 um) | run 06 |
-| Channels between partitions | at most 10 um | 3.0 um | run 04 |
-| SLVT share | at most 35% a level | 0% partition, 3.3% top, at placement | run 06 |
-| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | partition alone 204 ps, 31 ps; top not built | run 07 |
-| Hold at FF | 8 ps uncertainty | partition +12.6 ps; top not built | run 07 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.49% (est.); top not run | run 07 |
+| Partition size | planned 24,000 cells, corrected to 18,000 | 17,953 synthesized, 19,274 placed | run 09 |
+| Top size, own cells | planned 17,000, corrected to 34,000 | see run 11 | run 11 |
+| Starting utilization | 56% | partition 58.6% at the end (cells and macros) | run 09 |
+| Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 09 |
+| Channels between partitions | at most 10 um | 3.0 um | `make figures-top` |
+| SLVT share | at most 35% a level | partition 0.15%; top: see run 11 | `make figures-*` |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | see run 11 (flat timing) | run 11 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.88% (est.); top: see run 11 | runs 09, 11 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.7% branches (top) | CI |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (top) | CI |
-| DRC, LVS | clean | partition 0 and clean; top not run | run 07 |
-| Flat timing, port table | all ports, eight contexts | not yet run | |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 (top); partition draw passes | CI |
+| DRC, LVS | clean | partition 0 and clean; top: see run 11 | runs 09, 11 |
+| Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
+| Scan shift | every chain flushes | partition 4 chains of 386; top: see run 11 | `make scan-shift-*` |
+
+## Checks
+
+Sign-off is the installed command `signoff`, configured in `signoff/`. Only
+its verdict SIGNOFF PASS counts as signed off. What it does not measure is
+covered by the project's own scripts, each seen to fail on a spoiled input:
+
+| Check | Script | Seen to fail by |
+|---|---|---|
+| SLVT share, utilization, channel and spine widths | `scripts/check_figures.tcl` | `make figures-fails` |
+| Four-state reset in Icarus | `tb/four_state/`, `scripts/four_state.sh` | `make four-state-fails` |
+| Scan shift through every chain of the final netlists | `tb/scan_shift/`, `scripts/scan_shift.py` | `make scan-shift-fails` |
+| Flat timing, insertion and skew through the hierarchy, port table | `scripts/flat_timing.tcl`, `scripts/port_table.py` | `make flat-timing-fails` |
+| Power sources are the stated bumps | `scripts/bumps.tcl` | `make bumps-fails` |
+| Floorplan and scan targets at placement | `scripts/check_floorplan*.tcl`, `flow/beam_partition/3_check.tcl` | `make -f Makefile.flow flow-ci-fails top-floorplan-fails` |
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, four-state and scan shift benches |
 | `model/` | bit-accurate Python model, accuracy analysis, case generator |
 | `tests/cases/` | generated bench cases (by `model/make_cases.py`) and flow-check inputs |
 | `constraints/` | SDC by level and mode |
@@ -62,18 +84,18 @@ column (see `runs/`). Figures that rest on the typical-only, abstract
 ## Tools
 
 The project needs the installed tools of this machine: Yosys with
-`read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7
-platform, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
-sign-off command `signoff`. Only a `signoff` verdict of SIGNOFF PASS counts
-as signed off.
+`read_slang`, OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`) with
+the ASAP7 platform, Verilator, Icarus Verilog 13, KLayout, Python 3 with
+NumPy, and the sign-off command `signoff`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model cases, bench and mutants at both levels, the partition flow through placement with its checks, and the early sign-off runs |
+| `make ci` | the test command: model cases, four-state run, bench, coverage and mutants at both levels, the partition flow through placement with its checks, the early sign-off runs and the top floorplan check |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each and every own check |
 | `make cases` | regenerates `tests/cases/` from the model |
-| `make -f Makefile.flow partition-place` | partition to placement |
-| `make -f Makefile.flow top-place` | top level to placement |
+| `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
+| `make -f Makefile.flow top-final` | top level to GDS |
 
 `build/` is where every run writes. It may be a link to a larger disk.
