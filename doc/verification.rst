@@ -345,3 +345,36 @@ What the bench does not check
   block.
 * While reset is low the result port is only required to keep
   ``m_axis_tlast`` low. Its data are checked from the end of reset.
+
+Own simulations beside the bench
+--------------------------------
+
+Two short benches of the project's own cover what the sign-off bench runs do
+not.
+
+================== ============================================================
+Bench              What it checks
+================== ============================================================
+four-state reset   Icarus 13 on the RTL, X on every input that the interface
+                   leaves free, reset held for the minimum 8 cycles. No output
+                   is X or Z for 406 cycles after the release; STATUS and every
+                   register but CHANNEL read without X; three vectors give
+                   their 24 result beats. ``make four-state``; seen to fail
+                   when the sticky STATUS bits lose their reset
+                   (``make four-state-fails``: reg_irq unknown).
+scan shift         Icarus on the final netlists with the platform's cell
+                   models (run-time copies), scan_en high. Each chain is traced
+                   through buffers, lockup latches and the partitions' chains,
+                   its length and polarity checked against the flow's report,
+                   and a pattern flushed through it. ``make scan-shift-*``;
+                   seen to fail when one SI pin is moved to another chain
+                   (``make scan-shift-fails``).
+================== ============================================================
+
+Results of this version: four-state PASS (1.2 s); scan shift PASS on the
+partition's final netlist (4 chains of 386 flops, 3 s) and on a top netlist
+written from the top's global-route database (8 chains of 2,392 flops, 848
+of the top's and 1,544 of its partition's, 12 lockup latches in all, 2,648
+shift cycles, 3 min), since the top's final netlist has not been made yet. The
+shift has no clock skew: it proves connectivity, length and polarity, and
+timing in the shift mode is for sign-off.

@@ -20,6 +20,9 @@ top, REPORT fix          placement   -12.0     -76.3    --        0         --  
 partition, first route   GDS         +42.9     0        +12.6     0         0     2,540.1
 top, first clock trunk   global rt.  -37.4     -3,556   +1.5      0         --    --
 partition, clean build   GDS         +74.3     0        +10.9     0         0     2,566.1
+top, one-hot selects     placement   -5.1      -5.3     --        --        --    --
+top, second trunk        tree        +0.3      0        +5.4      --        --    --
+top, second trunk        global rt.  -175.4    -2,928   -30.0     0         --    --
 ======================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -33,3 +36,5 @@ The records below say what each deciding run showed and what followed.
 * ``07_partition_route.rst``, the partition's clock tree, routing and first sign-off run
 * ``08_top_clock.rst``, the top's first clock trunk, stopped at global route
 * ``09_partition_clean.rst``, the partition from a clean build, signed off
+* ``10_top_second_pass.rst``, the top's second clock tree, scan joined through the partitions, and the RTL changes they called for
+* ``11_top_first_gds.rst``, the top through repair and global route toward its first GDS
