@@ -5,7 +5,13 @@ read_db [stage_path $design 5_2_route]
 
 # FILL
 # Plain fillers only: decap cells added after routing can break spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# One filler of each flavour, since rows take the implant of their neighbours (DPL-0050 with
+# LVT fillers alone), as in the partition
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Fillers join the supply nets
