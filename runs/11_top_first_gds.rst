@@ -4,8 +4,8 @@ Top to GDS, first pass
 The top was taken from its placement through the clock tree of run 10, setup
 and hold repair, global and detailed routing, fill and the final database
 (``make -f Makefile.flow top-cts top-final``, 8 threads to placement and 6
-after), on the RTL of commit fb9414e and the scripts of commit b559dd0, with
-the partition of run 09. This is the first, dirty pass that the plan asks
+after), on the RTL of commit fb9414e and the scripts of commit b559dd0 (with
+the fill of the commit after it), with the partition of run 09. This is the first, dirty pass that the plan asks
 for: it shows the misses, and it was not iterated.
 
 ============================================ =====================
@@ -35,4 +35,68 @@ and the incremental global route stopped with GRT-0228 (an edge usage of
 route, and the nets are routed again in full after it. Hold is not repaired
 again there, which leaves -30 ps.
 
-The detailed route and the sign-off figures follow below.
+Detailed route, fill and final
+------------------------------
+
+The detailed route ended with 0 violations after five iterations (14,447,
+1,967, 1,446, 30, then 0), in 72 minutes on 6 threads with 14 GB at its peak,
+397,433 vias. Fill first stopped on rows that took the RVT implant (DPL-0050
+with LVT fillers alone) and then used fillers of every flavour, as the
+partition does. The final report with extracted parasitics reads setup
+-155.2 ps at SS (TNS -2,640.8 ps) and hold -8.7 ps at FF (TNS -69.6 ps).
+
+Flat timing
+-----------
+
+``make flat-timing`` on both levels' final netlists and parasitics, 4 runs
+side by side on one thread each, about 12 minutes:
+
+==================== ========================================================
+Run                  Result
+==================== ========================================================
+func SS              setup -155.2 ps, TNS -2,674.2 ps, 47 endpoints
+func FF              hold -8.7 ps, TNS -73.5 ps, 44 endpoints
+shift SS             setup +4,291.2 ps
+shift FF             hold -8.7 ps, 44 endpoints
+clock, SS, func      all registers and latches 499.3 to 773.5 ps (skew 274.2 ps)
+==================== ========================================================
+
+The script counts the 12 lockup latches with the registers, and their spurs
+bring four of them to 644 to 774 ps. Without them, from an OpenROAD query of
+the top's extracted database and the flat run's partition figures, the top's
+flops arrive between 530.1 and 607.7 ps (``u_engine/detail[1]``) and the
+partitions' registers between 515.7 and 565.4 ps: insertion 607.7 ps against
+595, skew 92.0 ps against 100. The script's check fails on both figures as it
+stands.
+
+The port table (``11_port_table.rst``, 185 pins) has 56 pins whose outside
+share exceeds the budget, 53 of them in hold: the result outputs into the
+gather stations (down to -42.5 ps outside against 0) and the scan outputs
+between a partition's chains. The setup misses are ``res_valid`` (452.1 ps
+against 444.4), ``scan_out[3]`` (456.6) and ``scan_in[0]`` in the shift mode
+(711.8, with 9 us of slack there). The budgets were not revised in this pass.
+
+Sign-off
+--------
+
+``signoff run signoff/precoder.toml -j 8`` was started on this database. The
+groups that had ended when this pass stopped:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, placement, crossings, grid, parasitics,
+         corners, coverage, equiv, macros, bench, exceptions, constrained, sdc,
+         routing, power, lvs, gatesim
+   FAIL  electrical   7 of 13: 6 pins over 320 ps of slew, worst
+                      u_engine/u_multiplier/wire10414/A at 450 ps
+   FAIL  clocks       7 of 10: clock-pin slew 98.1 ps at TT (at most 60) at
+                      u_writes/write_data[56]; port skew 45.3 ps at FF (44.4)
+   FAIL  ir           drop 5.22% on VDD, 4.72% on VSS (at most 2%)
+   FAIL  rtl          2,071 of 5,552 registers' next states differ in the
+                      random comparison; 1,206 RTL registers have no partner
+   N/A   frozen, rebuilt, antenna
+
+Slack, drc, mutants, levels and record had not ended. Each miss stands in
+``signoff/pending``. The top's SLVT share at the end is 6.53% of cells, its
+own logic 29.4% of the area outside partitions and macros, the channels
+3.048 um and the spine 10.044 um (``make figures-top``).

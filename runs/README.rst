@@ -23,6 +23,7 @@ partition, clean build   GDS         +74.3     0        +10.9     0         0   
 top, one-hot selects     placement   -5.1      -5.3     --        --        --    --
 top, second trunk        tree        +0.3      0        +5.4      --        --    --
 top, second trunk        global rt.  -175.4    -2,928   -30.0     0         --    --
+top, first GDS           GDS         -155.2    -2,641   -8.7      0         --    5,559.8
 ======================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -37,4 +38,4 @@ The records below say what each deciding run showed and what followed.
 * ``08_top_clock.rst``, the top's first clock trunk, stopped at global route
 * ``09_partition_clean.rst``, the partition from a clean build, signed off
 * ``10_top_second_pass.rst``, the top's second clock tree, scan joined through the partitions, and the RTL changes they called for
-* ``11_top_first_gds.rst``, the top through repair and global route toward its first GDS
+* ``11_top_first_gds.rst``, the top's first GDS, flat timing and sign-off run; ``11_port_table.rst``, the first port table

@@ -13,8 +13,11 @@ inverts the regularized channel matrix, the depolarization tracker and a
 
 The design is **not signed off**. The partition gives SIGNOFF PASS from a clean
 build (run 09). The top has reached GDS once, on the first pass of its clock
-tree and scan stitching (run 11); its sign-off run is open, with the misses
-listed in `signoff/pending`.
+tree and scan stitching (run 11): setup misses by 155.2 ps, hold by 8.7 ps, the
+static IR drop is 5.2% against 2.0%, and clock slew, port skew, electrical
+slew and the `rtl` comparison fail too. Its sign-off run had not ended when
+the pass stopped (slack, drc, mutants outstanding); the misses stand in
+`signoff/pending`.
 
 ## RTL freeze and outlines
 
@@ -31,24 +34,25 @@ abstract `fakeram_256x64` model are marked (est.).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +74.3 ps extracted; top: see run 11 | runs 09, 11 |
-| Hold | 8 ps uncertainty, SS and FF | partition +10.9 ps at FF; top: see run 11 | runs 09, 11 |
+| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +74.3 ps; top -155.2 ps (flat and alone), extracted | runs 09, 11 |
+| Hold | 8 ps uncertainty, SS and FF | partition +10.9 ps at FF; top -8.7 ps at FF (flat) | runs 09, 11 |
 | Vectors | one per 8 cycles | 8.0 cycles a vector | bench `test=workload` |
 | Latency | at most 20 cycles | 15 cycles | bench `test=workload` |
 | Refresh | at most 8,000 cycles | 6,239 cycles | bench `test=refresh` |
 | Partition size | planned 24,000 cells, corrected to 18,000 | 17,953 synthesized, 19,274 placed | run 09 |
-| Top size, own cells | planned 17,000, corrected to 34,000 | see run 11 | run 11 |
+| Top size, own cells | planned 17,000, corrected to 34,000 | 36,410 at the end, with 3,817 hold buffers | run 11 |
 | Starting utilization | 56% | partition 58.6% at the end (cells and macros) | run 09 |
 | Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 09 |
 | Channels between partitions | at most 10 um | 3.0 um | `make figures-top` |
-| SLVT share | at most 35% a level | partition 0.15%; top: see run 11 | `make figures-*` |
-| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | see run 11 (flat timing) | run 11 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.88% (est.); top: see run 11 | runs 09, 11 |
+| SLVT share | at most 35% a level | partition 0.15%, top 6.53% | runs 09, 11 |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | flops 607.7 ps, 92.0 ps (flat, SS); with the lockup latches 773.5 ps, 274.2 ps | run 11 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.88%; top 5.22% VDD, 4.72% VSS (est.) | runs 09, 11 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.7% branches (top) | CI |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 (top); partition draw passes | CI |
-| DRC, LVS | clean | partition 0 and clean; top: see run 11 | runs 09, 11 |
+| DRC, LVS | clean | partition 0 and clean; top LVS clean, router 0, DRC not ended | runs 09, 11 |
 | Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
-| Scan shift | every chain flushes | partition 4 chains of 386; top: see run 11 | `make scan-shift-*` |
+| Port table | every partition port, eight contexts | 185 pins; 56 outside their budget, 53 in hold | run 11 (`runs/11_port_table.rst`) |
+| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,392 (global-route netlist) | runs 11, `make scan-shift-*` |
 
 ## Checks
 
