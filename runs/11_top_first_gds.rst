@@ -79,14 +79,14 @@ against 444.4), ``scan_out[3]`` (456.6) and ``scan_in[0]`` in the shift mode
 Sign-off
 --------
 
-``signoff run signoff/precoder.toml -j 8`` was started on this database. The
-groups that had ended when this pass stopped:
+``signoff run signoff/precoder.toml -j 8`` on this database (about 30 min,
+drc 27 min of it):
 
 .. code-block:: text
 
    PASS  lock, size, design, structure, placement, crossings, grid, parasitics,
          corners, coverage, equiv, macros, bench, exceptions, constrained, sdc,
-         routing, power, lvs, gatesim
+         routing, power, lvs, gatesim, mutants, drc, goals
    FAIL  electrical   7 of 13: 6 pins over 320 ps of slew, worst
                       u_engine/u_multiplier/wire10414/A at 450 ps
    FAIL  clocks       7 of 10: clock-pin slew 98.1 ps at TT (at most 60) at
@@ -94,9 +94,15 @@ groups that had ended when this pass stopped:
    FAIL  ir           drop 5.22% on VDD, 4.72% on VSS (at most 2%)
    FAIL  rtl          2,071 of 5,552 registers' next states differ in the
                       random comparison; 1,206 RTL registers have no partner
-   N/A   frozen, rebuilt, antenna
+   FAIL  levels       the partition's PASS predates rtl/depol_tracker.sv
+   ERROR record       no row for precoder in runs/signoff.csv
+   open  slack        setup -155.2 ps at SS, hold -8.7 ps at FF (pending)
+   SIGNOFF FAIL precoder: 23 passed; failed: rtl, ir, clocks, electrical,
+   levels, record; open: slack; not applicable: frozen, antenna, rebuilt, faults
 
-Slack, drc, mutants, levels and record had not ended. Each miss stands in
+Power on the workload is 275.2 mW (est.), 260.9 mW of it the partitions' and
+macros'. Sign-off's clock skew of 342.8 ps counts the top's own registers with
+the lockup latches. Each miss stands in
 ``signoff/pending``. The top's SLVT share at the end is 6.53% of cells, its
 own logic 29.4% of the area outside partitions and macros, the channels
 3.048 um and the spine 10.044 um (``make figures-top``).

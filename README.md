@@ -15,9 +15,9 @@ The design is **not signed off**. The partition gives SIGNOFF PASS from a clean
 build (run 09). The top has reached GDS once, on the first pass of its clock
 tree and scan stitching (run 11): setup misses by 155.2 ps, hold by 8.7 ps, the
 static IR drop is 5.2% against 2.0%, and clock slew, port skew, electrical
-slew and the `rtl` comparison fail too. Its sign-off run had not ended when
-the pass stopped (slack, drc, mutants outstanding); the misses stand in
-`signoff/pending`.
+slew, the `rtl` comparison and `levels` fail too, while DRC, LVS, equivalence,
+gate-level simulation and mutants pass. The verdict is SIGNOFF FAIL; every
+miss stands in `signoff/pending`.
 
 ## RTL freeze and outlines
 
@@ -49,7 +49,7 @@ abstract `fakeram_256x64` model are marked (est.).
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.88%; top 5.22% VDD, 4.72% VSS (est.) | runs 09, 11 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.7% branches (top) | CI |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 (top); partition draw passes | CI |
-| DRC, LVS | clean | partition 0 and clean; top LVS clean, router 0, DRC not ended | runs 09, 11 |
+| DRC, LVS | clean | both levels DRC 0 and LVS clean | runs 09, 11 |
 | Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
 | Port table | every partition port, eight contexts | 185 pins; 56 outside their budget, 53 in hold | run 11 (`runs/11_port_table.rst`) |
 | Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,392 (global-route netlist) | runs 11, `make scan-shift-*` |
