@@ -24,3 +24,5 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Arrays become registers before synthesis can widen them (see the script)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/precoder/synth_canonicalize.tcl
