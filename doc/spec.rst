@@ -238,12 +238,21 @@ pins are on M6. The top adds M7 straps over the partitions and an M8 and M9
 mesh fed from bumps. The static IR drop limit of 3% per rail is shared as 1.0%
 inside the partition and 2.0% at the top, with 3 mW for each SRAM macro.
 
-The bumps stand in an array over the whole die, in columns 43.2 um apart (two
-pitches of the M9 straps) and rows 50 um apart, with VDD and VSS alternating
-along each row and each column. Each bump has a 16 um pad over an M9 strap of
-its own net. On the 158.0 x 623.4 um die this gives 13 rows of 4, 26 bumps on
-each rail. The top's sign-off configuration lists them as its power sources,
-three points along the strap under each pad, generated from the power grid.
+At the top, M7 has 0.544 um straps on a 10.8 um pitch, with one more pair over
+the middle of each partition column, where the drop analysis feeds the
+partition's supply pins. M8 straps are 2.0 um wide on a 6.0 um pitch and M9
+straps 1.7 um on a 5.4 um pitch: both are as wide and as close as the
+wide-metal rules allow (1.0 um of spacing at these widths, M8 at most 2.0 um
+wide). With 1.6 um straps on a 21.6 um pitch the top dropped 5.2% (run 11).
+
+The bumps stand in an array over the whole die, centred on it, in columns
+43.2 um apart (eight pitches of the M9 straps, so every pad sees the same
+straps) and rows 50 um apart, with VDD and VSS alternating along each row and
+each column. Each bump has a 16 um pad over the M9 straps of its own net. On
+the 158.0 x 623.4 um die this gives 13 rows of 4, 26 bumps on each rail. The
+top's sign-off configuration lists them as its power sources, a point every
+2 um along each strap of the bump's net under its pad, generated from the
+power grid.
 
 Scan
 ----

@@ -2,15 +2,18 @@ source flow/common/setup.tcl
 source flow/precoder/settings.tcl
 
 # BUMPS
-# The top is fed from a bump array over the die: columns every second M9 strap pitch (43.2 um),
-# rows every 50 um, VDD and VSS alternating along each row and each column. Each bump sits on
-# an M9 strap of its own net and feeds it at three points over its 16 um pad. The sources go to
-# the sign-off configuration's [power] table, in microns.
+# The top is fed from a bump array over the die: columns 43.2 um apart, rows 50 um apart, VDD
+# and VSS alternating along each row and each column, the array centred on the die. Each bump
+# sits on the M9 strap of its own net nearest to its column, and its 16 um pad lands on every
+# strap of that net that lies under it. The pad feeds each such strap at points every 2 um
+# along its length. The sources go to the sign-off configuration's [power] table, in microns.
+set column_pitch 43.2
 set row_pitch 50.0
 set pad 16.0
-set points {-6.0 0.0 6.0}
+set point_step 2.0
 
-read_db build/$design/2_2_pdn.odb
+set database [expr {[info exists ::env(BUMPS_DATABASE)] ? $::env(BUMPS_DATABASE) : "build/$design/2_2_pdn.odb"}]
+read_db $database
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -37,15 +40,6 @@ proc straps {name} {
 set vdd [straps VDD]
 set vss [straps VSS]
 
-# Columns start at the first VDD strap and take every second strap of alternate nets.
-set columns {}
-set index 0
-foreach strap $vdd {
-  if {$index % 2 == 0} {
-    lappend columns [lindex $strap 0]
-  }
-  incr index
-}
 proc nearest {straps x} {
   set best [lindex $straps 0]
   foreach strap $straps {
@@ -58,24 +52,41 @@ proc nearest {straps x} {
 
 set low [expr {[$die yMin] / $dbu}]
 set high [expr {[$die yMax] / $dbu}]
+set left [expr {[$die xMin] / $dbu}]
+set right [expr {[$die xMax] / $dbu}]
 set rows [expr {int(floor(($high - $low - $pad) / $row_pitch)) + 1}]
 set first [expr {$low + ($high - $low - ($rows - 1) * $row_pitch) / 2}]
+set columns [expr {int(floor(($right - $left - $pad) / $column_pitch)) + 1}]
+set first_column [expr {$left + ($right - $left - ($columns - 1) * $column_pitch) / 2}]
+
 set sources {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
 for {set row 0} {$row < $rows} {incr row} {
   set y [expr {$first + $row * $row_pitch}]
-  set column 0
-  foreach x $columns {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {$first_column + $column * $column_pitch}]
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set strap [nearest [expr {$net eq "VDD" ? $vdd : $vss}] $x]
-    if {abs([lindex $strap 0] - $x) > $pad} {
+    set own [expr {$net eq "VDD" ? $vdd : $vss}]
+    set centre [lindex [nearest $own $x] 0]
+    if {abs($centre - $x) > $pad / 2} {
       error "no $net strap under the bump at $x $y"
     }
-    foreach offset $points {
-      dict lappend sources $net [format {["M9", %.3f, %.3f]} [lindex $strap 0] [expr {$y + $offset}]]
+
+    # Points of the pad on each strap of its net under it
+    foreach strap $own {
+      set strap_x [lindex $strap 0]
+      if {abs($strap_x - $centre) > $pad / 2} {
+        continue
+      }
+      for {set offset [expr {($point_step - $pad) / 2}]} {$offset < $pad / 2} {set offset [expr {$offset + $point_step}]} {
+        set point_y [expr {$y + $offset}]
+        if {$point_y < [lindex $strap 1] || $point_y > [lindex $strap 2]} {
+          error "the $net pad at $x $y overhangs its strap at $strap_x"
+        }
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      }
     }
     dict incr bumps $net
-    incr column
   }
 }
 
@@ -90,4 +101,4 @@ foreach net {VDD VSS} {
   puts $channel "\]"
 }
 close $channel
-puts "Bumps: [dict get $bumps VDD] VDD, [dict get $bumps VSS] VSS, [llength $columns] columns, $rows rows; written to $output"
+puts "Bumps: [dict get $bumps VDD] VDD, [dict get $bumps VSS] VSS, $columns columns, $rows rows; written to $output"

@@ -19,6 +19,25 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 {*}$strap_m5
 add_pdn_stripe -grid core -layer M6 {*}$strap_m6
 add_pdn_stripe -grid core -layer M7 {*}$strap_m7
+
+# M7 pair over the middle of each partition column
+# A partition's M6 pins span its width, so their middle is the instance's.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core_left [expr {[[$block getCoreArea] xMin] / $dbu}]
+set pair [expr {[dict get $strap_m7_partition -width] + [dict get $strap_m7_partition -spacing]}]
+set middles {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq $partition_master} {
+    set box [$instance getBBox]
+    lappend middles [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  }
+}
+foreach middle [lsort -real -unique $middles] {
+  add_pdn_stripe -grid core -layer M7 {*}$strap_m7_partition -pitch [dict get $strap_m7 -pitch] \
+    -offset [expr {$middle - $core_left - $pair / 2}] -number_of_straps 1
+}
+
 add_pdn_stripe -grid core -layer M8 {*}$strap_m8
 add_pdn_stripe -grid core -layer M9 {*}$strap_m9
 add_pdn_connect -grid core -layers {M1 M2}
