@@ -79,7 +79,8 @@ set east_x [expr {$west_x + $partition_width + $spine_sites * $site_width}]
 
 # Up: south band, channel, rows 3 to 0 with a channel between rows, north band. The row
 # pitch is the partition height and channel, rounded up to the instance grid.
-set band_rows [expr {int(ceil(($south_area + $macro_area) / ($south_utilization * $core_width) / $row_height))}]
+# The band's rows are fixed with the outline at RTL freeze; the utilization is reported.
+set band_rows $south_band_rows
 set band_height [expr {$band_rows * $row_height}]
 set row_pitch [grid_ceil [expr {$partition_height + $row_channel}] $instance_pitch_y]
 set channel [expr {$row_pitch - $partition_height}]

@@ -279,7 +279,9 @@ clock_tree_synthesis \
 
 # SLOW LEAVES
 # The tree builder leaves a few leaf nets with sinks far apart (u_writes' registers along the
-# spine: 131 ps of slew at TT, against sign-off's 60 ps). Such a net's sinks are cut into groups
+# spine: 131 ps of slew at TT, against sign-off's 60 ps). The placement estimate reads such a
+# net well below its routed slew (under 50 ps for one at 98 ps at TT in run 11), so a net whose
+# sinks spread wider than clock_leaf_extent is cut too. Such a net's sinks are cut into groups
 # at most clock_leaf_span across, each behind a buffer of its own at its centre. Only nets that
 # drive registers or clock gates alone are cut: cutting one further up made a whole branch late.
 set_propagated_clock [all_clocks]
@@ -308,7 +310,14 @@ foreach net [$block getNets] {
     lassign [$iterm getAvgXY] found x y
     lappend sinks [list $iterm $x $y]
   }
-  if {$worst <= $clock_leaf_slew || [llength $sinks] < 2} {
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  if {$worst <= $clock_leaf_slew && $extent <= $clock_leaf_extent} {
     continue
   }
   set span [expr {round($clock_leaf_span * $dbu)}]
@@ -338,7 +347,8 @@ foreach net [$block getNets] {
     }
     incr split
   }
-  puts [format "Leaf %s: %.1f ps of slew, %d sinks in %d groups" [$net getName] $worst [llength $sinks] [llength $clusters]]
+  puts [format "Leaf %s: %.1f ps of slew, %.1f um across, %d sinks in %d groups" [$net getName] $worst $extent \
+    [llength $sinks] [llength $clusters]]
 }
 
 # BALANCE

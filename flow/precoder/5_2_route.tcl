@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/precoder/settings.tcl
 
-read_db [stage_path $design 5_1_grt]
+read_db [stage_path $design 5_1_hold]
 
 # DETAILED ROUTE
 # The guides of the global route are kept in the database.

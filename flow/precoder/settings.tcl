@@ -47,10 +47,14 @@ set side_sites 40
 set row_channel 3.0
 
 # The south band holds the input stage, the register port, the tracker and the update engine
-# with its macros. Its height comes from its cells after the scan swap and the macros, at this
-# utilization of the band. The north band holds the output stage under the result pins.
+# with its macros. Its 227 rows came from its cells after the scan swap and the macros at 58%
+# of the band, and are fixed with the outline at RTL freeze. The north band holds the output
+# stage under the result pins.
 set south_units {u_input u_writes u_registers u_tracker u_engine}
+set south_band_rows 227
 set south_utilization 0.58
+# Units held to the band by a placement region; the input stage and the write path also serve the spine.
+set south_region_units {u_engine u_tracker u_registers}
 set north_band 5.4
 
 # MACROS
@@ -88,8 +92,18 @@ set rail_pitch 0.54
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0}
-set strap_m8 {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0}
-set strap_m9 {-width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.0}
+
+# The IR analysis feeds each partition supply pin at its middle, so a pair of M7 straps runs
+# over the middle of each partition column. Without them the nearest strap was 2.5 um away
+# along the pin's M6, and the worst partition pin read 9.5 mV instead of 6.3 mV.
+set strap_m7_partition {-width 0.544 -spacing 0.256}
+
+# M8 and M9 carry power only, so they are as dense as the wide-metal rules allow. Straps of
+# 1 um or more and over 1.8 um of parallel run need 1.0 um of spacing, and M8 is at most 2.0 um
+# wide. M9 is 1.7 um on a 5.4 um pitch, so that the 43.2 um bump columns fall on eight pitches
+# and every bump pad sees the same straps.
+set strap_m8 {-width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0}
+set strap_m9 {-width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0}
 set supply_pin_layer M9
 
 # PLACEMENT
@@ -146,10 +160,12 @@ set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set clock_spur_buffer BUFx16f_ASAP7_75t_SL
 set clock_spur_step 100.0
 
-# A leaf net whose sinks see more slew than this at SS, in ps, is cut into groups at most
-# clock_leaf_span um across, each behind a leaf buffer (sign-off allows 60 ps at TT).
+# A leaf net whose sinks see more slew than this at SS, in ps, or spread over more than
+# clock_leaf_extent um (half perimeter), is cut into groups at most clock_leaf_span um across,
+# each behind a leaf buffer (sign-off allows 60 ps at TT).
 set clock_leaf_slew 50.0
 set clock_leaf_span 20.0
+set clock_leaf_extent 60.0
 set clock_delay_step 32.0
 set clock_balance_passes 3
 
@@ -205,3 +221,8 @@ proc partition_insertion {corner} {
   }
   return $value
 }
+
+# HOLD AFTER GLOBAL ROUTE
+# Hold at both corners on global routes, with a margin for flat timing at the partition pins
+# and for the step to extracted wires, and a setup margin kept at the slow corner
+set grt_hold_margin 6
