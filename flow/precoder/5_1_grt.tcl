@@ -30,23 +30,21 @@ write_db build/$design/5_1_grt_unrepaired.odb
 
 # REPAIR
 # Routed wires replace the placement estimate. Setup is repaired at SS alone: with both corners
-# loaded, repair made no progress in 13 minutes after the tree and again here. Hold was
-# repaired after the tree with a margin of 6 ps. The incremental global route stopped with
-# GRT-0228 (an edge usage of 65535) when repair began, so the nets are routed again in full.
+# loaded, repair made no progress in 13 minutes after the tree and again here. The incremental
+# global route stopped with GRT-0228 (an edge usage of 65535) when repair began. A second full
+# global route in the same session read -222 ps where a fresh session's read -50 ps on the same
+# cells: so this stage ends at legalisation, and the next one routes again from scratch.
 set setup_margin 10
 set setup_iterations 1500
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 20 -max_iterations $setup_iterations
 detailed_placement
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file build/$design/reports/congestion_repair.rpt
 check_placement -verbose
 
 # New buffers join the supply nets
 global_connect
 
-estimate_parasitics -global_routing
-puts "Global route, after repair"
+puts "After repair, on the routes before it"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1

@@ -3,9 +3,25 @@ source flow/precoder/settings.tcl
 
 read_db [stage_path $design 5_1_hold]
 
-# DETAILED ROUTE
-# The guides of the global route are kept in the database.
+# GLOBAL ROUTE
+# Made here once, on the cells as the hold repair left them: a second global route in one
+# session read far worse than a fresh one (-222 against -50 ps at SS).
+read_top_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_top_flow_constraints $design
+set_false_path -from [get_ports scan_en]
+set_parasitics_estimate
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file build/$design/reports/congestion_route.rpt
+estimate_parasitics -global_routing
+puts "Global route"
+report_corner_timing {SS FF}
+
+# DETAILED ROUTE
 detailed_route \
   -output_drc build/$design/reports/route_drc.rpt \
   -output_maze build/$design/reports/route_maze.log \

@@ -226,3 +226,5 @@ proc partition_insertion {corner} {
 # Hold at both corners on global routes, with a margin for flat timing at the partition pins
 # and for the step to extracted wires, and a setup margin kept at the slow corner
 set grt_hold_margin 6
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffer_delay 10.0
