@@ -24,6 +24,8 @@ top, one-hot selects     placement   -5.1      -5.3     --        --        --  
 top, second trunk        tree        +0.3      0        +5.4      --        --    --
 top, second trunk        global rt.  -175.4    -2,928   -30.0     0         --    --
 top, first GDS           GDS         -155.2    -2,641   -8.7      0         --    5,559.8
+release, make signoff    GDS         -151.9    -2,428   -17.6     0         0     5,556.5
+top, south band region   global rt.  -82.5     -5,350   -9.7      0         --    --
 ======================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -39,3 +41,4 @@ The records below say what each deciding run showed and what followed.
 * ``09_partition_clean.rst``, the partition from a clean build, signed off
 * ``10_top_second_pass.rst``, the top's second clock tree, scan joined through the partitions, and the RTL changes they called for
 * ``11_top_first_gds.rst``, the top's first GDS, flat timing and sign-off run; ``11_port_table.rst``, the first port table
+* ``12_top_third_pass.rst``, the release run of ``make signoff`` and the top's third pass, stopped in detailed route

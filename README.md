@@ -12,12 +12,15 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
 The design is **not signed off**. The partition gives SIGNOFF PASS from a clean
-build (run 09). The top has reached GDS once, on the first pass of its clock
-tree and scan stitching (run 11): setup misses by 155.2 ps, hold by 8.7 ps, the
-static IR drop is 5.2% against 2.0%, and clock slew, port skew, electrical
-slew, the `rtl` comparison and `levels` fail too, while DRC, LVS, equivalence,
-gate-level simulation and mutants pass. The verdict is SIGNOFF FAIL; every
-miss stands in `signoff/pending`.
+build (runs 09 and 12). `make signoff` ran once from a clean clone (run 12,
+183 minutes): the top reached GDS with DRC, LVS, equivalence, gate-level
+simulation, mutants and scan shift passing, but setup misses by 151.9 ps,
+hold by 17.6 ps, the static IR drop is 5.2% against 2.0%, and clock slew, port
+skew, electrical slew and the `rtl` comparison fail too. The verdict is SIGNOFF
+FAIL; every miss stands in `signoff/pending`. The scripts since then fix the
+`rtl` names (passing on the synthesized netlist), the grid (1.15% in a
+development run) and the outline, but their top pass stopped in detailed
+routing (run 12).
 
 ## RTL freeze and outlines
 
@@ -34,8 +37,8 @@ abstract `fakeram_256x64` model are marked (est.).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +74.3 ps; top -155.2 ps (flat and alone), extracted | runs 09, 11 |
-| Hold | 8 ps uncertainty, SS and FF | partition +10.9 ps at FF; top -8.7 ps at FF (flat) | runs 09, 11 |
+| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +74.3 ps; top -151.9 ps (flat and alone), extracted | runs 09, 12 |
+| Hold | 8 ps uncertainty, SS and FF | partition +10.9 ps at FF; top -17.6 ps at FF (flat and alone) | runs 09, 12 |
 | Vectors | one per 8 cycles | 8.0 cycles a vector | bench `test=workload` |
 | Latency | at most 20 cycles | 15 cycles | bench `test=workload` |
 | Refresh | at most 8,000 cycles | 6,239 cycles | bench `test=refresh` |
@@ -45,14 +48,14 @@ abstract `fakeram_256x64` model are marked (est.).
 | Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 09 |
 | Channels between partitions | at most 10 um | 3.0 um | `make figures-top` |
 | SLVT share | at most 35% a level | partition 0.15%, top 6.53% | runs 09, 11 |
-| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | flops 607.7 ps, 92.0 ps (flat, SS); with the lockup latches 773.5 ps, 274.2 ps | run 11 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.88%; top 5.22% VDD, 4.72% VSS (est.) | runs 09, 11 |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | flops 607.7 ps, 92.0 ps (flat, SS, run 11); with the lockup latches 671.1 ps, 171.1 ps (run 12) | runs 11, 12 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.88%; top 5.22% VDD, 4.71% VSS (est.); new grid 1.15% in a development run, not signed off | runs 09, 12 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.7% branches (top) | CI |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 (top); partition draw passes | CI |
 | DRC, LVS | clean | both levels DRC 0 and LVS clean | runs 09, 11 |
 | Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
-| Port table | every partition port, eight contexts | 185 pins; 56 outside their budget, 53 in hold | run 11 (`runs/11_port_table.rst`) |
-| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,392 (global-route netlist) | runs 11, `make scan-shift-*` |
+| Port table | every partition port, eight contexts | 185 pins; 54 outside their budget, 52 in hold | run 12 (release run; run 11's table in `runs/11_port_table.rst`) |
+| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,392, final netlists | run 12 (release run) |
 
 ## Checks
 
