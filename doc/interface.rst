@@ -278,8 +278,9 @@ on each field, where the state holds 7 more fraction bits than the report
 (rounding towards minus infinity). SHIFT gives s, 0 to 7. DEPOL reads each
 field rounded half up to the report format and saturated. A beam without a
 report reads as the identity (R00 = R11 = 1.0, the others 0) and the engine
-uses the identity for it. The ``reg_ack`` of a PILOT write rises only once
-the report has been applied to all four elements, so every later request
+uses the identity for it. The ``reg_ack`` of a PILOT write rises when the
+last of the four elements is one cycle from being written, and the register
+port takes no new request for two cycles after that, so every later request
 sees the new D(k).
 
 Reset

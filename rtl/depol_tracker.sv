@@ -7,14 +7,14 @@ module depol_tracker (
   input  logic         pilot_valid,     // taken only with pilot_ready
   input  logic [2:0]   pilot_beam,
   output logic         pilot_ready,
-  output logic         pilot_done,      // at the edge of the last element write
+  output logic         pilot_done,      // one cycle before the last element write
   input  logic [2:0]   shift,
   input  logic [127:0] report,          // {R11, R10, R01, R00}, each {Q, I}
 
   input  logic         read_request,    // a DEPOL read needs read_data next
-  input  logic [4:0]   read_index,      // 4 * beam + element
-  input  logic [7:0]   read_hot,        // one-hot of read_index[4:2], registered with it
-  output logic [31:0]  read_data,       // one cycle after read_index
+  input  logic [7:0]   read_hot,        // one-hot of the beam
+  input  logic [3:0]   read_position,   // one-hot of the element, registered with read_hot
+  output logic [31:0]  read_data,       // one cycle after read_request
   output logic [7:0]   beam_valid,
 
   input  logic         depol_request,
@@ -53,46 +53,53 @@ module depol_tracker (
 
   // CONTROL
 
-  logic       reading;                  // stage 1 active
-  logic       writing;                  // stage 2 active
-  logic       busy;
-  logic [1:0] count;                    // element read in stage 1
-  logic [3:0] count_hot;                // one-hot of count
+  logic        reading;                 // stage 1 active
+  logic        subtracting;             // stage 2 active
+  logic        writing;                 // stage 3 active
+  logic        busy;
+  logic [1:0]  count;                   // element read in stage 1
+  logic [3:0]  count_hot;               // one-hot of count
   logic [31:0] update_select;           // one-hot of the state read in stage 1
-  logic [1:0] write_element;
-  logic [2:0] update_beam;
-  logic [7:0] update_hot;               // one-hot of update_beam
-  logic [2:0] update_shift;
-  logic       first_report;
+  logic [1:0]  difference_element;      // element in stage 2
+  logic [1:0]  write_element;
+  logic [2:0]  update_beam;
+  logic [2:0]  update_shift;
+  logic        first_report;
 
-  assign busy        = reading | writing;
+  // The register port acknowledges a report one cycle before its last element
+  // lands. No request can see the difference, because the port reads nothing
+  // for the next request until two cycles after reg_ack rises, and busy keeps
+  // the engine's copy of the beam waiting until the write.
+  assign busy        = reading | subtracting | writing;
   assign pilot_ready = !busy & !(depol_request & (depol_beam == pilot_beam));
-  assign pilot_done  = writing & (write_element == 2'd3);
+  assign pilot_done  = subtracting & (difference_element == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      reading   <= 1'b0;
-      count     <= 2'd0;
-      count_hot <= 4'b0001;
+      reading       <= 1'b0;
+      count         <= 2'd0;
+      count_hot     <= 4'b0001;
       update_select <= 32'd1;
     end else if (pilot_valid) begin
-      reading   <= 1'b1;
-      count     <= 2'd0;
-      count_hot <= 4'b0001;
+      reading       <= 1'b1;
+      count         <= 2'd0;
+      count_hot     <= 4'b0001;
       update_select <= 32'd1 << {pilot_beam, 2'd0};
     end else if (reading) begin
-      reading   <= (count != 2'd3);
-      count     <= count + 2'd1;
-      count_hot <= {count_hot[2:0], count_hot[3]};
+      reading       <= (count != 2'd3);
+      count         <= count + 2'd1;
+      count_hot     <= {count_hot[2:0], count_hot[3]};
       update_select <= update_select << 1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      writing <= 1'b0;
+      subtracting <= 1'b0;
+      writing     <= 1'b0;
     end else begin
-      writing <= reading;
+      subtracting <= reading;
+      writing     <= subtracting;
     end
   end
 
@@ -100,12 +107,10 @@ module depol_tracker (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       update_beam  <= 3'd0;
-      update_hot   <= 8'd1;
       update_shift <= 3'd0;
       first_report <= 1'b0;
     end else if (pilot_valid) begin
       update_beam  <= pilot_beam;
-      update_hot   <= 8'd1 << pilot_beam;
       update_shift <= beam_valid[pilot_beam] ? shift : 3'd0;
       first_report <= !beam_valid[pilot_beam];
     end
@@ -114,7 +119,7 @@ module depol_tracker (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beam_valid <= 8'd0;
-    end else if (pilot_done) begin
+    end else if (writing & (write_element == 2'd3)) begin
       beam_valid[update_beam] <= 1'b1;
     end
   end
@@ -146,75 +151,54 @@ module depol_tracker (
     assign state[index] = element;
   end
 
-  // SHARED BEAM READ
+  // ELEMENT READ
 
-  // One beam multiplexer serves the update, register reads and the engine
-  // copy. The update and register reads never meet, because the register port
-  // waits in its PILOT state while a report is applied. The copy takes the
-  // multiplexer only in a cycle that neither of them needs.
-  logic               grant_now;
-  logic [7:0]         depol_hot;
-  logic [7:0]         beam_hot;
-  logic [ELEMENT-1:0] beam_state [4];
-  logic [127:0]       beam_rounded;
+  // One AND-OR on a one-hot select serves the update's reads and the register
+  // reads. The update's select is taken while it reads, and the register
+  // address's otherwise. The two never need it in the same cycle, because the
+  // register port waits in its PILOT state while a report is read.
+  logic [31:0]        element_select;
   logic [ELEMENT-1:0] selected;
 
-  // The select is one-hot, and the update's and the register read's are
-  // registered as one-hot, so that no decoder stands between the register
-  // address and the multiplexer (the top's worst path after placement).
-  // One-hot AND-OR rather than a multiplexer tree, because it maps onto
-  // complex gates with about half the cells.
-  assign depol_hot = 8'd1 << depol_beam;
-
-  always_comb begin
-    if (grant_now) begin
-      beam_hot = depol_hot;
-    end else if (reading) begin
-      beam_hot = update_hot;
-    end else begin
-      beam_hot = read_hot;
-    end
+  for (genvar index = 0; index < 32; index++) begin : g_select
+    assign element_select[index] = reading ? update_select[index]
+                                           : (read_hot[index / 4] & read_position[index % 4]);
   end
 
-  for (genvar position = 0; position < 4; position++) begin : g_position
-    logic [ELEMENT-1:0] merged;
-
-    always_comb begin
-      merged = '0;
-      for (int beam = 0; beam < 8; beam++) begin
-        merged = merged | ({ELEMENT{beam_hot[beam]}} & state[4*beam+position]);
-      end
-    end
-
-    assign beam_state[position] = merged;
-    assign beam_rounded[32*position +: 32] = readback(merged, |(beam_hot & beam_valid), 2'(position));
-  end
-
-  // The update reads its state element by a one-hot select of its own, kept
-  // in a register, and not through the shared multiplexer, whose select waits
-  // for the engine's grant (the top's worst placed path through the shared one).
   always_comb begin
     selected = '0;
     for (int index = 0; index < 32; index++) begin
-      selected = selected | ({ELEMENT{update_select[index]}} & state[index]);
+      selected = selected | ({ELEMENT{element_select[index]}} & state[index]);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // REGISTER READ
+
+  logic [1:0] read_element;
+  logic       read_clk;
+
+  assign read_element = {read_position[3] | read_position[2], read_position[3] | read_position[1]};
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_request | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!reset_n) begin
       read_data <= 32'd0;
     end else begin
-      read_data <= beam_rounded[{read_index[1:0], 5'd0} +: 32];
+      read_data <= readback(selected, |(read_hot & beam_valid), read_element);
     end
   end
 
   // UPDATE PIPELINE
 
-  logic [31:0]        report_element;
-  logic [FIELD-1:0]   base_i;
-  logic [FIELD-1:0]   base_q;
-  logic [FIELD:0]     difference_i;
-  logic [FIELD:0]     difference_q;
+  // Stage 1 reads the element and the report, stage 2 subtracts and stage 3
+  // writes the smoothed value back.
+  logic [31:0] report_element;
 
   // One-hot AND-OR, because count fans out to the 32 bits of each position
   always_comb begin
@@ -224,35 +208,60 @@ module depol_tracker (
     end
   end
 
-  assign base_i         = first_report ? '0 : selected[FIELD-1:0];
-  assign base_q         = first_report ? '0 : selected[ELEMENT-1:FIELD];
-  assign difference_i   = {report_element[15], report_element[15:0], 7'd0} - {base_i[FIELD-1], base_i};
-  assign difference_q   = {report_element[31], report_element[31:16], 7'd0} - {base_q[FIELD-1], base_q};
+  logic reading_clk;
 
-  logic pipeline_clk;
-
-  clock_gate u_pipeline_gate (
+  clock_gate u_reading_gate (
     .clk       (clk),
     .enable    (reading | !reset_n),
     .scan_en   (scan_en),
-    .gated_clk (pipeline_clk)
+    .gated_clk (reading_clk)
+  );
+
+  logic [ELEMENT-1:0] stage_selected;   // zero for a first report
+  logic [31:0]        stage_report;
+
+  always_ff @(posedge reading_clk) begin
+    if (!reset_n) begin
+      stage_selected     <= '0;
+      stage_report       <= 32'd0;
+      difference_element <= 2'd0;
+    end else begin
+      stage_selected     <= first_report ? '0 : selected;
+      stage_report       <= report_element;
+      difference_element <= count;
+    end
+  end
+
+  logic [FIELD:0] difference_i;
+  logic [FIELD:0] difference_q;
+
+  assign difference_i = {stage_report[15], stage_report[15:0], 7'd0} - {stage_selected[FIELD-1], stage_selected[FIELD-1:0]};
+  assign difference_q = {stage_report[31], stage_report[31:16], 7'd0} - {stage_selected[ELEMENT-1], stage_selected[ELEMENT-1:FIELD]};
+
+  logic subtracting_clk;
+
+  clock_gate u_subtracting_gate (
+    .clk       (clk),
+    .enable    (subtracting | !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (subtracting_clk)
   );
 
   logic [ELEMENT-1:0] stage_base;
   logic [FIELD:0]     stage_difference_i;
   logic [FIELD:0]     stage_difference_q;
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge subtracting_clk) begin
     if (!reset_n) begin
       stage_base         <= '0;
       stage_difference_i <= '0;
       stage_difference_q <= '0;
       write_element      <= 2'd0;
     end else begin
-      stage_base         <= {base_q, base_i};
+      stage_base         <= stage_selected;
       stage_difference_i <= difference_i;
       stage_difference_q <= difference_q;
-      write_element      <= count;
+      write_element      <= difference_element;
     end
   end
 
@@ -272,14 +281,31 @@ module depol_tracker (
 
   // ENGINE COPY
 
-  // Granted in a cycle in which the requested beam is not being updated and
-  // the beam multiplexer is free. The request stays up one cycle after the
-  // grant, so no second grant.
+  // The copy has a beam multiplexer of its own, so it is granted in any cycle
+  // in which the requested beam is not being updated. The request stays up
+  // one cycle after the grant, so no second grant.
+  logic         grant_now;
+  logic [7:0]   depol_hot;
+  logic [127:0] beam_rounded;
+
+  assign depol_hot = 8'd1 << depol_beam;
+
+  for (genvar position = 0; position < 4; position++) begin : g_position
+    logic [ELEMENT-1:0] merged;
+
+    always_comb begin
+      merged = '0;
+      for (int beam = 0; beam < 8; beam++) begin
+        merged = merged | ({ELEMENT{depol_hot[beam]}} & state[4*beam+position]);
+      end
+    end
+
+    assign beam_rounded[32*position +: 32] = readback(merged, |(depol_hot & beam_valid), 2'(position));
+  end
+
   assign grant_now = depol_request
                    & !depol_grant
-                   & !(busy & (update_beam == depol_beam))
-                   & !reading
-                   & !read_request;
+                   & !(busy & (update_beam == depol_beam));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -568,8 +568,8 @@ module precoder #(
   logic         pilot_ready;
   logic         pilot_done;
   logic         depol_read;
-  logic [4:0]   depol_index;
   logic [7:0]   depol_hot;
+  logic [3:0]   depol_position;
   logic [31:0]  depol_rdata;
   logic [7:0]   depol_valid;
 
@@ -608,8 +608,8 @@ module precoder #(
     .pilot_ready    (pilot_ready),
     .pilot_done     (pilot_done),
     .depol_read     (depol_read),
-    .depol_index    (depol_index),
     .depol_hot      (depol_hot),
+    .depol_position (depol_position),
     .depol_rdata    (depol_rdata),
     .depol_valid    (depol_valid)
   );
@@ -632,8 +632,8 @@ module precoder #(
     .shift         (shift),
     .report        (report),
     .read_request  (depol_read),
-    .read_index    (depol_index),
     .read_hot      (depol_hot),
+    .read_position (depol_position),
     .read_data     (depol_rdata),
     .beam_valid    (depol_valid),
     .depol_request (depol_request),

@@ -38,10 +38,10 @@ module reg_port (
   output logic [2:0]   pilot_beam,
   input  logic         pilot_ready,
   input  logic         pilot_done,
-  output logic         depol_read,      // depol_index is sampled this cycle
-  output logic [4:0]   depol_index,
-  output logic [7:0]   depol_hot,       // one-hot of depol_index[4:2]
-  input  logic [31:0]  depol_rdata,     // one cycle after depol_index
+  output logic         depol_read,      // the DEPOL address is sampled this cycle
+  output logic [7:0]   depol_hot,       // one-hot of address[4:2], the beam
+  output logic [3:0]   depol_position,  // one-hot of address[1:0], the element
+  input  logic [31:0]  depol_rdata,     // one cycle after depol_read
   input  logic [7:0]   depol_valid
 );
 
@@ -53,6 +53,7 @@ module reg_port (
   logic        write;
   logic [9:0]  address;
   logic [7:0]  address_beam_hot;        // one-hot of address[4:2]
+  logic [3:0]  address_position_hot;    // one-hot of address[1:0]
   logic [31:0] wdata;
 
   always_ff @(posedge clk) begin
@@ -68,6 +69,7 @@ module reg_port (
     write   <= reg_we;
     address <= reg_addr;
     address_beam_hot <= 8'd1 << reg_addr[4:2];
+    address_position_hot <= 4'd1 << reg_addr[1:0];
     wdata   <= reg_wdata;
   end
 
@@ -162,8 +164,8 @@ module reg_port (
   assign pilot_valid     = executing & is_pilot & write & pilot_ready;
   assign pilot_beam      = wdata[2:0];
   assign depol_read      = (state == IDLE) & request & (address[9:5] == 5'h01);
-  assign depol_index     = address[4:0];
   assign depol_hot       = address_beam_hot;
+  assign depol_position  = address_position_hot;
 
   logic acknowledge;
 
@@ -357,7 +359,7 @@ module reg_port (
   // LOADED
 
   // Sixteen rows of sixteen bits, each row behind its own clock gate, so a
-  // bit needs only the column decode and no enable of its own.
+  // bit needs only the column decode and the row's write.
   logic [255:0] written;                // a bit per channel element
   logic         window_write_request;
   logic         clear_written;
@@ -372,23 +374,32 @@ module reg_port (
   end
 
   for (genvar row = 0; row < 16; row++) begin : g_written
-    logic row_clk;
+    // The clear reaches each row a cycle late, from a register of the row's
+    // own, so that no net carries it to all 256 bits. LOADED is not read in
+    // that cycle, which acknowledges the START, and a write that meets the
+    // late clear keeps its bit.
+    logic        row_clear;
+    logic        row_write;
+    logic        row_clk;
+    logic [15:0] row_written;
+
+    // kept, or synthesis merges the sixteen equal registers
+    (* keep *)
+    always_ff @(posedge clk) begin
+      row_clear <= clear_written;
+    end
+
+    assign row_write = window_write_request & (address[7:4] == 4'(row));
 
     clock_gate u_row_gate (
       .clk       (clk),
-      .enable    ((window_write_request & (address[7:4] == 4'(row))) | clear_written),
+      .enable    (row_write | row_clear),
       .scan_en   (scan_en),
       .gated_clk (row_clk)
     );
 
-    logic [15:0] row_written;
-
     always_ff @(posedge row_clk) begin
-      if (clear_written) begin
-        row_written <= 16'd0;
-      end else begin
-        row_written <= row_written | column_hot;
-      end
+      row_written <= ({16{!row_clear}} & row_written) | ({16{row_write}} & column_hot);
     end
 
     assign written[16*row +: 16] = row_written;
