@@ -5,7 +5,8 @@ The precoder is verified at its ports by one self-checking testbench,
 ``precoder_tb`` in ``tb/``. We wrote it from the interface specification, the
 plan and the design review, without reading the RTL beyond the port list of
 ``precoder``. Verilator builds it once, and the sign-off command runs it once
-for each test below with the functional clock of 888.8 ps.
+for each test below with the functional clock of 888.8 ps. Only the analysis
+of the mutant survivors at the end reads the RTL.
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. A run also stops with an
 error when an assertion fails, when a register request gets no acknowledge,
@@ -65,6 +66,10 @@ The checks made on every cycle are these.
   (a refresh, a START, a refused channel access, a malformed beat) and may
   fall only after a STATUS write that clears a bit or in reset. Three cycles
   after each STATUS read it must agree with bits 7 to 2.
+* ``scan_en`` is low at every rising edge of every run. The functional timing
+  mode declares the SI pins of the scan flops false paths because
+  ``scan_en`` is held low there, so an assertion in ``precoder_tb`` stops any
+  run in which it is high.
 
 Two small monitor modules hold the protocol rules as assertions:
 ``result_stream_monitor`` (beats of a vector on consecutive cycles with one
@@ -163,17 +168,22 @@ Run                        What it does and checks                        Covers
                            after them, SET, ALPHA and SCALE back to back
                            with every other kind of request, long-held
                            reads.
-``test=during_refresh``    depol is refreshed into set 9 while the host   DR5, D(k) copies
-                           writes SET, ALPHA, SCALE (also right after
-                           START), SHIFT and START (refused), sends
-                           reports, reads and writes CHANNEL (refused)
+``test=during_refresh``    depol is refreshed into set 9 while the host   DR5, D(k) copies,
+                           writes SET, ALPHA, SCALE (also right after     a PILOT that waits
+                           START), SHIFT and START (refused), sends       for the copy of its
+                           reports, reads and writes CHANNEL (refused)    D(k)
                            and reads DEPOL back to back. The reports
                            equal the current readback, which leaves the
                            readback as it is at any shift, so the
                            committed set must equal depol's. depol again
                            into set 3 with PILOT writes for beam 0 back
-                           to back through the copies of D(k). A report
-                           after DONE leaves the committed set as it is.
+                           to back through the copies of D(k). depol
+                           into set 13 once for each cycle of a loop of
+                           a PILOT for beam 0 and a DEPOL read of beams
+                           1 to 7, the loop starting one cycle later
+                           each time, and SCALE read after each. A
+                           report after DONE leaves the committed set as
+                           it is.
 ``test=tracker``           Identity before any report, the tracker case,  DR7, DR8
                            a first report that loads, then 400 reports
                            with an offset of up to 63 LSB at s = 6, which
@@ -204,6 +214,17 @@ Run                        What it does and checks                        Covers
                            malformed vectors, 400 random register
                            requests of every kind and one reset at a
                            random point.
+``test=power_up``          Three runs, seeds 1 to 3, from a random start  reset from a random
+                           state. Random values on every input for 16 to  start state, reset
+                           31 cycles, then a reset of 8 cycles with a     values, default arms
+                           beat waiting and a request raised in the       of the state
+                           first cycle after it. Every register read      machines
+                           back, random vectors on all 32 sets give
+                           zero, identity refreshed into a random set
+                           under that stream. A second reset of 8 cycles
+                           at a random point of a refresh of basic, with
+                           a request in the first cycle after it, then
+                           basic refreshed and streamed.
 ========================== ============================================== ======================
 
 The six sets after the reset in ``test=refresh`` are each refreshed once,
@@ -214,6 +235,26 @@ The set written first then reads the other's coefficients, and its stream
 fails. near_floor differs from identity, basic and saturate in every
 coefficient word, so any shared word shows.
 
+The copy of D(0) falls at a fixed cycle of a refresh, and the loop of a
+PILOT and a DEPOL read in ``test=during_refresh`` repeats with a fixed period
+(17 cycles), so one start offset in each period puts a PILOT on the copy.
+The bench measures the period in the first of these refreshes and fails the
+run if no PILOT in any of them is acknowledged later than the others. The
+PILOT writes carry random bits above the beam number, which the block must
+ignore.
+
+The ``test=power_up`` runs need the simulator to fill every register and
+memory with random values before the first edge. They are listed as an extra
+bench in the sign-off configurations of both levels, with the plusargs
+``+verilator+rand+reset+2 +verilator+seed+N`` and the bench's own
+``+seed=N`` set to the same N, so that a run repeats from its command line.
+The bench prints ``m_axis_tdata``, ``m_axis_tuser`` and ``reg_rdata`` as they
+stand before the first edge and fails the run when one of them is all zeros
+or all ones, which is what a start from zeros or ones gives. Until the first
+reset it drives random values on every input and checks nothing. The block
+has one clock and one reset, so these runs, ``test=reset`` and the resets in
+the other runs are all the reset tests that the requirements call for.
+
 DR4 is covered by the gate-level runs of the sign-off command, which start
 from random and all-ones states and repeat every run above. DR9 and DR10 are
 not bench matters.
@@ -221,26 +262,31 @@ not bench matters.
 Results
 -------
 
-We ran the bench on the RTL with
-``signoff run signoff/precoder.toml --only design,bench,coverage,mutants``.
-Every run passes, and the eleven runs together simulate in 2.8 seconds on one
-core.
+We ran the bench on the RTL with ``signoff run signoff/precoder.toml --only
+lock,design,bench,coverage,mutants -j 4`` and the same for
+``signoff/beam_partition.toml``. Every run passes. The eleven runs of the
+design's list simulate in 4.2 seconds on one core (``rtl_simulation_s`` of
+the top's run), of which ``test=during_refresh`` takes 2.1 seconds, and each
+``test=power_up`` run takes 0.2 to 0.3 seconds.
 
-======================== ======== ============ ============== ===========
-Run                      Cycles   Result beats Register reads Idle cycles
-======================== ======== ============ ============== ===========
-``test=workload``        38,582   38,504       276            70
-``test=refresh``         112,050  13,272       952            98,761
-``test=errors``          59,895   7,600        676            52,269
-``test=registers``       30,004   144          1,767          29,852
-``test=during_refresh``  28,704   19,456       1,423          9,240
-``test=tracker``         16,180   128          241            16,044
-``test=stream_errors``   11,578   944          103            10,617
-``test=reset``           31,659   22,368       374            9,193
-``test=paused_vector``   27,968   136          147            27,824
-``test=random +seed=1``  13,454   2,826        307            10,611
-``test=random +seed=2``  13,814   2,961        312            10,836
-======================== ======== ============ ============== ===========
+========================================= ======== ============ ============== ===========
+Run                                       Cycles   Result beats Register reads Idle cycles
+========================================= ======== ============ ============== ===========
+``test=workload``                         38,582   38,504       276            70
+``test=refresh``                          112,050  13,272       952            98,761
+``test=errors``                           59,895   7,600        676            52,269
+``test=registers``                        30,004   144          1,767          29,852
+``test=during_refresh``                   178,180  168,800      7,810          9,372
+``test=tracker``                          16,180   128          241            16,044
+``test=stream_errors``                    11,578   944          103            10,617
+``test=reset``                            31,659   22,368       374            9,193
+``test=paused_vector``                    27,968   136          147            27,824
+``test=random +seed=1``                   13,454   2,826        307            10,611
+``test=random +seed=2``                   13,814   2,961        312            10,836
+``test=power_up +seed=1``                 29,024   28,302       332            680
+``test=power_up +seed=2``                 25,670   24,910       331            716
+``test=power_up +seed=3``                 24,946   24,107       333            794
+========================================= ======== ============ ============== ===========
 
 Idle cycles are those in which the result port was checked to hold its last
 beat with ``m_axis_tvalid`` low.
@@ -259,76 +305,129 @@ for the same refreshes. The refresh in ``test=paused_vector`` that meets the
 paused vector reads 8,014 in CYCLES, of which 7,750 cycles passed between its
 START request and the end of the pause. After each reset of 8 cycles
 ``s_axis_tready`` is sampled high 6 edges after the first edge that samples
-``rst_n`` high. The overflow cases stop after 27 cycles (determinant), 80
-cycles (pivot inverse), 608 cycles (pivot row and pass 0) and 5,141 cycles
-(D(3)), counted like the refresh time.
+``rst_n`` high, also after the first reset of the power_up runs. The overflow
+cases stop after 27 cycles (determinant), 80 cycles (pivot inverse), 608
+cycles (pivot row and pass 0) and 5,141 cycles (D(3)), counted like the
+refresh time.
 
-Coverage passes. The runs reach every line and branch of the RTL except the
-branch in which a PILOT waits for the copy of its D(k), and two default case
-arms. The copy takes one cycle, and 448 PILOT writes for beam 0 back to back
-through a refresh did not meet it. The cases overflow_row, overflow_pass,
-overflow_det and overflow_depol reach the two overflow checks of the engine
-that no case reached before.
+Both checks that this version adds were seen to fail on a bad input.
+``+scan_en_pulse=500`` makes the bench drive ``scan_en`` high in cycle 500
+only. ``test=workload`` with it stops at that cycle with ``Assertion failed in
+precoder_tb: scan_en high at cycle 500 of a functional run: the functional
+timing mode holds it low`` and exit status 1, without ``BENCH PASS``.
+``test=power_up`` without the simulator's plusargs, or with
+``+verilator+rand+reset+1``, fails in cycle 1 with ``the block did not start
+from a random state``.
 
-Mutants pass: 30 of 30 over all modules and 15 of 20 in control logic are
-caught. The partial product bit of the engine's multiplier is caught by
-near_floor in ``test=refresh``, where the coefficients are one LSB off in
-many output fields. The five survivors are these.
+In ``test=during_refresh`` a PILOT met the copy of D(0) at start offsets 9
+and 10 of 17, and was acknowledged 2 and 1 cycles later than the others. The
+power_up runs start from these values, the same in every run of a seed:
 
-============================================= =============================================
-Survivor                                      What the bench does, and why it is not seen
-============================================= =============================================
-register port, ``state == IDLE`` stuck at 0   DEPOL is read right after PILOT writes, back
-in the logic of ``depol_read``                to back through two refreshes and in the
-                                              first cycle after reset. D(k) changes only
-                                              through PILOT, whose acknowledge comes after
-                                              the update, so the timing of a read inside
-                                              its own handshake cannot change its data.
-register port, ``is_scale`` stuck at 1 while  SCALE is written and read back to back with
-idle                                          every other kind of request, just before and
-                                              after START, during refreshes and in the
-                                              first cycle after reset. Every read of
-                                              SCALE and of the other registers agrees.
-engine, ``!state_busy`` stuck at 1 in the     SET is written and START repeated during a
-copy of SET                                   refresh. A START can reach the engine only
-                                              with LOADED high, LOADED is cleared by START,
-                                              and CHANNEL writes are refused while BUSY, so
-                                              no START reaches a busy engine.
-partition 5, write buffer ``hold_valid``      A refresh under a full-rate stream of its own
-stuck at 1                                    set, then two refreshes of that set without
-                                              a stream, each checked by a stream. The
-                                              buffer then writes its last word again,
-                                              which holds the data already written there.
-spine output, ``gather_valid`` stuck at 1 in  The result port is checked in every idle
-the load of ``m_axis_tdata``                  cycle (table above). The last gather station
-                                              keeps its last beat, so loading it again
-                                              leaves the port unchanged.
-============================================= =============================================
+==== ==================== ================ ==============
+Seed ``m_axis_tdata``     ``m_axis_tuser`` ``reg_rdata``
+==== ==================== ================ ==============
+1    0xf78d84a97c32       0x74             0x394f6f9f
+2    0xf317fa97d323       0x2e             0xa5a0f03d
+3    0xa7c76da84056       0xdd             0x37e9588a
+==== ==================== ================ ==============
 
-The partition's own mutant draw (``signoff run signoff/beam_partition.toml
---only mutants``) passes. It catches ``address[5]`` of ``u_coeff_o0`` stuck
-at 0 in ``test=refresh``, where the first vector of set 30, which was refreshed
-before set 22 and is one bit (bit 3) away from it, gives wrong results. It
-leaves these survivors. Most are reset terms
-that the minimum reset length hides, because eight cycles of reset with the
-inputs held invalid drain every pipeline stage whether or not the stage's
-reset works. They show only from a random power-up state, which the
-gate-level runs start from.
+Coverage passes with 100% of lines and branches at both levels. Without the
+power_up runs the top reaches 99.6% of lines and 99.5% of branches. A
+line-coverage build of our own shows that the power_up runs alone reach the
+default arms of the register port's and the engine's state machines, which
+only a random start can enter. The PILOT that waits for the copy of its D(k)
+is now reached in ``test=during_refresh``. The cases overflow_row,
+overflow_pass, overflow_det and overflow_depol reach the two overflow checks
+of the engine that no case reached before.
 
-============================================= =============================================
-Survivor                                      Why the bench does not see it
-============================================= =============================================
-reset term of ``valid_stage``, of the         the stages drain during the 8 reset cycles
-``beat_valid`` qualifier, and of the enables
-of ``u_gate_partial`` and ``u_gate_row``
-scan enable of one clock gate inverted        scan mode only, which the bench holds off
-one bit of the rounding's saturation test     that bit of the rounded sum is never set
-                                              without a higher bit also set
-============================================= =============================================
+Mutants
+~~~~~~~
 
-The explanations in the right column are what the bench's results imply;
-they were not confirmed against the RTL. The gate-level runs were not
-repeated for this version of the bench.
+The mutants check passes at both levels. The partial product bit of the
+engine's multiplier is caught by near_floor in ``test=refresh``, where the
+coefficients are one LSB off in many output fields. The partition's draw
+catches ``address[5]`` of ``u_coeff_o0`` stuck at 0 in ``test=refresh``,
+where the first vector of set 30, which was refreshed before set 22 and is one
+bit (bit 3) away from it, gives wrong results.
+
+=============================== ============ ================ ============ ================
+Level                           All, before  Control, before  All, after   Control, after
+=============================== ============ ================ ============ ================
+top (``precoder``)              30 of 30     15 of 20         30 of 30     17 of 20
+partition (``beam_partition``)  27 of 30     17 of 20         27 of 30     17 of 20
+=============================== ============ ================ ============ ================
+
+"Before" is the bench without the loop of PILOT writes and DEPOL reads in
+``test=during_refresh`` and without the power_up runs. Two survivors of the
+top are now caught.
+
+* The register port's ``is_scale`` stuck at 1 while the port is not idle
+  writes SCALE with the data of a PILOT that waits in the execute state for
+  the copy of its D(k). It is caught in ``test=during_refresh`` when SCALE is
+  read after the refreshes in which a PILOT met the copy.
+* The register port's ``state == IDLE`` stuck at 0 in ``depol_read`` lets the
+  engine's copy take the tracker in the cycle of a DEPOL read. With the
+  tracker of this version, in which ``depol_read`` also clocks the read data
+  register, any run with DEPOL reads catches it (the mutants check names
+  ``test=stream_errors``). On the mutant netlist of the tracker before it,
+  where the copy and the register read used one multiplexer, we confirmed
+  that the new loop in ``test=during_refresh`` catches it: two DEPOL reads
+  there return another beam's element.
+
+The survivors that remain change no output under the specification's inputs,
+which we show from the RTL. The power_up runs were in both draws and left
+them standing, as the argument below expects.
+
+============================================= ==============================================
+Survivor                                      Why no output can change
+============================================= ==============================================
+top, write buffer of ``u_beam5``,             Every write still reaches its macro, one or
+``hold_valid`` stuck at 1                     two cycles late, and the last word is written
+                                              again with its own data until the next write
+                                              replaces it. The page commit waits 6 cycles
+                                              after the last write leaves the spine, and a
+                                              beat that uses the new page then follows the
+                                              write through the same stations, so the late
+                                              write lands before the read. After reset no
+                                              set is refreshed, and a set's page is written
+                                              in full before it is read, so a word that the
+                                              register writes after reset is never read.
+top, engine, ``!state_busy`` stuck at 1 in    START reaches the engine only from the
+the copy of SET                               register port while its BUSY is low. BUSY is
+                                              set with that START and cleared only after
+                                              the engine is idle again, and both take the
+                                              same reset register.
+top, spine output, ``gather_valid`` stuck at  The last gather station changes its data only
+1 in the load of ``m_axis_tdata``             at an edge that also raises ``gather_valid``.
+                                              During reset every station loads the zero
+                                              that enters at the south end, because a
+                                              row's partitions can deliver a result only
+                                              in the first two cycles of its station's
+                                              reset, so the port loads zero after reset as
+                                              its reset does.
+partition, reset term of ``valid_stage`` and  ``beat_valid`` and ``read_enable`` are held
+``active_stage``                              low by the registered reset, so six cycles of
+                                              reset fill both shift registers with zeros.
+                                              The minimum reset reaches the partition as 8.
+partition, ``~reset`` stuck at 1 in           The stages are held at zero by the reset
+``beat_valid``                                anyway. Only the macros see a read during
+                                              reset, which can keep a held write from its
+                                              macro. That write belongs to a refresh whose
+                                              commit the same reset cancels.
+partition, reset term of ``u_gate_partial``   No register behind that gate has a reset, and
+stuck at 0                                    every value that the product stage takes was
+                                              loaded by the beat that uses it.
+partition, reset term of ``u_gate_row`` stuck The row sum register then loads every cycle.
+at 1, and ``scan_en`` inverted at the product The accumulator takes it only in the cycle
+gate (so that gate is always open)            after a beat has loaded it, and the row stage
+                                              takes the product stage in the same way.
+partition, bit 16 of the rounded sum stuck at Each field sums 16 products of at most 2^25,
+0 in the saturation test                      so the shifted sum lies within +-2^15. Bit 16
+                                              is then never set without bit 15, and the
+                                              test gives the same result.
+============================================= ==============================================
+
+The gate-level runs were not repeated for this version of the bench.
 
 What the bench does not check
 -----------------------------
@@ -340,6 +439,17 @@ What the bench does not check
   bit cannot be timed from the ports, so that rule is not tested.
 * ``scan_out`` is tied low in the RTL but carries the chains in the netlist,
   so the bench does not check it.
+* The power_up runs stand as an extra bench in the sign-off configurations.
+  They carry the simulator's plusargs for the start state, which in the
+  design's list would also override the starts that the gate-level check
+  chooses for each run. The bench check does not run them, the coverage and
+  mutants checks do, and a release run counts neither. The mutant figures
+  above also hold for the design's list alone, and its coverage is the 99.6%
+  and 99.5% given above.
+* The loop in ``test=during_refresh`` meets the copy of D(0) only because the
+  copy falls at a fixed cycle of the refresh. If a change makes that cycle
+  depend on the data, the run fails with ``no PILOT for beam 0 met the copy of
+  D(0)`` and the loop must be revised.
 * CYCLES is held to the measured refresh time within 10 cycles only, because
   the edges at which START takes effect and the pages swap lie inside the
   block.

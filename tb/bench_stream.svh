@@ -301,6 +301,28 @@
     return cycle > reset_low_edge && (!reset_released || cycle <= reset_high_edge);
   endfunction
 
+  // POWER-UP
+  // Until its first reset the block runs from the simulator's random start state,
+  // with random values on every input and no checks.
+  function automatic void power_up_step();
+    rst_n = 1;
+    s_axis_tvalid = random_word() & 1;
+    s_axis_tdata = random_symbols();
+    s_axis_tuser = random_word() & 8'hff;
+    s_axis_tlast = random_word() & 1;
+    reg_req = random_word() & 1;
+    reg_we = random_word() & 1;
+    reg_addr = random_word() & 10'h3ff;
+    reg_wdata = random_word();
+  endfunction
+
+  // The first reset starts in the cycle that ends the power-up, with a beat waiting.
+  function automatic void power_up_end();
+    power_up_phase = 0;
+    reset_at_beam = -1;
+    start_reset(MINIMUM_RESET);
+  endfunction
+
   // READY AND ACK DURING RESET
   function automatic void check_ready();
     if (cycle < 2) return;

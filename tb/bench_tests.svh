@@ -78,6 +78,14 @@
     resets_applied = 1;
     irq_expect_cycle = -1;
     last_stream_error = -1000;
+    power_up_phase = 0;
+    if (test_name == "power_up") begin
+      power_up_phase = 1;
+      power_up_cycles = 16 + random_below(16);
+      rst_n = 1;
+      reset_remaining = 0;
+      resets_applied = 0;
+    end
     load_all_cases();
   endtask
 
@@ -447,6 +455,10 @@
     longint start;
     longint burst_end;
     int longest_pilot;
+    int shortest_pilot;
+    int loop_period;
+    int pilots_waited;
+    longint previous_raise;
     wait_ready();
     refresh_case(CASE_IDENTITY, 3, 0, length);
     source_sets.push_back(9);
@@ -516,6 +528,49 @@
     note($sformatf("%0d PILOT writes during the refresh, the longest acknowledged after %0d cycles", step, longest_pilot));
     finish_refresh(CASE_DEPOL, length);
     send_case_stream(CASE_DEPOL, 3);
+
+    // The copy of D(0) falls at a fixed cycle of the refresh, and the loop below
+    // repeats with a fixed period, so one start offset in each period puts a
+    // PILOT for beam 0 on the copy. PILOT carries random upper bits.
+    note("depol into set 13 again and again, PILOT for beam 0 and DEPOL reads of beams 1 to 7 back to back, one cycle later each time");
+    /*verilator unroll_disable*/
+    for (int e = 0; e < 4; e++) register_write(ADDRESS_REPORT + e, tracker_read(0, e));
+    loop_period = 0;
+    pilots_waited = 0;
+    /*verilator unroll_disable*/
+    for (int offset = 0; loop_period == 0 || offset < loop_period; offset++) begin
+      load_channel(CASE_DEPOL, 1);
+      write_parameters(CASE_DEPOL, 13);
+      clear_status();
+      hold_mode = 0;
+      start_refresh(CASE_DEPOL);
+      wait_cycles(offset);
+      shortest_pilot = ACK_TIMEOUT;
+      longest_pilot = 0;
+      previous_raise = -1;
+      step = 0;
+      while (!reg_irq && cycle - refresh_start_cycle < REFRESH_TIMEOUT) begin
+        register_write(ADDRESS_PILOT, random_word() & 32'hffff_fff8);
+        if (host_ack_cycle - host_raise_cycle < shortest_pilot) shortest_pilot = int'(host_ack_cycle - host_raise_cycle);
+        if (host_ack_cycle - host_raise_cycle > longest_pilot) longest_pilot = int'(host_ack_cycle - host_raise_cycle);
+        if (offset == 0 && previous_raise >= 0 && (loop_period == 0 || host_raise_cycle - previous_raise < loop_period)) begin
+          loop_period = int'(host_raise_cycle - previous_raise);
+        end
+        previous_raise = host_raise_cycle;
+        register_read(ADDRESS_DEPOL + 4 * (1 + step % 7) + (step / 7) % 4, value);
+        step++;
+      end
+      hold_mode = -1;
+      finish_refresh(CASE_DEPOL, length);
+      register_read(ADDRESS_SCALE, value);
+      if (longest_pilot > shortest_pilot) begin
+        pilots_waited++;
+        note($sformatf("start offset %0d: a PILOT waited %0d cycles more than the others", offset, longest_pilot - shortest_pilot));
+      end
+    end
+    note($sformatf("%0d start offsets over a loop of %0d cycles, a PILOT met the copy of D(0) in %0d", loop_period, loop_period, pilots_waited));
+    if (pilots_waited == 0) fail("no PILOT for beam 0 met the copy of D(0)");
+    send_case_stream(CASE_DEPOL, 13);
 
     note("a report after DONE does not change the committed set");
     register_write(ADDRESS_REPORT + 1, 32'h1000_1000);
@@ -676,6 +731,22 @@
   endtask
 
   // RESET
+  // A request raised in the first cycle after reset. Call it while rst_n is low.
+  task automatic first_request(input int kind);
+    logic [31:0] value;
+    case (kind)
+      0: register_read(ADDRESS_ID, value);
+      1: register_write(ADDRESS_ALPHA, random_word());
+      2: register_write(ADDRESS_SCALE, random_word());
+      3: register_read(ADDRESS_DEPOL + 5, value);
+      4: register_write(ADDRESS_SET, random_word());
+      5: register_write(ADDRESS_PILOT, 1);
+      6: register_write(ADDRESS_CHANNEL + random_below(256), random_word());
+      default: register_read(ADDRESS_STATUS, value);
+    endcase
+    if (host_raise_cycle != reset_high_edge) fail("bench fault: the request was not raised in the first cycle after reset");
+  endtask
+
   task automatic test_reset();
     int length;
     logic [31:0] value;
@@ -693,18 +764,7 @@
       reset_at_beam = phase;
       start_reset(MINIMUM_RESET);
       while (rst_n) @(posedge clk);
-      // a request raised in the first cycle after reset
-      case (phase)
-        0: register_read(ADDRESS_ID, value);
-        1: register_write(ADDRESS_ALPHA, random_word());
-        2: register_write(ADDRESS_SCALE, random_word());
-        3: register_read(ADDRESS_DEPOL + 5, value);
-        4: register_write(ADDRESS_SET, random_word());
-        5: register_write(ADDRESS_PILOT, 1);
-        6: register_write(ADDRESS_CHANNEL + random_below(256), random_word());
-        default: register_read(ADDRESS_STATUS, value);
-      endcase
-      if (host_raise_cycle != reset_high_edge) fail("bench fault: the request was not raised in the first cycle after reset");
+      first_request(phase);
       wait_cycles(60);
       register_read(ADDRESS_ALPHA, value);
       register_read(ADDRESS_SCALE, value);
@@ -824,5 +884,66 @@
     end
     stop_source();
     wait_cycles(40);
+    read_all_registers();
+  endtask
+
+  // A PILOT would leave the tracker unfit for the cases with reports.
+  function automatic int any_request_but_pilot();
+    int kind;
+    kind = random_below(7);
+    return kind >= 5 ? kind + 1 : kind;
+  endfunction
+
+  // POWER-UP
+  // The run starts from the simulator's random state (+verilator+rand+reset+2, seeded
+  // with the run's own seed), with random inputs, and takes the minimum reset with a
+  // beat waiting. Everything after it must be as after any reset.
+  task automatic test_power_up();
+    int length;
+    int first_set;
+    int second_set;
+    logic [31:0] value;
+    wait (cycle > 0);
+    note($sformatf("start state before the first edge: m_axis_tdata 0x%012x, m_axis_tuser 0x%02x, reg_rdata 0x%08x",
+                   start_data, start_user, start_rdata));
+    // registers that start at zero or all ones show that the simulator was not asked to randomise them
+    if (start_data == 0 || start_data == '1 || start_rdata == 0 || start_rdata == '1) begin
+      fail("the block did not start from a random state; run power_up with +verilator+rand+reset+2 +verilator+seed+N");
+    end
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 32; s++) source_sets.push_back(s);
+    source_random = 1;
+
+    note($sformatf("random inputs for %0d cycles, then %0d cycles of reset with a beat waiting", power_up_cycles, MINIMUM_RESET));
+    while (power_up_phase || rst_n) @(posedge clk);
+    first_request(any_request_but_pilot());
+    wait_cycles(60);
+    read_all_registers();
+    note($sformatf("s_axis_tready sampled high %0d edges after release, %0d beats discarded", ready_delay, beats_discarded));
+
+    note("every set unrefreshed: random vectors on all 32 sets give zero");
+    wait_cycles(400);
+    first_set = random_below(32);
+    refresh_case(CASE_IDENTITY, first_set, 1, length);
+    send_case_stream(CASE_IDENTITY, first_set);
+    wait_cycles(200);
+
+    second_set = (first_set + 1 + random_below(31)) % 32;
+    note($sformatf("reset in the middle of a refresh of set %0d, with a request in the first cycle after it", second_set));
+    load_channel(CASE_BASIC, 1);
+    write_parameters(CASE_BASIC, second_set);
+    clear_status();
+    start_refresh(CASE_BASIC);
+    wait_cycles(100 + random_below(6000));
+    start_reset(MINIMUM_RESET);
+    while (rst_n) @(posedge clk);
+    first_request(any_request_but_pilot());
+    wait_cycles(60);
+    read_all_registers();
+    wait_cycles(200);
+    refresh_case(CASE_BASIC, second_set, 1, length);
+    send_case_stream(CASE_BASIC, second_set);
+    wait_cycles(200);
+    stop_source();
     read_all_registers();
   endtask

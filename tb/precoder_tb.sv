@@ -112,6 +112,16 @@ module precoder_tb;
   int latency_seen;
   int refresh_cycles_worst;
 
+  // random start state
+  bit power_up_phase;
+  int power_up_cycles;
+  logic [47:0] start_data;
+  logic [7:0] start_user;
+  logic [31:0] start_rdata;
+
+  // scan enable fault for a scratch run
+  int scan_pulse_cycle;
+
   // monitors
   logic stream_monitor_enable;
   logic register_monitor_enable;
@@ -189,6 +199,16 @@ module precoder_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // START STATE
+  // Sampled before the first clock edge, when the pin registers still hold the
+  // simulator's initial values.
+  initial begin
+    #0.1;
+    start_data = m_axis_tdata;
+    start_user = m_axis_tuser;
+    start_rdata = reg_rdata;
+  end
+
   // EVERY CYCLE
   // All bench activity happens at the falling edge: outputs seen here are the values
   // that the next rising edge samples, and inputs set here are taken at that edge.
@@ -198,13 +218,18 @@ module precoder_tb;
       fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
       finish_run();
     end
-    source_select();
-    reset_step();
-    check_ready();
-    check_results();
-    check_irq();
-    host_step();
-    source_drive();
+    if (power_up_phase && cycle > power_up_cycles) power_up_end();
+    if (power_up_phase) power_up_step();
+    else begin
+      source_select();
+      reset_step();
+      check_ready();
+      check_results();
+      check_irq();
+      host_step();
+      source_drive();
+    end
+    scan_en = scan_pulse_cycle > 0 && cycle == scan_pulse_cycle;
   end
 
   // MAIN
@@ -212,15 +237,16 @@ module precoder_tb;
   bit started = 0;
 
   initial begin
-    string tests [10] = '{"workload", "refresh", "errors", "registers", "during_refresh", "tracker",
-                          "stream_errors", "reset", "paused_vector", "random"};
+    string tests [11] = '{"workload", "refresh", "errors", "registers", "during_refresh", "tracker",
+                          "stream_errors", "reset", "paused_vector", "random", "power_up"};
     bit known;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_directory)) case_directory = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("scan_en_pulse=%d", scan_pulse_cycle)) scan_pulse_cycle = 0;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101);
     if (random_state == 0) random_state = 1;
-    cycle_limit = 200000;
+    cycle_limit = test_name == "during_refresh" ? 400000 : 200000;
     bench_start();
     note($sformatf("test %s, seed %0d, cases from %s", test_name, seed, case_directory));
     known = 0;
@@ -230,6 +256,18 @@ module precoder_tb;
       finish_run();
     end
     started = 1;
+  end
+
+  // SCAN ENABLE
+  // The functional mode times the SI pins of the scan flops as false paths, which
+  // holds only while scan_en is low, so no functional run may raise it.
+  always @(posedge clk) begin
+    if (started) begin
+      assert (scan_en == 1'b0) else begin
+        fail("scan_en high in a functional run");
+        $error("scan_en high at cycle %0d of a functional run: the functional timing mode holds it low", cycle);
+      end
+    end
   end
 
   task automatic end_test();
@@ -320,6 +358,14 @@ module precoder_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "power_up") begin
+      test_power_up();
       end_test();
     end
   end
