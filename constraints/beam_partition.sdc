@@ -13,14 +13,43 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
 # PORT BUDGETS
-# Half the period on each side of the pin, counted from the mean clock arrival at the registers
+# Revised once from the release run's flat timing: the worst of the eight contexts, with 45 ps
+# each way for the top's clock work still to come. Every port is registered at its pin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
+# Symbol stream
+set_input_delay {*}$outside -max 410 [get_ports sym_*]
+set_input_delay {*}$outside -min -30 [get_ports sym_*]
 
-set_input_delay {*}$outside -max 444.4 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 444.4 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+# Coefficient writes
+set_input_delay {*}$outside -max 420 [get_ports cw_*]
+set_input_delay {*}$outside -min -30 [get_ports cw_*]
+
+# Results into the gather stations, which capture up to 37 ps after the mean arrival here.
+# The data's hold delay at SS leaves no room for the valid bit's longer route, so the two get
+# budgets of their own.
+set_output_delay {*}$outside -max 385 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -min -85 [get_ports {res_data[*]}]
+set_output_delay {*}$outside -max 495 [get_ports res_valid]
+set_output_delay {*}$outside -min -65 [get_ports res_valid]
+
+# Reset
+set_input_delay {*}$outside -max 495 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan chains
+# The spine's chain routes need more than the functional allowance only in the shift mode,
+# whose clock is ten times slower.
+set scan_in_max 410
+set scan_out_max 410
+if {[get_property [get_clocks core_clk] period] > 5000} {
+  set scan_in_max 740
+  set scan_out_max 430
+}
+set_input_delay {*}$outside -max $scan_in_max [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -30 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_out_max [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -90 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 410 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -269,22 +269,57 @@ A lockup latch (``DLLx1``, open while the clock is low) stands wherever a
 chain leaves a partition or passes from one band of the top's clock tree into
 another (the south band or a row); the chains take each band's strips in turn,
 so a chain crosses a band edge once at most. The latch stands beside the flop
-that it feeds and is clocked from the launching side's band, by a spur of
-buffers of its own from that band's register head. The long route to it, with
-repeaters every 60 um, has a whole cycle; the half cycle after the falling
-edge covers only the short step on to the flop. Sign-off times SI pins in the
-functional mode too, so both steps must meet the functional period.
+or partition pin that launches into it and takes that sink's clock net, so it
+closes with the launching flop. The long route from the latch to the next
+flop, with repeaters every 60 um, starts at the falling edge and has half a
+cycle. In the shift mode that is 5 ns. The functional mode holds ``scan_en``
+low, and an SDFH flop samples SI only while SE is high, so the SI setup checks
+are false there (the testbench asserts that ``scan_en`` stays low through
+every functional run). Every SI hold check stays in both modes.
 
 Budgets and flat timing
 -----------------------
 
-Partition port budgets start at half the period on each side of the pin,
+Partition port budgets started at half the period on each side of the pin,
 from the mean clock arrival. One constraint set must hold for all eight
 instances in both orientations. After the first flat timing with extracted
-parasitics on both levels, the budgets are revised once from the worst of the
-eight contexts and the partition is closed again under them. Flat timing reads
-the final netlists of both levels and each instance's parasitics, at SS and
-FF, in both modes.
+parasitics on both levels (the release run, run 12), the budgets were revised
+once from the worst of the eight contexts, and the partition is closed again
+under them. Flat timing reads the final netlists of both levels and each
+instance's parasitics, at SS and FF, in both modes.
+
+The revised budget of a port group is the worst outside delay over the eight
+instances, widened by a margin for the top's clock work that was still to
+come: a shorter band subtree, the lockup latches on their launching leaves and
+new leaves at the port registers. Sign-off holds every port register of the
+top within 5% of the period (44.4 ps) of the mean arrival, and we build the
+spine's stations at the partition pins to the same bound, so a later tree can
+move a spine register against the partition's mean by that much. We round it
+to 45 ps and take it on both sides: the maximum budget grows by 45 ps and the
+minimum budget falls by 45 ps, each rounded outward to 5 ps. Every partition port is registered at its pin,
+so the maximum budgets cost the partition little.
+
+========== ===== ============== ============== ============ ============
+Ports      Mode  Worst outside  Worst outside  Budget max   Budget min
+                 max (ps)       min (ps)       (ps)         (ps)
+========== ===== ============== ============== ============ ============
+sym_*      func  364.5          19.8           410          -30
+cw_*       func  373.6          17.0           420          -30
+res_data*  func  337.8          -37.1          385          -85
+res_valid  func  449.7          -17.2          495          -65
+rst_n      func  446.4          67.6           495          0
+scan_in*   shift 694.5          15.2           740          -30
+scan_out*  shift 381.6          -42.4          430          -90
+========== ===== ============== ============== ============ ============
+
+The functional mode gives the scan ports 410 ps, as it gives every port that
+the table leaves out. A minimum budget that the outside delay and the margin
+leave above zero stays at zero. Negative minimum budgets make the partition
+hold its outputs past the mean clock arrival, because the gather stations in
+the spine capture up to 37 ps after it. The result data and the valid bit are
+budgeted apart. With one budget for both, the data's hold delay, about 250 ps
+at SS, and the valid bit's 495 ps outside left the data 4.9 ps short of setup
+(run 13).
 
 Size
 ----
@@ -307,6 +342,18 @@ selects in the register port and the tracker, the tracker update's own select,
 and element-wise array assignments that Icarus can read. From here on the
 outlines are fixed: the partition die is 71.280 x 135.000 um and the top die
 158.004 x 623.430 um, both as the floorplan scripts make them.
+
+Three changes to the top's RTL came after the freeze, each called for by the
+top's third pass (runs, top third pass) and recorded in the fourth (runs, top
+fourth pass). The LOADED flags of the register port take their clear from a
+register per row of 16, because one clear net reached all 256 flags and
+missed by 83.9 ps. The tracker's update has a third stage, which registers the
+selected element before the subtraction, because the select, the 32-way
+multiplexer and the subtraction made 20 gates. Register reads decode the
+tracker's element from a one-hot registered at the pin and share the
+update's multiplexer, and the engine's copy has a multiplexer of its own. The
+function at the ports is unchanged, and the bench figures are as before. The
+partition's RTL is unchanged since the freeze.
 
 Verification figures
 --------------------
