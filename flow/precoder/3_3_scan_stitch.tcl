@@ -39,27 +39,26 @@ proc band_number {inst} {
 }
 
 # LOCKUPS
-# A lockup latch is clocked from the launching side's band, which its name carries for the
-# clock tree, and stands beside the capturing flop. The long route from the launching flop or
-# partition pin to the latch then has a whole cycle, and the half cycle after the falling edge
-# covers only the short step on to the flop; sign-off times that step in the functional mode
-# too. The clock tree reaches the latch by a spur of its own from its band. A route longer than
-# scan_repeater_step gets repeaters along the straight line, placed by legalisation.
+# A lockup latch stands beside the launching flop or partition pin and takes the launching
+# side's clock leaf, which the clock tree finds from the latch's input. The long route from the
+# latch to the capturing flop's SI then starts at the falling edge, half a cycle ahead of any
+# capture: the shift mode has 5 ns for it, and the functional mode does not time SI for setup.
+# A route longer than scan_repeater_step gets repeaters along the straight line, placed by
+# legalisation. The latch's name carries the launching band.
 set latches 0
 set repeaters 0
 proc add_lockup {band net si x y} {
   global block lockup_latch clock_net latches repeaters dbu scan_repeater scan_repeater_step
   lassign [[$si getInst] getLocation] to_x to_y
   set latch [scan_lockup $block scan_lockup_${band}_$latches $lockup_latch $clock_net $net $si \
-    [expr {$to_x / double($dbu)}] [expr {$to_y / double($dbu)}]]
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr latches
 
   set length [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
   set count [expr {int($length / $scan_repeater_step)}]
   set master [[ord::get_db] findMaster $scan_repeater]
-  set input [$latch findITerm D]
-  $input disconnect
-  set feed $net
+  set feed [[$latch findITerm Q] getNet]
+  $si disconnect
   for {set index 1} {$index <= $count} {incr index} {
     set share [expr {double($index) / ($count + 1)}]
     set buffer [odb::dbInst_create $block $master scan_repeater_$repeaters]
@@ -70,7 +69,7 @@ proc add_lockup {band net si x y} {
     $buffer setPlacementStatus PLACED
     incr repeaters
   }
-  $input connect $feed
+  $si connect $feed
 }
 
 proc scan_input_on {net} {

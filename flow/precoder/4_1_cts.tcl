@@ -357,23 +357,26 @@ set insertion_ss [partition_insertion SS]
 puts "Partition insertion delay at SS: $insertion_ss ps"
 set_propagated_clock [all_clocks]
 
-proc mean_arrival {registers} {
-  set total 0.0
+# A group is balanced by its latest register, not its mean: brought to the target by the mean,
+# the late half of each group's leaves stood up to 64 ps past it (run 12). The early leaves then
+# come up to the target one by one (LEAVES below).
+proc latest_arrival {registers} {
+  set latest 0.0
   foreach register $registers {
-    set total [expr {$total + [get_property [get_pins $register/CLK] arrival_max_rise]}]
+    set latest [expr {max($latest, [get_property [get_pins $register/CLK] arrival_max_rise])}]
   }
-  return [expr {$total / [llength $registers]}]
+  return $latest
 }
 
 # A group's arrival: a partition's from its clock pin, a gates head's that of its latest gate,
-# any other the mean of its registers.
+# any other that of its latest register.
 proc group_arrival {name} {
   global groups gate_groups band_groups insertion_ss
   if {[dict exists $band_groups $name]} {
     return [tcl::mathfunc::max {*}[lmap member [lindex [dict get $band_groups $name] 1] {group_arrival $member}]]
   }
   if {[dict exists $gate_groups $name]} {
-    return [mean_arrival [lindex [dict get $gate_groups $name] 1]]
+    return [latest_arrival [lindex [dict get $gate_groups $name] 1]]
   }
   lassign [dict get $groups $name] input registers
   if {[string match partition_* $name]} {
@@ -389,7 +392,7 @@ proc group_arrival {name} {
     set latest ""
     dict for {gate group} $gate_groups {
       if {[lindex $group 2] eq $name} {
-        set arrival [mean_arrival [lindex $group 1]]
+        set arrival [latest_arrival [lindex $group 1]]
         if {$latest eq "" || $arrival > $latest} {
           set latest $arrival
         }
@@ -399,7 +402,7 @@ proc group_arrival {name} {
       return $latest
     }
   }
-  return [mean_arrival $registers]
+  return [latest_arrival $registers]
 }
 
 proc group_arrivals {names} {
@@ -674,32 +677,23 @@ foreach macro_clock $macro_clocks {
     [get_property $pin arrival_max_rise] $macro_target]
 }
 
-# LOCKUP LATCHES ON SPURS
-# A lockup latch stands beside the flop that it feeds but takes its clock from the launching
-# side's band, which its name gives: a spur of buffers at most clock_spur_step apart runs to it
-# from that band's register head. Its clock then comes up to about 150 ps after the band's
-# registers: the latch closes later on its whole-cycle route, and still opens well before the
-# flop beside it samples.
-set spur_count 0
+# LOCKUP LATCHES
+# A lockup latch stands beside the flop or partition pin that feeds it and takes that sink's
+# clock net, so that it closes with the launching flop and needs no spur of its own.
+set latch_count 0
 foreach latch_clock $latch_clocks {
   set latch [$latch_clock getInst]
-  regexp {^scan_lockup_([0-9]+|south)_} [$latch getName] -> band
-  set head [dict get $heads registers_$band]
-  lassign [[$head findITerm Y] getAvgXY] found from_x from_y
-  lassign [$latch_clock getAvgXY] found to_x to_y
-  set length [microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
-  set count [expr {max(1, int(ceil($length / $clock_spur_step)))}]
-  set feed [[$head findITerm Y] getNet]
-  for {set index 1} {$index <= $count} {incr index} {
-    set share [expr {double($index) / $count}]
-    set buffer [new_clock_buffer clkbuf_spur_$spur_count $clock_spur_buffer \
-      [microns [expr {$from_x + ($to_x - $from_x) * $share}]] [microns [expr {$from_y + ($to_y - $from_y) * $share}]] $feed]
-    set feed [[$buffer findITerm Y] getNet]
-    incr spur_count
+  set launch [net_driver [[$latch findITerm D] getNet]]
+  set launch_inst [$launch getInst]
+  if {[[$launch_inst getMaster] getName] eq $partition_master} {
+    set launch_clock [dict get $partition_clocks [$launch_inst getName]]
+  } else {
+    set launch_clock [$launch_inst findITerm CLK]
   }
-  $latch_clock connect $feed
+  $latch_clock connect [$launch_clock getNet]
+  incr latch_count
 }
-puts "Lockup latches hung on $spur_count spur buffers"
+puts "Lockup latches on their launching sinks' clock nets: $latch_count"
 
 # LEGALISATION
 # Legalising spreads the delay buffers that stood on one spot and moves arrivals by tens of ps,

@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 # far worse than a fresh one (see the setup repair's stage).
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 30 -resistance_aware -verbose \
   -congestion_report_file build/$design/reports/congestion.rpt
 estimate_parasitics -global_routing
 puts "Global route, before hold repair"

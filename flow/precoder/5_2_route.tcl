@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 pin_access
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 30 -resistance_aware -verbose \
   -congestion_report_file build/$design/reports/congestion_route.rpt
 estimate_parasitics -global_routing
 puts "Global route"

@@ -53,8 +53,6 @@ set row_channel 3.0
 set south_units {u_input u_writes u_registers u_tracker u_engine}
 set south_band_rows 227
 set south_utilization 0.58
-# Units held to the band by a placement region; the input stage and the write path also serve the spine.
-set south_region_units {u_engine u_tracker u_registers}
 set north_band 5.4
 
 # MACROS
@@ -107,7 +105,11 @@ set strap_m9 {-width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.0}
 set supply_pin_layer M9
 
 # PLACEMENT
-set place_density 0.6
+# The south band holds the engine, the tracker and the register port at about 50% of its free
+# area, and timing-driven repair adds a fifth. At 0.6 the placer spread 900 engine cells up the
+# spine (up to 120 um); at 0.75 only 17 stood more than 40 um above the band, and no 5 um bin
+# passed 85% (run 13).
+set place_density 0.75
 set tie_separation 0.5
 
 # SCAN
@@ -153,12 +155,6 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 
 # The last buffer of a chain at a leaf drives that leaf's registers, some of them far apart.
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
-
-# Lockup latches take their clock by spurs of their own from their band's register head, built
-# like the trunk: with BUFx4 every 60 um a 350 um spur took 450 ps at placement and 780 ps at
-# global route.
-set clock_spur_buffer BUFx16f_ASAP7_75t_SL
-set clock_spur_step 100.0
 
 # A leaf net whose sinks see more slew than this at SS, in ps, or spread over more than
 # clock_leaf_extent um (half perimeter), is cut into groups at most clock_leaf_span um across,
