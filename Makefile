@@ -10,6 +10,7 @@ all: ci
 
 include Makefile.flow
 include Makefile.checks
+include Makefile.handoff
 
 # REFERENCE MODEL
 cases:
@@ -68,6 +69,7 @@ signoff:
 	$(MAKE) signoff-partition || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 signoff-partition:

@@ -1,0 +1,363 @@
+Integration notes
+=================
+
+The precoder is delivered as one hard block, ``precoder``. Inside it, one hardened partition,
+``beam_partition``, is placed eight times around a vertical spine, and a south
+band holds the input stage, the register port, the tracker and the update
+engine with its two macros. These notes give what the chip needs to place the
+block, feed it and time it. Each figure names the run that made it, as
+numbered in the runs table. Run 12 is the release run, a ``make signoff`` from
+a clean clone.
+
+The block is **not signed off**. The partition gives SIGNOFF PASS (runs 09 and
+12) and the top does not (run 12). Rows whose status reads *open* are not
+signed off. They hold the latest recorded figure, which the next release run
+replaces. Figures marked (est.) rest on the abstract, typical-only
+``fakeram_256x64`` model (see Estimates).
+
+Outline and placement
+---------------------
+
+Both outlines were fixed at RTL freeze and are goals of the sign-off
+configurations.
+
+================== ================= ================= ============= ================
+Level              Die (um)          Core (um)         Signal layers Power layers
+================== ================= ================= ============= ================
+``precoder``       158.004 x 623.430 156.924 x 619.110 M2 to M7      M1, M2, M5 to M9
+``beam_partition`` 71.280 x 135.000  70.200 x 130.680  M2 to M6      M1, M2, M5, M6
+================== ================= ================= ============= ================
+
+The top's database of the release run (run 12) is 158.004 x 624.240 um,
+because its south band then followed the synthesized area. The band is now
+fixed at 227 rows, which gives the declared outline, and the next release run
+is built that way.
+
+The block uses every metal layer up to M9 over its whole area, and the M8 and
+M9 mesh covers the die. The chip therefore routes nothing across the block
+and meets it only at its pins and its bumps.
+
+Partitions and macros inside the top:
+
+============================== =========== ============= ======= =======================
+Instance                       Orientation x (um)        y (um)  Place
+============================== =========== ============= ======= =======================
+``u_beam0``, ``u_beam1``       R0, MY      2.700, 84.024 480.768 row 0, north
+``u_beam2``, ``u_beam3``       R0, MY      2.700, 84.024 342.720 row 1
+``u_beam4``, ``u_beam5``       R0, MY      2.700, 84.024 204.672 row 2
+``u_beam6``, ``u_beam7``       R0, MY      2.700, 84.024 66.624  row 3, south
+``u_engine/u_matrix0/u_macro`` MY          0.540         2.160   south band, west corner
+``u_engine/u_matrix1/u_macro`` R0          140.744       2.160   south band, east corner
+============================== =========== ============= ======= =======================
+
+West instances stand R0 and east instances MY, so every partition signal pin
+faces the spine, which is 10.044 um wide. Rows are 138.048 um apart, with
+3.048 um channels. The x positions and the row pitch are those of the release
+run (run 12), whose rows stand 0.768 um higher because of its taller band.
+The y positions above are those that the floorplan script gives at the
+declared outline.
+
+Pins
+----
+
+Every signal pin of the top is on the south or the north edge, within 15 um
+of the middle of the spine. Pins take slots of 0.192 um and alternate between
+M5 (0.024 x 0.192 um) and M7 (0.032 x 0.192 um). The positions are those of
+the release run's database (run 12) and do not depend on the die height.
+
+==================================================== ===== ================
+Pins                                                 Edge  x (um)
+==================================================== ===== ================
+``clk``, on M5                                       south 78.924
+``s_axis_tvalid``, ``tlast``, ``tuser``, ``tdata``   south 69.324 to 78.736
+``s_axis_tready``                                    south 69.136
+``rst_n``, ``scan_en``                               south 68.940, 68.752
+``scan_in``, ``scan_out``                            south 65.680 to 68.556
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` south 79.120 to 87.372
+``reg_rdata``, ``reg_ack``, ``reg_irq``              south 87.568 to 93.900
+``m_axis_tvalid``, ``tlast``, ``tuser``, ``tdata``   north 73.356 to 84.304
+==================================================== ===== ================
+
+The symbol source and the host bridge therefore connect at the south edge and
+the pulse shaper at the north edge. The supply pins are the M9 straps, VDD
+and VSS in turn, 1.7 um wide on a 5.4 um pitch over the whole height.
+
+Inside the top, every partition signal pin is on the partition's east edge as
+built, on M4 and M6, between y = 48.204 and 83.728 um. The clock pin is on M4
+at y = 67.404 um, with the results (``res_*``) south of it and the
+coefficient writes (``cw_*``) north of it. The supply pins are the M6 straps
+across the partition's width. The abstract blocks M1 to M6 over the
+partition's core, so the top crosses it on M7 and above only.
+
+Power
+-----
+
+The top is fed from a bump array over the die. The top's sign-off
+configuration takes a source point every 2 um along each strap under a pad,
+as ``scripts/bumps.tcl`` writes them from the top's grid.
+
+============== ===================================================
+Item           Value
+============== ===================================================
+bumps          13 rows of 4, 26 on VDD and 26 on VSS
+pad centres, x 14.202, 57.402, 100.602 and 143.802 um
+pad centres, y 11.715 um and every 50 um up to 611.715 um
+pad            16 um, over the M9 straps of its own net
+net            VDD where row plus column is even, counted from the
+               south-west bump, VSS elsewhere
+============== ===================================================
+
+The specification allows a static drop of 3% per rail. Because the drops of
+the two levels add, 1.0% is given to the partition and 2.0% to the top. The
+drop is measured from ideal supplies at the bump pads, so the drop of the
+chip's package and redistribution layer is outside it. Each macro is taken at
+3 mW.
+
+================= ===== ======================================= ====== ==========
+Rail share        Limit Measured                                Run    Status
+================= ===== ======================================= ====== ==========
+partition, VDD    1.0%  0.58%, 4.1 mV (est.)                    09, 12 signed off
+partition, VSS    1.0%  0.88%, 6.1 mV (est.)                    09, 12 signed off
+top, VDD          2.0%  5.22%, 36.5 mV (est.)                   12     open
+top, VSS          2.0%  4.71%, 33.0 mV (est.)                   12     open
+top, present grid 2.0%  1.15% on both rails (est.), development 12     open
+                        analysis on the placement of run 11
+================= ===== ======================================= ====== ==========
+
+Percentages are of the 0.7 V supply. The present grid has wider M8 and M9
+straps, an M7 pair over each partition column and every strap under a pad
+fed. It has not reached a sign-off run yet.
+
+Clock
+-----
+
+There is one clock, ``clk``, with a period of 888.8 ps in the functional mode
+and 10 ns in scan shift. It enters at the south pin on the spine, where a
+``BUFx16f_ASAP7_75t_SL`` root drives a chain of repeaters up the spine with a
+tap for each row of partitions. The constraints drive every input, ``clk``
+included, from a ``BUFx4_ASAP7_75t_R``, so the chip's last clock buffer must
+be at least that strong. Timing inside the block assumes 30 ps of setup and
+8 ps of hold uncertainty, with 5% OCV.
+
+The port delays count from the mean clock arrival at the top's port
+registers, not from the pin. The modulator, the pulse shaper and the host
+bridge must therefore see the clock edge as late as those registers do, which
+is the time at the ``clk`` pin plus the mean arrival below.
+
+===================================================== ========================== ====== ==========
+Figure                                                Value                      Run    Status
+===================================================== ========================== ====== ==========
+mean arrival at the top's port registers, SS, TT, FF  516.0, 378.9, 302.0 ps     12     open
+port register spread from that mean, SS, TT, FF       20.8, 30.5, 45.0 ps (44.4) 12     open
+insertion, registers and latches, flat, SS            499.9 to 671.1 ps (595)    12     open
+insertion, flops alone, flat, SS                      530.1 to 607.7 ps (595)    11     open
+partitions' registers, flat, SS                       514.8 to 563.6 ps          12     open
+clock-pin slew, TT                                    106.8 ps (60)              12     open
+partition, clock pin to registers, SS view            206.3 ps                   09, 12 signed off
+partition, mean arrival at port registers, SS, TT, FF 202.8, 147.9, 117.2 ps     09, 12 signed off
+===================================================== ========================== ====== ==========
+
+Limits are in brackets. The limits of 595 ps for insertion and 100 ps for
+skew hold through both levels. The first insertion row counts the 12 lockup
+latches of the scan chains, which take their clock by spurs of their own. The
+partition rows describe the partition that is placed now, which the revised
+budgets will replace.
+
+Port timing
+-----------
+
+Each mode's constraints are the mode file followed by the common file, and
+``make handoff`` writes them composed. Every input is driven from a
+``BUFx4_ASAP7_75t_R``, every output drives 4.0 fF, and every port is
+registered at the pin. A delay is the time spent outside the block, from the
+mean arrival above, given as max / min.
+
+============= ======================================================== ========== =========== =============
+Interface     Ports                                                    Input (ps) Output (ps) Set by
+============= ======================================================== ========== =========== =============
+symbol stream ``s_axis_tvalid``, ``tlast``, ``tdata``, ``tuser`` in,   356 / 0    356 / 0     specification
+              ``s_axis_tready`` out
+result stream ``m_axis_tvalid``, ``tlast``, ``tdata``, ``tuser``                  356 / 0     specification
+register port ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, 490 / 0    490 / 0     specification
+              ``reg_rdata``, ``reg_ack``, ``reg_irq`` out
+reset         ``rst_n``                                                444.4 / 0              project
+scan enable   ``scan_en``                                              444.4 / 0              project
+scan chains   ``scan_in``, ``scan_out``                                222.2 / 0  222.2 / 0   project
+============= ======================================================== ========== =========== =============
+
+The scan ports keep 222.2 ps in both modes, because ``scan_in`` reaches the
+partitions of every row without a register. The worst slack of each interface
+in the top's sign-off run, with the partitions timed by their views, is given
+below for the functional mode.
+
+================= =============================== ==================================== === ======
+Interface         Setup at SS                     Hold, worst corner                   Run Status
+================= =============================== ==================================== === ======
+symbols in        +24.2 ps, ``s_axis_tdata[33]``  -11.2 ps at SS, ``s_axis_tdata[30]`` 12  open
+``s_axis_tready`` +381.5 ps                       +31.5 ps at FF                       12  open
+results out       +271.2 ps, ``m_axis_tdata[27]`` +100.7 ps at FF                      12  open
+register in       +87.4 ps, ``reg_addr[4]``       -2.8 ps at TT, ``reg_wdata[1]``      12  open
+register out      +171.7 ps, ``reg_rdata[1]``     +30.5 ps at FF, ``reg_irq``          12  open
+``rst_n``         +62.9 ps                        +5.0 ps at TT                        12  open
+scan in           +36.7 ps, ``scan_in[3]``        +74.7 ps at FF                       12  open
+scan out          +287.9 ps, ``scan_out[0]``      +62.6 ps at FF                       12  open
+================= =============================== ==================================== === ======
+
+The hold misses at the symbol and register inputs belong to the top's open
+slack item. Both modes hold ``scan_en`` constant by case analysis, so no path
+from it is timed, and the timing of its change between modes is left to the
+test program.
+
+The common constraint files source the sign-off tool's SDC library
+(``/opt/signoff/sdc.tcl``). Its ``at_mean_arrival`` names, once the tree is
+built, a register clock pin near the mean arrival as ``-reference_pin``. A
+tool without that library gets the same checks with the clock at the pin as
+reference by adding the corner's mean arrival to every input delay and
+subtracting it from every output delay.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and ``clk`` must run while it is low.
+It must be held low for at least 8 consecutive rising edges, which covers the
+six reset registers between the pin and the deepest partition register.
+``s_axis_tready`` and ``reg_ack`` are low from the first edge that samples
+``rst_n`` low, and ``s_axis_tready`` rises no later than 8 cycles after
+release. No flop has an asynchronous reset, so the block holds no known state
+until it has been clocked in reset. The interface specification (Reset) gives
+the full rules.
+
+Scan and shift mode
+-------------------
+
+With ``scan_en`` high and ``clk`` at 10 ns, the block shifts eight chains from
+``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` runs through the four chains of
+``u_beam(k)`` and then through its share of the top's own flops. ``scan_en``
+must be low in the functional mode.
+
+===================== ================================================== ====== ======
+Item                  Value                                              Run    Status
+===================== ================================================== ====== ======
+top chains            8, each of 2,392 flops (1,544 in the partition and 12     passes
+                      848 in the top), not inverting
+partition chains      4 of 386 flops                                     09, 12 passes
+lockup latches        12 ``DLLx1``, with 30 repeaters on their routes    12     passes
+scan shift simulation every chain traced and flushed, 2,648 cycles       12     passes
+shift mode at SS      setup +4,370.1 ps, hold -11.2 ps                   12     open
+===================== ================================================== ====== ======
+
+The simulation proves connectivity, length and polarity on the final
+netlists, without delays. Timing in the shift mode is the sign-off's, and its
+hold miss is the same input path as in the functional mode.
+
+Macros and power
+----------------
+
+There are 34 ``fakeram_256x64`` macros (16.72 x 42.0 um, single port). Four
+sit in the corners of each partition, inside its abstract, and two in the
+corners of the top's south band (see Outline and placement). The model is an
+abstract view with a typical Liberty only. It has no layout, so both GDS files
+hold it as an empty cell, and the memory's own layout and corner views must
+replace it before tape-out.
+
+============================= ================================================= ====== ==========
+Figure                        Value                                             Run    Status
+============================= ================================================= ====== ==========
+power of one macro            3 mW (est.), the specification's assumption              assumed
+clock to output               218 ps in the typical view, derated by 10% (est.)        assumed
+partition power, workload, TT 31.05 mW (est.), 12.0 mW of it in its four macros 09, 12 signed off
+top power, workload, TT       275.1 mW (est.), of which own logic 20.7 mW,      12     open
+                              partitions 248.4 mW and engine macros 6.0 mW
+============================= ================================================= ====== ==========
+
+Power comes from the bench's workload run without cell delays, so glitch
+power is left out.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/handoff/`` from the final
+databases of both levels and lists every file with its size. It fails, naming
+the file, when one is missing or empty, and ``make handoff-list-fails`` shows
+that on a scratch folder. It builds nothing of the flow, so a missing database
+stops it. ``HANDOFF_PARTITION_SOURCE`` and ``HANDOFF_TOP_SOURCE`` point it at
+the final files of another build.
+
+================================================== ===============================================
+File                                               Content
+================================================== ===============================================
+``beam_partition/beam_partition.gds``              final layout, macros as empty cells
+``beam_partition/beam_partition.lef``              abstract, written from the final database
+``beam_partition/beam_partition_{SS,TT,FF}.lib``   timing model of each corner
+``beam_partition/beam_partition.v``                final netlist, without taps and fillers
+``beam_partition/beam_partition_{SS,TT,FF}.spef``  extracted parasitics
+``beam_partition/beam_partition.{func,shift}.sdc`` constraints of each mode
+``precoder/precoder.gds``                          final layout with the partitions merged, macros
+                                                   as empty cells
+``precoder/precoder.v``                            final netlist, partitions as instances
+``precoder/precoder_{SS,TT,FF}.spef``              extracted parasitics of the top's own nets
+``precoder/precoder.{func,shift}.sdc``             constraints of each mode
+================================================== ===============================================
+
+Each Liberty view is written by an openroad process of its own, with the
+functional clock propagated through the extracted tree and without the common
+constraint file, so that no driving cell, uncertainty or derate of the
+partition enters its arcs. The abstract is written with the TT view. ASAP7
+has one set of extraction rules, so the three SPEF files of a level hold the
+same extraction under each corner's name.
+
+No abstract or timing model of the top is delivered. The chip times the block
+flat, from both netlists and both extractions, with the partition's netlist
+and parasitics linked into each of the eight instances, as ``make
+flat-timing`` does.
+
+Open items
+----------
+
+These items stand open on the pending list or in the own checks, each with its
+latest figure.
+
+=========================== ======================================================= ======
+Item                        Latest figure                                           Run
+=========================== ======================================================= ======
+top setup and hold          -151.9 ps at SS, -17.6 ps at FF                         12
+top static drop             5.22% on VDD, 4.71% on VSS against 2.0% (est.)          12
+clock-pin slew, port spread 106.8 ps at TT against 60, 45.0 ps at FF against 44.4   12
+electrical slew             5 pins over 320 ps, the worst at 497 ps in the engine   12
+insertion delay             671.1 ps with the lockup latches, 607.7 ps at the flops 12, 11
+register comparison         2,070 of 5,552 next states differ, and it passes        12
+                            on the present synthesis, not yet on a final netlist
+partition port budgets      revised from the flat timing of run 12, partition       12
+                            not yet closed under them
+bump sources                made for the declared outline, which the release        12
+                            database (624.240 um tall) did not have
+top figures record          not recorded while the top fails                        12
+=========================== ======================================================= ======
+
+Estimates
+---------
+
+The ``fakeram_256x64`` model has one typical timing view and no power data.
+Its delays are derated by 10% each way at every corner, and each macro is
+taken at 3 mW. These figures rest on it and are estimates:
+
+* every static drop, at both levels
+* every power figure
+* the timing of paths that start or end at a macro, such as the coefficient
+  reads into the partition's R2 register and the engine's matrix reads, and
+  the minimum-period check at its clock pin (731.8 ps of slack, runs 09 and 12)
+* the engine macros' clock lead of 80 ps, set for the model's hold need
+
+None of the worst paths quoted in these notes starts or ends at a macro.
+
+Not checked
+-----------
+
+* The layout of the macros, which does not exist. DRC and LVS take them as
+  black boxes with their LEF pins.
+* Devices in LVS. ASAP7 has no LVS deck, so sign-off traces the GDS's metal
+  and vias to the cells' pins.
+* DRC markers in the 19 rules that stock blocks break too (103,578 in the top,
+  run 12). The deck ran on 202 of the die's 1,008 windows.
+* Antennas, which sign-off reports as not applicable.
+* Glitch power.
