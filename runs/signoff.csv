@@ -2,15 +2,15 @@ name,figure,value
 beam_partition,bench_cycles_per_vector,8
 beam_partition,bench_latency_cycles,15
 beam_partition,bench_refresh_cycles,6239
-beam_partition,cell_area_um2,2566.12
+beam_partition,cell_area_um2,2608.6
 beam_partition,core_area_um2,9173.74
 beam_partition,die_area_um2,9622.8
 beam_partition,excepted_endpoints,0
 beam_partition,exceptions,2
-beam_partition,hold_slack_ns,0.010889
+beam_partition,hold_slack_ns,0.005355
 beam_partition,period_ns,0.8888
-beam_partition,power_mw,31.0547
-beam_partition,setup_slack_ns,0.074261
+beam_partition,power_mw,31.1431
+beam_partition,setup_slack_ns,0.050288
 beam_partition,synth_cells,17953
 beam_partition,timed_endpoints,6890
-beam_partition,wire_length_um,96454.1
+beam_partition,wire_length_um,100198

@@ -24,7 +24,7 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.410]
-output_ns = [0.0, 0.410]
+output_ns = [0.0, 0.385]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
