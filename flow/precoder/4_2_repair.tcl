@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/precoder/settings.tcl
 
-read_db [stage_path $design 4_1_cts]
+read_db [stage_path $design 4_1_scan_order]
 read_top_libraries SS
 
 # CONSTRAINTS
