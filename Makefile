@@ -4,7 +4,7 @@ SHELL := /bin/bash
 SIGNOFF_THREADS := 4
 PYTHON := python3
 
-.PHONY: all ci pictures cases cases-check accuracy bench bench-partition early-partition early-top
+.PHONY: all ci pictures density-picture cases cases-check accuracy bench bench-partition early-partition early-top
 
 all: ci
 
@@ -44,6 +44,11 @@ ci: cases-check four-state four-state-fails bench bench-partition flow-ci early-
 pictures: $(PARTITION_BUILD)/place.png $(TOP_BUILD)/place.png
 	convert $(TOP_BUILD)/place.png -resize 200x doc/images/precoder_placed.png
 	convert $(PARTITION_BUILD)/place.png -resize 300x doc/images/beam_partition_placed.png
+
+# Placement density of the top's south band before routing, for the run records
+density-picture: $(TOP_BUILD)/5_1_hold.odb scripts/density_map.tcl
+	DENSITY_DATABASE=$< DENSITY_PICTURE=$(TOP_BUILD)/band_density.ppm openroad -no_init -exit scripts/density_map.tcl
+	convert $(TOP_BUILD)/band_density.ppm doc/images/precoder_band_density.png
 
 # Pictures of the final layouts, for the README
 pictures-final: $(PARTITION_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb scripts/picture.tcl
