@@ -228,10 +228,30 @@ clock gates; the south band's tap hangs on the root. The partition has about
 registers and partition port registers see the same arrival. Each band's delay
 stands ahead of its tap, so that every path inside a band shares it; heads,
 partitions, clock gates and early leaves are then brought to the same target.
+A group is balanced by its latest register, and its early leaves are then
+brought up one by one, so no leaf stands far past the target. SRAM clock pins
+are taken off the macro tree and hung on the register tree.
+
 The plan put the trunk on M7. The router takes M4 and M5 for it, and the trunk
 nets keep the normal width with double spacing, so that the routed wire is the
-one the tree was balanced on. SRAM clock pins are taken off the macro tree and
-hung on the register tree.
+one the tree was balanced on. We estimated two ways to shorten the trunk,
+whose delay to the north row is about 355 ps of the partitions' 555 ps at SS
+(run 12, placement estimate).
+
+* The trunk on M7. A 100 um stage of wire costs about 13 ps on M5 (19.3 ohm
+  and 0.17 fF a um) and 7 ps on M7 (12.5 ohm and 0.15 fF), so the six stages
+  to the north row would gain about 35 ps. The global router gives a layer
+  range to all clock nets together and not to single nets, so the trunk alone
+  cannot be held to M7 without taking the leaves there too.
+* The clock pin at mid-height. The farthest row would be about 270 um from
+  the pin instead of 550, which saves about three stages (130 ps), less one
+  stage for the run from the die edge to the spine along a channel (40 ps).
+  It moves a pin of the block, which is a change to the plan.
+
+We kept both as built. Balancing by the latest register took the flops from
+619 to 588 ps at the placement estimate (runs, top fourth pass), within the
+595 ps target. The mid-height pin remains the next step if routing adds more
+than the margin that is left.
 
 The partition grid uses M1 and M2 rails with M5 and M6 straps, and its supply
 pins are on M6. The top adds M7 straps over the partitions and an M8 and M9
