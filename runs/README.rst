@@ -26,6 +26,11 @@ top, second trunk        global rt.  -175.4    -2,928   -30.0     0         --  
 top, first GDS           GDS         -155.2    -2,641   -8.7      0         --    5,559.8
 release, make signoff    GDS         -151.9    -2,428   -17.6     0         0     5,556.5
 top, south band region   global rt.  -82.5     -5,350   -9.7      0         --    --
+partition, one res budget GDS         -4.9      -4.9     +8.4      0         --    --
+partition, budgets       GDS         +50.3     0        +5.4      0         0     2,608.6
+top, no region, scratch  global rt.  -15.0     --       --        0         --    --
+top, reorder left out    tree        -1.0      -1.0     +5.0      --        --    --
+top, fourth pass         GDS         -33.8     -811     +2.1      0         --    --
 ======================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -42,3 +47,4 @@ The records below say what each deciding run showed and what followed.
 * ``10_top_second_pass.rst``, the top's second clock tree, scan joined through the partitions, and the RTL changes they called for
 * ``11_top_first_gds.rst``, the top's first GDS, flat timing and sign-off run; ``11_port_table.rst``, the first port table
 * ``12_top_third_pass.rst``, the release run of ``make signoff`` and the top's third pass, stopped in detailed route
+* ``13_top_fourth_pass.rst``, the partition's revised budgets, the top's RTL changes, and the top to GDS without the placement region

@@ -11,24 +11,26 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
-The design is **not signed off**. The partition gives SIGNOFF PASS from a clean
-build (runs 09 and 12). `make signoff` ran once from a clean clone (run 12,
-183 minutes): the top reached GDS with DRC, LVS, equivalence, gate-level
-simulation, mutants and scan shift passing, but setup misses by 151.9 ps,
-hold by 17.6 ps, the static IR drop is 5.2% against 2.0%, and clock slew, port
-skew, electrical slew and the `rtl` comparison fail too. The verdict is SIGNOFF
-FAIL; every miss stands in `signoff/pending`. The scripts since then fix the
-`rtl` names (passing on the synthesized netlist), the grid (1.15% in a
-development run) and the outline, but their top pass stopped in detailed
-routing (run 12).
+The design is **not signed off**. The partition gives SIGNOFF PASS under its
+revised port budgets (run 13, commit dfb67e7), and that build is the one the
+top closes on. The top's fourth pass (run 13) reached GDS with 0 routing
+violations, DRC-free routing, LVS, equivalence, gate-level simulation and a
+static IR drop of 1.16% passing. It misses setup by 33.8 ps at SS (80
+endpoints), the clock-pin slew by 2.9 ps on 5 pins, the signal slew by 3.2 ps
+on 10 pins, and the `rtl` comparison on its final netlist. Flat timing gives
+584.5 ps of insertion (limit 595 ps) but 281.4 ps of skew, since the lockup
+latches at the partitions' scan outputs are clocked at the partition pin.
+Every miss stands in `signoff/pending`. No clean-clone `make signoff` has run
+on these scripts yet; the last one is run 12.
 
 ## RTL freeze and outlines
 
-The RTL is frozen at commit `fb9414e` (the tracker's update select, the last
-change that a run called for); later commits change scripts and documents
-only. The outlines follow from the floorplan scripts and are fixed from here
-on: the partition die is 71.280 x 135.000 um (1.89:1), the top die
-158.004 x 623.430 um.
+The RTL was frozen at commit `fb9414e`. Three changes to the top's RTL came
+after it (commit 89a4d4c), each called for by a path of run 12: the LOADED
+clear, the tracker's update stage and the register read path. The function at
+the ports and the bench figures are unchanged. The outlines follow from the
+floorplan scripts and are fixed: the partition die is 71.280 x 135.000 um
+(1.89:1), the top die 158.004 x 623.430 um.
 
 ## Targets and results
 
@@ -37,25 +39,25 @@ abstract `fakeram_256x64` model are marked (est.).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +74.3 ps; top -151.9 ps (flat and alone), extracted | runs 09, 12 |
-| Hold | 8 ps uncertainty, SS and FF | partition +10.9 ps at FF; top -17.6 ps at FF (flat and alone) | runs 09, 12 |
+| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +50.3 ps; top -33.8 ps (flat and alone), extracted | run 13 |
+| Hold | 8 ps uncertainty, SS and FF | partition +5.4 ps at FF; top +2.1 ps at FF, flat +1.7 ps at SS | run 13 |
 | Vectors | one per 8 cycles | 8.0 cycles a vector | bench `test=workload` |
 | Latency | at most 20 cycles | 15 cycles | bench `test=workload` |
 | Refresh | at most 8,000 cycles | 6,239 cycles | bench `test=refresh` |
 | Partition size | planned 24,000 cells, corrected to 18,000 | 17,953 synthesized, 19,274 placed | run 09 |
-| Top size, own cells | planned 17,000, corrected to 34,000 | 36,410 at the end, with 3,817 hold buffers | run 11 |
+| Top size, own cells | planned 17,000, corrected to 34,000 | 32,279 at the end, with 731 hold buffers (run 12: 36,410 and 3,817) | run 13 |
 | Starting utilization | 56% | partition 58.6% at the end (cells and macros) | run 09 |
 | Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 09 |
 | Channels between partitions | at most 10 um | 3.0 um | `make figures-top` |
-| SLVT share | at most 35% a level | partition 0.15%, top 6.53% | runs 09, 11 |
-| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | flops 607.7 ps, 92.0 ps (flat, SS, run 11); with the lockup latches 671.1 ps, 171.1 ps (run 12) | runs 11, 12 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.88%; top 5.22% VDD, 4.71% VSS (est.); new grid 1.15% in a development run, not signed off | runs 09, 12 |
-| Coverage | 90% lines and branches | 99.0% lines, 98.7% branches (top) | CI |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 15 of 20 (top); partition draw passes | CI |
-| DRC, LVS | clean | both levels DRC 0 and LVS clean | runs 09, 11 |
+| SLVT share | at most 35% a level | partition 0.15% (run 09); top 0.45% of cell area | run 13 |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 584.5 ps; skew 95.6 ps over flops, 281.4 ps with the lockup latches (flat, SS) | run 13 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS (est.); top 1.16% VDD, 1.15% VSS (est.) | run 13 |
+| Coverage | 90% lines and branches | 99.6% lines, 99.5% branches (top, design runs) | run 13 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 27 of 30, 17 of 20 (partition); survivors shown equivalent in `doc/verification.rst` | run 13 |
+| DRC, LVS | clean | partition DRC 0 and LVS clean; top LVS clean, top DRC in the run record | run 13 |
 | Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
-| Port table | every partition port, eight contexts | 185 pins; 54 outside their budget, 52 in hold | run 12 (release run; run 11's table in `runs/11_port_table.rst`) |
-| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,392, final netlists | run 12 (release run) |
+| Port table | every partition port, eight contexts | 185 pins, budgets before and after; 1 outside (scan_in[0], shift, 740.5 against 740 ps) | run 13 |
+| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,403 or 2,404 flops, final netlists | run 13 |
 
 ## Checks
 
@@ -93,7 +95,8 @@ covered by the project's own scripts, each seen to fail on a spoiled input:
 The project needs the installed tools of this machine: Yosys with
 `read_slang`, OpenROAD and OpenSTA, OpenROAD-flow-scripts (`$FLOW_HOME`) with
 the ASAP7 platform, Verilator, Icarus Verilog 13, KLayout, Python 3 with
-NumPy, and the sign-off command `signoff`.
+NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
+`convert` for the pictures, and the sign-off command `signoff`.
 
 ## Commands
 
@@ -104,5 +107,6 @@ NumPy, and the sign-off command `signoff`.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
+| `make handoff` | the integration views of both levels into `build/handoff/`, listed with their sizes |
 
 `build/` is where every run writes. It may be a link to a larger disk.
