@@ -9,9 +9,9 @@ block, feed it and time it. Each figure names the run that made it, as
 numbered in the runs table. Run 12 is the release run, a ``make signoff`` from
 a clean clone.
 
-The block is **not signed off**. The partition gives SIGNOFF PASS (runs 09 and
-12) and the top does not (run 12). Rows whose status reads *open* are not
-signed off. They hold the latest recorded figure, which the next release run
+The block is **not signed off**. The partition gives SIGNOFF PASS under its
+revised budgets (run 13), and the top does not (runs 12 and 13). Rows whose
+status reads *open* are not signed off. They hold the latest recorded figure, which the next release run
 replaces. Figures marked (est.) rest on the abstract, typical-only
 ``fakeram_256x64`` model (see Estimates).
 
@@ -116,17 +116,14 @@ chip's package and redistribution layer is outside it. Each macro is taken at
 ================= ===== ======================================= ====== ==========
 Rail share        Limit Measured                                Run    Status
 ================= ===== ======================================= ====== ==========
-partition, VDD    1.0%  0.58%, 4.1 mV (est.)                    09, 12 signed off
-partition, VSS    1.0%  0.88%, 6.1 mV (est.)                    09, 12 signed off
-top, VDD          2.0%  5.22%, 36.5 mV (est.)                   12     open
-top, VSS          2.0%  4.71%, 33.0 mV (est.)                   12     open
-top, present grid 2.0%  1.15% on both rails (est.), development 12     open
-                        analysis on the placement of run 11
+partition, VDD    1.0%  0.62% (est.)                            13     signed off
+partition, VSS    1.0%  0.63% (est.)                            13     signed off
+top, VDD          2.0%  1.16%, 8.1 mV (est.)                    13     passes
+top, VSS          2.0%  1.15%, 8.1 mV (est.)                    13     passes
 ================= ===== ======================================= ====== ==========
 
-Percentages are of the 0.7 V supply. The present grid has wider M8 and M9
-straps, an M7 pair over each partition column and every strap under a pad
-fed. It has not reached a sign-off run yet.
+Percentages are of the 0.7 V supply. The top's figures are those of its
+sign-off run in run 13, which is not signed off as a whole.
 
 Clock
 -----
@@ -149,19 +146,22 @@ Figure                                                Value                     
 ===================================================== ========================== ====== ==========
 mean arrival at the top's port registers, SS, TT, FF  516.0, 378.9, 302.0 ps     12     open
 port register spread from that mean, SS, TT, FF       20.8, 30.5, 45.0 ps (44.4) 12     open
-insertion, registers and latches, flat, SS            499.9 to 671.1 ps (595)    12     open
-insertion, flops alone, flat, SS                      530.1 to 607.7 ps (595)    11     open
+insertion, registers and latches, flat, SS            303.0 to 584.5 ps (595)    13     open
+insertion, flops alone, flat, SS                      488.9 to 584.5 ps (595)    13     open
 partitions' registers, flat, SS                       514.8 to 563.6 ps          12     open
-clock-pin slew, TT                                    106.8 ps (60)              12     open
+clock-pin slew, TT                                    62.9 ps (60)               13     open
 partition, clock pin to registers, SS view            206.3 ps                   09, 12 signed off
 partition, mean arrival at port registers, SS, TT, FF 202.8, 147.9, 117.2 ps     09, 12 signed off
 ===================================================== ========================== ====== ==========
 
 Limits are in brackets. The limits of 595 ps for insertion and 100 ps for
 skew hold through both levels. The first insertion row counts the 12 lockup
-latches of the scan chains, which take their clock by spurs of their own. The
-partition rows describe the partition that is placed now, which the revised
-budgets will replace.
+latches of the scan chains, which take the clock net of the flop or partition
+pin that launches into them. The eight at the partitions' scan outputs are
+clocked at the partition pin, about 200 ps before the partition's registers,
+which is why the skew with latches is open. The mean arrivals and the port
+register spread in the table are still those of run 12, and the partition
+rows describe run 09's build; run 13 has replaced both builds.
 
 Port timing
 -----------
