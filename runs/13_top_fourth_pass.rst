@@ -182,7 +182,8 @@ Item                        Result
 top sign-off                lock, size, structure, design, parasitics,
                             corners, crossings, equiv, placement, grid,
                             bench, coverage, exceptions, constrained, sdc,
-                            macros, power, lvs, routing and gatesim pass
+                            macros, power, lvs, routing, gatesim, drc,
+                            mutants, levels and goals pass
 slack                       open: setup -33.8 ps at SS (80 endpoints, TNS
                             -811.2 ps); hold passes
 clocks                      open: clock-pin slew 62.9 ps at TT against 60 on
@@ -214,6 +215,6 @@ at about 303 ps, some 200 ps before the partition's own registers. They are
 timing-safe (the latch closes before the partition's flop launches), but they
 break the skew target; a delay ahead of those eight latches, equal to the
 partition's insertion, is the next fix. The ``rtl`` difference on the final
-netlist was not traced in this pass. The DRC and mutant checks of the top's
-run had not finished when this record was written, so the run has no verdict
-here.
+netlist was not traced in this pass. DRC (1,979 s) and mutants passed too. The verdict was SIGNOFF FAIL: 24
+passed, ir failed only on the stale pending row, and rtl, slack, clocks,
+electrical and record are open.

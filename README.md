@@ -14,7 +14,7 @@ inverts the regularized channel matrix, the depolarization tracker and a
 The design is **not signed off**. The partition gives SIGNOFF PASS under its
 revised port budgets (run 13, commit dfb67e7), and that build is the one the
 top closes on. The top's fourth pass (run 13) reached GDS with 0 routing
-violations, DRC-free routing, LVS, equivalence, gate-level simulation and a
+violations, and DRC, LVS, equivalence, gate-level simulation and a
 static IR drop of 1.16% passing. It misses setup by 33.8 ps at SS (80
 endpoints), the clock-pin slew by 2.9 ps on 5 pins, the signal slew by 3.2 ps
 on 10 pins, and the `rtl` comparison on its final netlist. Flat timing gives
@@ -54,7 +54,7 @@ abstract `fakeram_256x64` model are marked (est.).
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS (est.); top 1.16% VDD, 1.15% VSS (est.) | run 13 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.5% branches (top, design runs) | run 13 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 27 of 30, 17 of 20 (partition); survivors shown equivalent in `doc/verification.rst` | run 13 |
-| DRC, LVS | clean | partition DRC 0 and LVS clean; top LVS clean, top DRC in the run record | run 13 |
+| DRC, LVS | clean | both levels DRC clean and LVS clean | run 13 |
 | Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
 | Port table | every partition port, eight contexts | 185 pins, budgets before and after; 1 outside (scan_in[0], shift, 740.5 against 740 ps) | run 13 |
 | Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,403 or 2,404 flops, final netlists | run 13 |
