@@ -19,6 +19,7 @@ module depol_tracker (
 
   input  logic         depol_request,
   input  logic [2:0]   depol_beam,
+  input  logic [31:0]  depol_select,    // one-hot of depol_beam, one copy per element position
   output logic         depol_grant,
   output logic [127:0] depol_data
 );
@@ -283,24 +284,25 @@ module depol_tracker (
 
   // The copy has a beam multiplexer of its own, so it is granted in any cycle
   // in which the requested beam is not being updated. The request stays up
-  // one cycle after the grant, so no second grant.
+  // one cycle after the grant, so no second grant. Each element position
+  // takes its own registered one-hot copy of the beam from the engine.
   logic         grant_now;
-  logic [7:0]   depol_hot;
   logic [127:0] beam_rounded;
 
-  assign depol_hot = 8'd1 << depol_beam;
-
   for (genvar position = 0; position < 4; position++) begin : g_position
+    logic [7:0]         select_hot;
     logic [ELEMENT-1:0] merged;
+
+    assign select_hot = depol_select[8*position +: 8];
 
     always_comb begin
       merged = '0;
       for (int beam = 0; beam < 8; beam++) begin
-        merged = merged | ({ELEMENT{depol_hot[beam]}} & state[4*beam+position]);
+        merged = merged | ({ELEMENT{select_hot[beam]}} & state[4*beam+position]);
       end
     end
 
-    assign beam_rounded[32*position +: 32] = readback(merged, |(depol_hot & beam_valid), 2'(position));
+    assign beam_rounded[32*position +: 32] = readback(merged, |(select_hot & beam_valid), 2'(position));
   end
 
   assign grant_now = depol_request

@@ -618,6 +618,7 @@ module precoder #(
 
   logic         depol_request;
   logic [2:0]   depol_beam;
+  logic [31:0]  depol_select;
   logic         depol_grant;
   logic [127:0] depol_data;
 
@@ -638,6 +639,7 @@ module precoder #(
     .beam_valid    (depol_valid),
     .depol_request (depol_request),
     .depol_beam    (depol_beam),
+    .depol_select  (depol_select),
     .depol_grant   (depol_grant),
     .depol_data    (depol_data)
   );
@@ -666,6 +668,7 @@ module precoder #(
     .window_rdata   (window_rdata),
     .depol_request  (depol_request),
     .depol_beam     (depol_beam),
+    .depol_select   (depol_select),
     .depol_grant    (depol_grant),
     .depol_data     (depol_data),
     .page_set       (page_set),

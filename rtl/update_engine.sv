@@ -19,6 +19,7 @@ module update_engine (
   output logic [31:0]  window_rdata,
   output logic         depol_request,
   output logic [2:0]   depol_beam,
+  output logic [31:0]  depol_select,    // one-hot of depol_beam, one copy per element position
   input  logic         depol_grant,
   input  logic [127:0] depol_data,
   output logic [4:0]   page_set,
@@ -288,6 +289,28 @@ module update_engine (
 
   assign depol_request = state == COPY;
   assign depol_beam = pass;
+
+  // COPY SELECT
+  // The tracker's copy multiplexer takes the beam as a one-hot from registers here, one copy for
+  // each of its four element positions, so that no decode and no shared fan-out stand between a
+  // register and the multiplexer. Each copy is the one-hot of pass in every cycle: it is 1 where
+  // pass is cleared and turns left where pass counts up.
+  for (genvar position = 0; position < 4; position++) begin : g_select
+    logic [7:0] select_hot;
+
+    // kept, or synthesis merges the four equal registers
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || state == IDLE) begin
+        select_hot <= 8'd1;
+      end else if ((state == ROWS && step == 10'(STEP_END_ROWS + 1))
+                   || (state == DEPOL && step == 10'(STEP_END_DEPOL + 1))) begin
+        select_hot <= {select_hot[6:0], select_hot[7]};
+      end
+    end
+
+    assign depol_select[8*position +: 8] = select_hot;
+  end
   assign page_set = refresh_set;
   assign commit_set = refresh_set;
 
