@@ -284,6 +284,8 @@ clock_tree_synthesis \
 # sinks spread wider than clock_leaf_extent is cut too. Such a net's sinks are cut into groups
 # at most clock_leaf_span across, each behind a buffer of its own at its centre. Only nets that
 # drive registers or clock gates alone are cut: cutting one further up made a whole branch late.
+# A clock gate that drives its registers itself is cut in the same way: five registers of
+# u_station3 on one gate's output read 62.9 ps of slew at TT in run 13.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set split 0
@@ -292,7 +294,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver [net_driver $net]
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   set sinks {}
@@ -679,21 +681,34 @@ foreach macro_clock $macro_clocks {
 
 # LOCKUP LATCHES
 # A lockup latch stands beside the flop or partition pin that feeds it and takes that sink's
-# clock net, so that it closes with the launching flop and needs no spur of its own.
+# clock net, so that it closes with the launching flop and needs no spur of its own. Behind a
+# partition pin the launching flop is clocked the partition's insertion delay later than the
+# pin (about 200 ps at SS), so that latch takes a chain of delay buffers from the pin's net of
+# the same length: clocked at the pin itself, the eight such latches stood about 200 ps ahead
+# of every register and made 281 ps of skew (run 13).
 set latch_count 0
+set latch_delays 0
 foreach latch_clock $latch_clocks {
   set latch [$latch_clock getInst]
   set launch [net_driver [[$latch findITerm D] getNet]]
   set launch_inst [$launch getInst]
   if {[[$launch_inst getMaster] getName] eq $partition_master} {
-    set launch_clock [dict get $partition_clocks [$launch_inst getName]]
+    set feed [[dict get $partition_clocks [$launch_inst getName]] getNet]
+    set buffers [expr {int(floor($insertion_ss / $delay_step + 0.5))}]
+    lassign [$latch getLocation] x y
+    for {set index 0} {$index < $buffers} {incr index} {
+      set delay [new_clock_buffer clkbuf_latch_delay_$latch_delays $clock_delay_buffer \
+        [microns $x] [microns $y] $feed]
+      set feed [[$delay findITerm Y] getNet]
+      incr latch_delays
+    }
+    $latch_clock connect $feed
   } else {
-    set launch_clock [$launch_inst findITerm CLK]
+    $latch_clock connect [[$launch_inst findITerm CLK] getNet]
   }
-  $latch_clock connect [$launch_clock getNet]
   incr latch_count
 }
-puts "Lockup latches on their launching sinks' clock nets: $latch_count"
+puts "Lockup latches on their launching sinks' clock nets: $latch_count, with $latch_delays delay buffers behind partition pins"
 
 # LEGALISATION
 # Legalising spreads the delay buffers that stood on one spot and moves arrivals by tens of ps,
@@ -718,6 +733,11 @@ global_connect
 estimate_parasitics -placement
 puts "Group arrivals, legalised"
 report_arrivals
+foreach latch_clock $latch_clocks {
+  set latch [$latch_clock getInst]
+  puts [format "  %-28s clock arrival %6.1f ps" [$latch getName] \
+    [get_property [get_pins [$latch getName]/CLK] arrival_max_rise]]
+}
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 
