@@ -141,6 +141,12 @@ proc scan_release_port {block bterm} {
     return
   }
   $bterm disconnect
+
+  # Synthesis can name the shared tie net after this port, and a netlist written with the port
+  # released would then read the tie's other loads as driven by the chain's output.
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename "[string map {[ _ ] {}} [$bterm getName]]_tie"
+  }
   if {[llength [$net getBTerms]] == 0} {
     set drivers {}
     set loads 0

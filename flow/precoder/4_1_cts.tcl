@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/precoder/settings.tcl
+source flow/precoder/clock_leaves.tcl
 
 read_db [stage_path $design 3_4_place]
 read_top_libraries SS
@@ -20,15 +21,6 @@ proc microns {value} {
 proc centre_y {inst} {
   set box [$inst getBBox]
   return [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 proc new_clock_net {name} {
@@ -602,21 +594,6 @@ set register_target $target
 # is nearest in time to the macro's target less the two buffers that it adds. A buffer stands
 # beside that driver and another beside the macro, so the tree sees a small load and the pin
 # a sharp edge.
-proc under_clock_gate {net} {
-  while {[set driver [net_driver $net]] ne ""} {
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 1
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
-
 set macro_target [expr {$register_target - $macro_clock_lead}]
 set buffer_master [$db findMaster $macro_clock_buffer]
 set index 0
@@ -681,13 +658,17 @@ foreach macro_clock $macro_clocks {
 
 # LOCKUP LATCHES
 # A lockup latch stands beside the flop or partition pin that feeds it and takes that sink's
-# clock net, so that it closes with the launching flop and needs no spur of its own. Behind a
+# clock net, so that it closes with the launching flop and needs no spur of its own. Where that
+# net comes from a clock gate, the latch takes the nearest ungated leaf instead: sign-off's rtl
+# check read four latches on gated leaves as changes of 1,641 registers' next states, though
+# their outputs feed scan inputs alone (runs 13 and 14). Behind a
 # partition pin the launching flop is clocked the partition's insertion delay later than the
 # pin (about 200 ps at SS), so that latch takes a chain of delay buffers from the pin's net of
 # the same length: clocked at the pin itself, the eight such latches stood about 200 ps ahead
 # of every register and made 281 ps of skew (run 13).
 set latch_count 0
 set latch_delays 0
+set latch_ungated 0
 foreach latch_clock $latch_clocks {
   set latch [$latch_clock getInst]
   set launch [net_driver [[$latch findITerm D] getNet]]
@@ -703,12 +684,15 @@ foreach latch_clock $latch_clocks {
       incr latch_delays
     }
     $latch_clock connect $feed
-  } else {
+  } elseif {![under_clock_gate [[$launch_inst findITerm CLK] getNet]]} {
     $latch_clock connect [[$launch_inst findITerm CLK] getNet]
+  } else {
+    $latch_clock connect [nearest_ungated_leaf $block $latch]
+    incr latch_ungated
   }
   incr latch_count
 }
-puts "Lockup latches on their launching sinks' clock nets: $latch_count, with $latch_delays delay buffers behind partition pins"
+puts "Lockup latches: $latch_count, with $latch_delays delay buffers behind partition pins, $latch_ungated on the nearest ungated leaf"
 
 # LEGALISATION
 # Legalising spreads the delay buffers that stood on one spot and moves arrivals by tens of ps,
