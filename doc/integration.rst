@@ -128,8 +128,9 @@ sign-off run in run 13, which is not signed off as a whole.
 Clock
 -----
 
-There is one clock, ``clk``, with a period of 888.8 ps in the functional mode
-and 10 ns in scan shift. It enters at the south pin on the spine, where a
+There is one clock, ``core_clk`` at the ``clk`` pin, with a period of
+888.8 ps in the functional mode and 10 ns in scan shift. It enters at the
+south pin on the spine, where a
 ``BUFx16f_ASAP7_75t_SL`` root drives a chain of repeaters up the spine with a
 tap for each row of partitions. The constraints drive every input, ``clk``
 included, from a ``BUFx4_ASAP7_75t_R``, so the chip's last clock buffer must

@@ -256,14 +256,16 @@ than the margin that is left.
 The partition grid uses M1 and M2 rails with M5 and M6 straps, and its supply
 pins are on M6. The top adds M7 straps over the partitions and an M8 and M9
 mesh fed from bumps. The static IR drop limit of 3% per rail is shared as 1.0%
-inside the partition and 2.0% at the top, with 3 mW for each SRAM macro.
+inside the partition and 2.0% at the top, with 3 mW for each SRAM macro
+(an estimate, since the macro model has no power data).
 
 At the top, M7 has 0.544 um straps on a 10.8 um pitch, with one more pair over
 the middle of each partition column, where the drop analysis feeds the
 partition's supply pins. M8 straps are 2.0 um wide on a 6.0 um pitch and M9
 straps 1.7 um on a 5.4 um pitch: both are as wide and as close as the
 wide-metal rules allow (1.0 um of spacing at these widths, M8 at most 2.0 um
-wide). With 1.6 um straps on a 21.6 um pitch the top dropped 5.2% (run 11).
+wide). With 1.6 um straps on a 21.6 um pitch the top dropped 5.2% (run 11,
+an estimate like every drop figure).
 
 The bumps stand in an array over the whole die, centred on it, in columns
 43.2 um apart (eight pitches of the M9 straps, so every pad sees the same
@@ -374,6 +376,13 @@ tracker's element from a one-hot registered at the pin and share the
 update's multiplexer, and the engine's copy has a multiplexer of its own. The
 function at the ports is unchanged, and the bench figures are as before. The
 partition's RTL is unchanged since the freeze.
+
+A fourth change (commit bf3002f) came from the fourth pass, whose worst path
+ran from the engine's beam counter through a decode at the tracker and a
+select of 47 and 38 loads into the copy multiplexer. The engine now keeps four
+registered one-hot copies of the beam, one for each element position of that
+multiplexer, and the tracker reads them directly. The bench figures are
+unchanged (8, 15 and 6,239 cycles).
 
 Verification figures
 --------------------
