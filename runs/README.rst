@@ -5,33 +5,35 @@ One line a run, newest last. Slack is at SS with 5% OCV and 30 ps setup
 uncertainty, with ideal clocks before the clock tree. Hold is at FF. Area is
 the standard-cell area of the level's own cells, without macros, partitions
 or taps. Figures that rest on the typical-only macro model are estimates.
+Record gives the run's record below, by its number, which the other documents
+cite as the run.
 
-======================== =========== ========= ======== ========= ========= ===== ===========
-Run                      Stage       WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
-======================== =========== ========= ======== ========= ========= ===== ===========
-partition, first RTL     placement   +54.7     0        --        --        --    2,469.4
-partition, Booth symbols placement   +107.8    0        --        0         --    2,377.8
-engine alone, first RTL  placement   -170.5    -421.9   --        --        --    2,876
-engine alone, reworked   placement   +37.2     0        --        --        --    2,254
-top, first floorplan     placement   -1.2      -4.6     --        --        --    4,849.7
-top, tie cells split     placement   -0.9      -1.9     -9.4      0         --    4,869.6
-partition, die 1.89:1    placement   +132.6    0        --        0         --    2,408.7
-top, REPORT fix          placement   -12.0     -76.3    --        0         --    4,907.4
-partition, first route   GDS         +42.9     0        +12.6     0         0     2,540.1
-top, first clock trunk   global rt.  -37.4     -3,556   +1.5      0         --    --
-partition, clean build   GDS         +74.3     0        +10.9     0         0     2,566.1
-top, one-hot selects     placement   -5.1      -5.3     --        --        --    --
-top, second trunk        tree        +0.3      0        +5.4      --        --    --
-top, second trunk        global rt.  -175.4    -2,928   -30.0     0         --    --
-top, first GDS           GDS         -155.2    -2,641   -8.7      0         --    5,559.8
-release, make signoff    GDS         -151.9    -2,428   -17.6     0         0     5,556.5
-top, south band region   global rt.  -82.5     -5,350   -9.7      0         --    --
-partition, one res budget GDS         -4.9      -4.9     +8.4      0         --    --
-partition, budgets       GDS         +50.3     0        +5.4      0         0     2,608.6
-top, no region, scratch  global rt.  -15.0     --       --        0         --    --
-top, reorder left out    tree        -1.0      -1.0     +5.0      --        --    --
-top, fourth pass         GDS         -33.8     -811     +2.1      0         --    --
-======================== =========== ========= ======== ========= ========= ===== ===========
+====== ========================== =========== ========= ======== ========= ========= ===== ===========
+Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
+====== ========================== =========== ========= ======== ========= ========= ===== ===========
+02     partition, first RTL       placement   +54.7     0        --        --        --    2,469.4
+02     partition, Booth symbols   placement   +107.8    0        --        0         --    2,377.8
+03     engine alone, first RTL    placement   -170.5    -421.9   --        --        --    2,876
+03     engine alone, reworked     placement   +37.2     0        --        --        --    2,254
+04     top, first floorplan       placement   -1.2      -4.6     --        --        --    4,849.7
+04     top, tie cells split       placement   -0.9      -1.9     -9.4      0         --    4,869.6
+06     partition, die 1.89:1      placement   +132.6    0        --        0         --    2,408.7
+06     top, REPORT fix            placement   -12.0     -76.3    --        0         --    4,907.4
+07     partition, first route     GDS         +42.9     0        +12.6     0         0     2,540.1
+08     top, first clock trunk     global rt.  -37.4     -3,556   +1.5      0         --    --
+09     partition, clean build     GDS         +74.3     0        +10.9     0         0     2,566.1
+10     top, one-hot selects       placement   -5.1      -5.3     --        --        --    --
+11     top, second trunk          tree        +0.3      0        +5.4      --        --    --
+11     top, second trunk          global rt.  -175.4    -2,928   -30.0     0         --    --
+11     top, first GDS             GDS         -155.2    -2,641   -8.7      0         --    5,559.8
+12     release, make signoff      GDS         -151.9    -2,428   -17.6     0         0     5,556.5
+12     top, south band region     global rt.  -82.5     -5,350   -9.7      0         --    --
+13     partition, one res budget  GDS         -4.9      -4.9     +8.4      0         --    --
+13     partition, budgets         GDS         +50.3     0        +5.4      0         0     2,608.6
+13     top, no region, scratch    global rt.  -15.0     --       --        0         --    --
+13     top, reorder left out      tree        -1.0      -1.0     +5.0      --        --    --
+13     top, fourth pass           GDS         -33.8     -811     +2.1      0         --    --
+====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
 

@@ -54,10 +54,21 @@ abstract `fakeram_256x64` model are marked (est.).
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS (est.); top 1.16% VDD, 1.15% VSS (est.) | run 13 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.5% branches (top, design runs) | run 13 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 27 of 30, 17 of 20 (partition); survivors shown equivalent in `doc/verification.rst` | run 13 |
-| DRC, LVS | clean | both levels DRC clean and LVS clean | run 13 |
+| DRC, LVS | clean | both levels DRC clean and LVS clean, with the macros as black boxes, LVS on metal and vias to the cells' pins (ASAP7 has no device deck), and the 19 rule classes that stock blocks also break not counted | run 13 |
 | Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
 | Port table | every partition port, eight contexts | 185 pins, budgets before and after; 1 outside (scan_in[0], shift, 740.5 against 740 ps) | run 13 |
 | Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,403 or 2,404 flops, final netlists | run 13 |
+
+## Estimates
+
+The 34 SRAM macros are `fakeram_256x64`, an abstract model with a typical
+timing view only and no power data, since no memory compiler for ASAP7 is at
+hand. The flow uses that one view at every corner, with its delays derated by
+10% each way. So the slack of paths that start or end at a macro, the
+macros' 218 ps clock to output and 50 ps hold need (and the engine macros'
+80 ps clock lead set for it), the 3 mW taken for each macro, and every drop
+and power figure that includes them are estimates, marked (est.). A compiled
+memory's corner views and power data must replace the model before tape-out.
 
 ## Checks
 
