@@ -156,3 +156,104 @@ Second review
        matrix write is checked before truncation. On overflow the refresh
        stops without a commit and sets ERR_OVERFLOW.
      - bench ``test=errors`` (case overflow)
+
+Hand-off review
+---------------
+
+The hand-off was read as an integrator would read it, by a reviewer with no
+part in the work: the README, the integration notes, the interface
+specification, the constraints and ``Makefile.handoff``, with ``make
+handoff`` and ``make handoff-list-fails`` tried on a clean checkout. The
+partition's half of the hand-off was made from a build of commit 8dcc468; the
+top's final database did not exist yet. Each finding is listed with what was
+done about it (commits 8f8eaad and later).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+   * - H1
+     - The open items of the integration notes gave run 12's figures and
+       left out the port budget item.
+     - wrong
+     - The table is rebuilt from the pending list, with run 13's figures.
+   * - H2
+     - The interface slack and scan tables gave run 12's hold misses and
+       chain lengths.
+     - wrong
+     - Left open: the tables wait for the release run's top, which had not
+       finished when this was written.
+   * - H3
+     - The mean arrival at the port registers, which the adjoining blocks
+       must match, and the partition's clock figures came from runs 09 and 12.
+     - wrong
+     - The partition's rows give the release run's figures. The top's rows
+       wait for the release run's top.
+   * - H4
+     - The top has no abstract and no timing model.
+     - missing
+     - None. The chip times the block flat from both netlists and
+       extractions, as the notes say, and the requirements ask for the
+       partition's abstract alone.
+   * - H5
+     - The port table with the revised budgets was not committed.
+     - missing
+     - Left open: the table is generated from the release run's flat
+       timing, which had not run when this was written.
+   * - H6
+     - The hand-off constraints source the sign-off tool's SDC library, so
+       they read only on a machine that has it.
+     - unclear
+     - Left open. The notes give the conversion to constraints counted from
+       the pin, with the release run's mean arrivals.
+   * - H7
+     - ``make handoff`` kept old copies when its source folder changed to an
+       older build.
+     - wrong
+     - Every file is made again on each run (commit 8f8eaad).
+   * - H8
+     - A missing top database stopped the hand-off with a make error that
+       named the output, and listed nothing.
+     - unclear
+     - The hand-off first names every missing or empty source and says how
+       to make it (commit 8f8eaad).
+   * - H9
+     - It was not said which top build is handed off, and the copy select
+       change after the freeze was not recorded.
+     - unclear
+     - The README and the notes name the release run and its commit and the
+       builds that each figure comes from, and the specification records
+       commit bf3002f.
+   * - H10
+     - Runs were cited by number, but the runs table had no numbers.
+     - unclear
+     - The table has a column with the record of each run.
+   * - H11
+     - No chain description is handed off, and the chains' polarity was
+       stated for an older build.
+     - missing
+     - The hand-off now carries each level's chain report. The scan table's
+       figures wait for the release run's top.
+   * - H12
+     - The README's DRC and LVS row lacked the qualifiers of the notes.
+     - unclear
+     - The row says what the checks cover.
+   * - H13
+     - A comment in the top's common constraints spoke of 10 ns for the scan
+       inputs, while the delays are the same in both modes.
+     - unclear
+     - Reworded (commit 8f8eaad).
+   * - H14
+     - The notes named the clock pin but not the clock ``core_clk``.
+     - unclear
+     - Named (commit 8f8eaad).
+   * - H15
+     - The netlists have no supply connections, the macro views are not
+       located, and the view jobs ignore make's ``-j``.
+     - missing
+     - The notes locate the macro views in the flow's platform. A netlist
+       with supplies and the job limit are left open.

@@ -6,11 +6,14 @@ The precoder is delivered as one hard block, ``precoder``. Inside it, one harden
 band holds the input stage, the register port, the tracker and the update
 engine with its two macros. These notes give what the chip needs to place the
 block, feed it and time it. Each figure names the run that made it, as
-numbered in the runs table. Run 12 is the release run, a ``make signoff`` from
-a clean clone.
+numbered in the runs table. Run 14 is the release run, a ``make signoff`` from
+a clean clone of commit 8dcc468. Its partition is recorded; its top was still
+in detailed routing when run 14 was recorded, so the top's figures below are
+those of runs 12 and 13.
 
 The block is **not signed off**. The partition gives SIGNOFF PASS under its
-revised budgets (run 13), and the top does not (runs 12 and 13). Rows whose
+revised budgets (run 13) and under the release bars (run 14), and the top does
+not (runs 12 and 13). Rows whose
 status reads *open* are not signed off. They hold the latest recorded figure, which the next release run
 replaces. Figures marked (est.) rest on the abstract, typical-only
 ``fakeram_256x64`` model (see Estimates).
@@ -151,18 +154,22 @@ insertion, registers and latches, flat, SS            303.0 to 584.5 ps (595)   
 insertion, flops alone, flat, SS                      488.9 to 584.5 ps (595)    13     open
 partitions' registers, flat, SS                       514.8 to 563.6 ps          12     open
 clock-pin slew, TT                                    62.9 ps (60)               13     open
-partition, clock pin to registers, SS view            206.3 ps                   09, 12 signed off
-partition, mean arrival at port registers, SS, TT, FF 202.8, 147.9, 117.2 ps     09, 12 signed off
+partition, clock pin to registers, SS, TT, FF views   206.0, 154.0, 125.1 ps     14     signed off
+partition, mean arrival at port registers, SS, TT, FF 202.1, 147.4, 116.9 ps     14     signed off
+partition, port register spread, SS, TT, FF           17.1, 14.7, 13.7 ps (44.4) 14     signed off
 ===================================================== ========================== ====== ==========
 
 Limits are in brackets. The limits of 595 ps for insertion and 100 ps for
 skew hold through both levels. The first insertion row counts the 12 lockup
 latches of the scan chains, which take the clock net of the flop or partition
-pin that launches into them. The eight at the partitions' scan outputs are
-clocked at the partition pin, about 200 ps before the partition's registers,
-which is why the skew with latches is open. The mean arrivals and the port
-register spread in the table are still those of run 12, and the partition
-rows describe run 09's build; run 13 has replaced both builds.
+pin that launches into them. In run 13 the eight at the partitions' scan
+outputs were clocked at the partition pin, about 200 ps before the
+partition's registers, which is why the skew with latches is open. From run
+14 on, each takes a chain of delay buffers as long as the partition's
+insertion delay; at the placement estimate the twelve latches stand between
+541.9 and 567.3 ps. From commit 7a01aa7, a latch whose launching flop is
+behind a clock gate takes the nearest ungated leaf. The top's mean arrivals and port register spread
+in the table are still those of run 12.
 
 Port timing
 -----------
@@ -247,8 +254,10 @@ scan shift simulation every chain traced and flushed, 2,648 cycles       12     
 shift mode at SS      setup +4,370.1 ps, hold -11.2 ps                   12     open
 ===================== ================================================== ====== ======
 
-The simulation proves connectivity, length and polarity on the final
-netlists, without delays. Timing in the shift mode is the sign-off's, and its
+In the release run (run 14) the chains hold 1,544 partition flops and 863 or
+864 of the top's, as its scan report gives them; ``make handoff`` carries
+each level's report. The simulation proves connectivity, length and polarity
+on the final netlists, without delays. Timing in the shift mode is the sign-off's, and its
 hold miss is the same input path as in the functional mode.
 
 Macros and power
@@ -259,7 +268,9 @@ sit in the corners of each partition, inside its abstract, and two in the
 corners of the top's south band (see Outline and placement). The model is an
 abstract view with a typical Liberty only. It has no layout, so both GDS files
 hold it as an empty cell, and the memory's own layout and corner views must
-replace it before tape-out.
+replace it before tape-out. Its LEF and Liberty are not part of the hand-off;
+the flow reads them from the ASAP7 platform of OpenROAD-flow-scripts
+(``lef/fakeram_256x64.lef`` and ``lib/NLDM/fakeram_256x64.lib``).
 
 ============================= ================================================= ====== ==========
 Figure                        Value                                             Run    Status
@@ -293,11 +304,14 @@ File                                               Content
 ``beam_partition/beam_partition.v``                final netlist, without taps and fillers
 ``beam_partition/beam_partition_{SS,TT,FF}.spef``  extracted parasitics
 ``beam_partition/beam_partition.{func,shift}.sdc`` constraints of each mode
+``beam_partition/beam_partition_scan_chains.txt``  flops of each scan chain
 ``precoder/precoder.gds``                          final layout with the partitions merged, macros
                                                    as empty cells
 ``precoder/precoder.v``                            final netlist, partitions as instances
 ``precoder/precoder_{SS,TT,FF}.spef``              extracted parasitics of the top's own nets
 ``precoder/precoder.{func,shift}.sdc``             constraints of each mode
+``precoder/precoder_scan_chains.txt``              partition and top flops of each chain, lockup
+                                                   latches
 ================================================== ===============================================
 
 Each Liberty view is written by an openroad process of its own, with the
@@ -321,18 +335,14 @@ latest figure.
 =========================== ======================================================= ======
 Item                        Latest figure                                           Run
 =========================== ======================================================= ======
-top setup and hold          -151.9 ps at SS, -17.6 ps at FF                         12
-top static drop             5.22% on VDD, 4.71% on VSS against 2.0% (est.)          12
-clock-pin slew, port spread 106.8 ps at TT against 60, 45.0 ps at FF against 44.4   12
-electrical slew             5 pins over 320 ps, the worst at 497 ps in the engine   12
-insertion delay             671.1 ps with the lockup latches, 607.7 ps at the flops 12, 11
-register comparison         2,070 of 5,552 next states differ, and it passes        12
-                            on the present synthesis, not yet on a final netlist
-partition port budgets      revised from the flat timing of run 12, partition       12
-                            not yet closed under them
-bump sources                made for the declared outline, which the release        12
-                            database (624.240 um tall) did not have
-top figures record          not recorded while the top fails                        12
+top setup                   -33.8 ps at SS, 80 endpoints; hold passes               13
+clock-pin slew              62.9 ps at TT against 60, 5 pins; port skew passes      13
+electrical slew             10 pins over 320 ps, the worst at 323.2 ps              13
+rtl comparison              1,643 of 6,841 next states differ; cause traced and     13, 14
+                            fixed after the release run started
+skew with the latches       281.4 ps against 100 (insertion 584.5 ps)               13
+port budgets                scan_in[0] in shift 740.5 ps outside against 740 ps     13
+top figures record          not recorded while the top fails                        13
 =========================== ======================================================= ======
 
 Estimates

@@ -11,31 +11,39 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
-The design is **not signed off**. The partition gives SIGNOFF PASS under its
-revised port budgets (run 13, commit dfb67e7), and that build is the one the
-top closes on. The top's fourth pass (run 13) reached GDS with 0 routing
-violations, and DRC, LVS, equivalence, gate-level simulation and a
-static IR drop of 1.16% passing. It misses setup by 33.8 ps at SS (80
+The design is **not signed off**, and release 1.0 is not made. The release
+run, a `make signoff` from a clean clone of commit 8dcc468 (run 14), built
+the partition again, and it gives SIGNOFF PASS under `signoff run --release`.
+The top of that run was still in detailed routing when run 14 was recorded,
+so the top's latest complete figures are those of run 13. Run 13 reached GDS
+with 0 routing violations, and DRC, LVS, equivalence, gate-level simulation
+and a static IR drop of 1.16% passing. It misses setup by 33.8 ps at SS (80
 endpoints), the clock-pin slew by 2.9 ps on 5 pins, the signal slew by 3.2 ps
 on 10 pins, and the `rtl` comparison on its final netlist. Flat timing gives
-584.5 ps of insertion (limit 595 ps) but 281.4 ps of skew, since the lockup
-latches at the partitions' scan outputs are clocked at the partition pin.
-Every miss stands in `signoff/pending`. No clean-clone `make signoff` has run
-on these scripts yet; the last one is run 12.
+584.5 ps of insertion (limit 595 ps) but 281.4 ps of skew, from the lockup
+latches at the partitions' scan outputs. Run 14 changes the copy select's RTL
+and the clocks of the lockup latches against these misses, and traces the
+`rtl` miss to four latches on clock gates' leaves, fixed after the release
+run had started (commit 7a01aa7). Every miss stands in `signoff/pending`.
 
 ## RTL freeze and outlines
 
 The RTL was frozen at commit `fb9414e`. Three changes to the top's RTL came
 after it (commit 89a4d4c), each called for by a path of run 12: the LOADED
-clear, the tracker's update stage and the register read path. The function at
+clear, the tracker's update stage and the register read path. A fourth
+(commit bf3002f) sends the tracker's copy the beam as registered one-hot
+copies, against run 13's worst path. The function at
 the ports and the bench figures are unchanged. The outlines follow from the
 floorplan scripts and are fixed: the partition die is 71.280 x 135.000 um
 (1.89:1), the top die 158.004 x 623.430 um.
 
 ## Targets and results
 
-Figures name their run (see `runs/`). Figures that rest on the typical-only,
-abstract `fakeram_256x64` model are marked (est.).
+Figures name their run (see `runs/`). Run 13's partition is commit dfb67e7,
+and run 13's top was built with the RTL of commit 89a4d4c and the flow of
+commits 9c21667 and 1486cff. Run 14, the release run, is commit 8dcc468, and
+its partition gives the same figures as run 13's. Figures that rest on the
+typical-only, abstract `fakeram_256x64` model are marked (est.).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -118,6 +126,6 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
-| `make handoff` | the integration views of both levels into `build/handoff/`, listed with their sizes |
+| `make handoff` | the integration views of both levels into `build/handoff/`, listed with their sizes; both levels' final databases must exist (after `make signoff`), or `HANDOFF_PARTITION_SOURCE` and `HANDOFF_TOP_SOURCE` name folders that hold them |
 
 `build/` is where every run writes. It may be a link to a larger disk.
