@@ -196,9 +196,11 @@ done about it (commits 8f8eaad and later).
    * - H4
      - The top has no abstract and no timing model.
      - missing
-     - None. The chip times the block flat from both netlists and
-       extractions, as the notes say, and the requirements ask for the
-       partition's abstract alone.
+     - The hand-off carries the top's abstract (``write_abstract_lef
+       -bloat_occupied_layers`` from its final database) and a Liberty view
+       of each corner, written as the partition's are, with the partitions
+       timed by their own views (commit fcc83e2). Flat timing stays the
+       reference.
    * - H5
      - The port table with the revised budgets was not committed.
      - missing
@@ -208,8 +210,11 @@ done about it (commits 8f8eaad and later).
      - The hand-off constraints source the sign-off tool's SDC library, so
        they read only on a machine that has it.
      - unclear
-     - Left open. The notes give the conversion to constraints counted from
-       the pin, with the release run's mean arrivals.
+     - The hand-off SDC is written from the final database by ``write_sdc``
+       and reads without the library. The hand-off reads it back in ``sta``
+       and fails unless the clocks, the worst slack, every port's worst
+       slack and the statements match the original constraints at SS
+       (commit fcc83e2).
    * - H7
      - ``make handoff`` kept old copies when its source folder changed to an
        older build.
@@ -255,5 +260,6 @@ done about it (commits 8f8eaad and later).
      - The netlists have no supply connections, the macro views are not
        located, and the view jobs ignore make's ``-j``.
      - missing
-     - The notes locate the macro views in the flow's platform. A netlist
-       with supplies and the job limit are left open.
+     - The notes locate the macro views in the flow's platform. Each level's
+       netlist also comes with its supplies, and each view is a make target
+       of its own, so ``make -j`` limits the jobs (commit fcc83e2).

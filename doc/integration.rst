@@ -175,7 +175,7 @@ Port timing
 -----------
 
 Each mode's constraints are the mode file followed by the common file, and
-``make handoff`` writes them composed. Every input is driven from a
+``make handoff`` writes them as plain SDC. Every input is driven from a
 ``BUFx4_ASAP7_75t_R``, every output drives 4.0 fF, and every port is
 registered at the pin. A delay is the time spent outside the block, from the
 mean arrival above, given as max / min.
@@ -218,10 +218,10 @@ test program.
 
 The common constraint files source the sign-off tool's SDC library
 (``/opt/signoff/sdc.tcl``). Its ``at_mean_arrival`` names, once the tree is
-built, a register clock pin near the mean arrival as ``-reference_pin``. A
-tool without that library gets the same checks with the clock at the pin as
-reference by adding the corner's mean arrival to every input delay and
-subtracting it from every output delay.
+built, a register clock pin near the mean arrival as ``-reference_pin``. The
+hand-off carries each mode's constraints as plain SDC with that pin written
+out, so that a tool without the library reads them as they are (see Hand-off
+views).
 
 Reset
 -----
@@ -293,38 +293,62 @@ databases of both levels and lists every file with its size. It fails, naming
 the file, when one is missing or empty, and ``make handoff-list-fails`` shows
 that on a scratch folder. It builds nothing of the flow, so a missing database
 stops it. ``HANDOFF_PARTITION_SOURCE`` and ``HANDOFF_TOP_SOURCE`` point it at
-the final files of another build.
+the final files of another build. Every view is a make target of its own, so
+``make -j`` sets how many openroad processes run side by side.
 
-================================================== ===============================================
-File                                               Content
-================================================== ===============================================
-``beam_partition/beam_partition.gds``              final layout, macros as empty cells
-``beam_partition/beam_partition.lef``              abstract, written from the final database
-``beam_partition/beam_partition_{SS,TT,FF}.lib``   timing model of each corner
-``beam_partition/beam_partition.v``                final netlist, without taps and fillers
-``beam_partition/beam_partition_{SS,TT,FF}.spef``  extracted parasitics
-``beam_partition/beam_partition.{func,shift}.sdc`` constraints of each mode
-``beam_partition/beam_partition_scan_chains.txt``  flops of each scan chain
-``precoder/precoder.gds``                          final layout with the partitions merged, macros
-                                                   as empty cells
-``precoder/precoder.v``                            final netlist, partitions as instances
-``precoder/precoder_{SS,TT,FF}.spef``              extracted parasitics of the top's own nets
-``precoder/precoder.{func,shift}.sdc``             constraints of each mode
-``precoder/precoder_scan_chains.txt``              partition and top flops of each chain, lockup
-                                                   latches
-================================================== ===============================================
+====================================================== ===============================================
+File (``LEVEL`` is ``beam_partition`` or ``precoder``)  Content
+====================================================== ===============================================
+``LEVEL/LEVEL.gds``                                    final layout, macros as empty cells; the top's
+                                                       holds the partitions
+``LEVEL/LEVEL.lef``                                    abstract, written from the final database
+``LEVEL/LEVEL_{SS,TT,FF}.lib``                         timing model of each corner, functional mode
+``LEVEL/LEVEL.v``                                      final netlist, without taps and fillers
+``LEVEL/LEVEL_pg.v``                                   the same netlist with ``VDD`` and ``VSS``
+                                                       ports and every supply pin connected
+``LEVEL/LEVEL_{SS,TT,FF}.spef``                        extracted parasitics (the top's own nets)
+``LEVEL/LEVEL.{func,shift}.sdc``                       constraints of each mode, as plain SDC
+``LEVEL/LEVEL_scan_chains.txt``                        flops of each scan chain; the top's also names
+                                                       the lockup latches
+====================================================== ===============================================
 
-Each Liberty view is written by an openroad process of its own, with the
-functional clock propagated through the extracted tree and without the common
-constraint file, so that no driving cell, uncertainty or derate of the
-partition enters its arcs. The abstract is written with the TT view. ASAP7
-has one set of extraction rules, so the three SPEF files of a level hold the
-same extraction under each corner's name.
+Each Liberty view is written by an openroad process of its own, because a
+view written with several corners loaded takes the slow corner's arcs. It is
+timed with the functional clock propagated through the extracted tree and
+without the common constraint file, so that no driving cell, uncertainty or
+derate of the level enters its arcs. The top's views time the partitions by
+the partition views of the same hand-off. The top's functional constraints
+make the setup checks at the scan inputs false, so its views have hold arcs
+and no setup arcs at ``scan_in``. ASAP7 has one set of extraction rules, so
+the three SPEF files of a level hold the same extraction under each corner's
+name.
 
-No abstract or timing model of the top is delivered. The chip times the block
-flat, from both netlists and both extractions, with the partition's netlist
-and parasitics linked into each of the eight instances, as ``make
-flat-timing`` does.
+The netlist with supplies is meant for LVS and power-aware simulation. Timing
+uses the plain netlist, because the ``fakeram_256x64`` Liberty has no supply
+pins and a timer warns on the macro's ``VDD`` and ``VSS`` connections.
+
+Each SDC file is written by ``write_sdc`` from the final database with the
+constraints loaded as sign-off loads them, and names at its top the script,
+the constraint files, the revision and the database it was written from. The
+hand-off reads it back in ``sta`` on the handed-off netlist and SS
+parasitics, without the sign-off tool's SDC library, and fails unless the
+clocks, the worst setup and hold slack and the worst slack through every port
+match those of the original constraints, and unless ``write_sdc`` gives back
+the same statements. A changed port delay (410 to 400 ps on ``sym_data``) was
+seen to fail the read-back.
+
+OpenSTA, in the version that the flow installs, does not time the shift mode
+of either level as sign-off does. With ``scan_en`` held high by case analysis
+it disables the rising ``CLK`` to ``GCLK`` arc of the ASAP7 clock gate, so
+every register behind a clock gate loses its clock. ``make flat-timing``
+therefore moves the case analysis from ``scan_en`` to the scan flops' ``SE``
+pins, and an integrator's timer must do the same with the shift constraints.
+
+The chip can time the block from the top's abstract and views, or flat from
+both netlists and both extractions, with the partition's netlist and
+parasitics linked into each of the eight instances, as ``make flat-timing``
+does. Flat timing is the reference, because the views hold the functional
+mode only.
 
 Open items
 ----------
