@@ -1,0 +1,274 @@
+source flow/common/setup.tcl
+source flow/precoder/settings.tcl
+source flow/precoder/clock_leaves.tcl
+
+read_db [stage_path $design 5_2_route]
+read_top_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_top_flow_constraints $design
+set_false_path -from [get_ports scan_en]
+set_parasitics_estimate
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Every net is estimated first and then takes its extracted parasitics, so that a net that the
+# repair changes falls back to the placement estimate instead of no wire at all.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner build/$design/5_2_route.spef
+}
+set block [ord::get_db_block]
+
+proc report_eco {title} {
+  puts $title
+  report_corner_timing {SS FF}
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_eco "Routed, extracted"
+
+# STATE BEFORE REPAIR
+# Master, place and orientation of every cell, and the pins of every net
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+
+proc destroy_wires {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# LOCKUP LATCHES
+# A latch on a clock gate's leaf moves to the nearest ungated leaf, as the clock tree stage
+# places them from run 14 on. Its output feeds scan inputs alone.
+set moved_latches 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {[under_clock_gate [$clock getNet]]} {
+    set leaf [nearest_ungated_leaf $block $inst]
+    $clock disconnect
+    $clock connect $leaf
+    incr moved_latches
+  }
+}
+puts "Lockup latches moved off gated leaves: $moved_latches"
+
+# SCAN INPUT ROUTES
+# The shift mode allows each partition's scan inputs 740 ps outside the partition, counted from
+# its mean register clock arrival (202.1 ps at SS inside the partition). The flow's constraints
+# make the setup checks at the partitions' scan inputs false, so no repair shortens the long
+# routes from the scan_in ports to the far rows (run 13: 740.5 ps). A route over the budget less
+# a margin gets a path delay limit at its partition pin that takes the excess off.
+set scan_in_budget 740
+set scan_in_margin 15
+set partition_mean_arrival 202.1
+proc worst_arrival {pin min_max} {
+  set worst ""
+  foreach edge {rise fall} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge $min_max]
+    if {$path ne "NULL"} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$worst eq "" || ($min_max eq "max" ? $arrival > $worst : $arrival < $worst)} {
+        set worst $arrival
+      }
+    }
+  }
+  return $worst
+}
+
+sta::worst_slack -max
+set scan_limits {}
+set scan_pins [get_pins u_beam*/scan_in*]
+foreach pin $scan_pins {
+  set name [get_full_name $pin]
+  set instance [lindex [split $name /] 0]
+  set arrival [worst_arrival $pin max]
+  set clock [worst_arrival [get_pins $instance/clk] max]
+  if {$arrival eq "" || $clock eq ""} {
+    error "no arrival at $name or its partition's clock pin"
+  }
+  set outside [expr {$arrival - $clock - $partition_mean_arrival}]
+  set excess [expr {$outside - ($scan_in_budget - $scan_in_margin)}]
+  puts [format "%-24s outside %6.1f ps, excess %6.1f ps" $name $outside $excess]
+  if {$excess > 0} {
+    dict set scan_limits $name [expr {$arrival - $excess}]
+  }
+}
+
+# The false path of the functional constraints is taken off the limited pins alone.
+if {[dict size $scan_limits]} {
+  unset_path_exceptions -setup -to $scan_pins
+  set free_pins [lmap pin $scan_pins {
+    expr {[dict exists $scan_limits [get_full_name $pin]] ? [continue] : $pin}
+  }]
+  set_false_path -setup -to $free_pins
+  dict for {name limit} $scan_limits {
+    set_max_delay $limit -to [get_pins $name]
+  }
+
+  # The limit replaces the period of the partition view's setup check at the pin, so the
+  # required time also holds the capture clock, uncertainty and setup. One correction by the
+  # slack that the first limit gives sets the required time to the arrival less the excess.
+  dict for {name limit} $scan_limits {
+    set pin [get_pins $name]
+    set path [lindex [find_timing_paths -to $pin -path_delay max -scenes SS] 0]
+    set arrival [worst_arrival $pin max]
+    set excess [expr {$arrival - $limit}]
+    set corrected [expr {$limit - [get_property $path slack] - $excess}]
+    set_max_delay $corrected -to $pin
+    set path [lindex [find_timing_paths -to $pin -path_delay max -scenes SS] 0]
+    puts [format "%-24s limit %7.1f ps, slack %6.1f ps" $name $corrected [get_property $path slack]]
+  }
+}
+puts "Scan input routes limited: [dict size $scan_limits]"
+
+# REPAIR
+# Unchanged nets keep their extracted parasitics, and a changed net takes the placement estimate.
+set setup_margin 5
+set slew_margin 5
+set setup_iterations 2000
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_iterations
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $setup_margin
+report_eco "After repair"
+
+# LEGALISATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# CHANGED NETS
+# A net whose pins changed, or one of whose cells was resized or moved, loses its wires and is
+# routed again.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set inst [$iterm getInst]
+    set changed [expr {![dict exists $cells_before [$inst getName]]
+      || [dict get $cells_before [$inst getName]] ne [cell_state $inst]}]
+  }
+  if {$changed} {
+    incr touched
+    destroy_wires $net
+  }
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+puts "ECO: $added cells added, $resized resized, $removed removed, $touched nets routed again"
+global_route -end_incremental -congestion_report_file build/$design/reports/congestion_eco.rpt
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 (a pin without an access point) on a net that the ECO did
+# not touch, beside a new or moved cell. That net loses its wires too and the route is run again.
+proc nets_named_in {block message} {
+  set nets {}
+  foreach word [regexp -all -inline {[^\s(),]+} $message] {
+    set iterm [$block findITerm $word]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+      continue
+    }
+    set net [$block findNet $word]
+    if {$net ne "NULL"} {
+      lappend nets $net
+      continue
+    }
+    set inst [$block findInst $word]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+set route_attempts 3
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc build/$design/reports/eco_drc.rpt \
+      -output_maze build/$design/reports/eco_maze.log \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  if {!$failed} {
+    break
+  }
+  puts "ECO route attempt $attempt stopped: $message"
+  set nets [nets_named_in $block $message]
+  if {$attempt >= $route_attempts || ![string match *1231* $message] || [llength $nets] == 0} {
+    error "the ECO's detailed route stopped: $message"
+  }
+  foreach net $nets {
+    puts "wires destroyed on [$net getName]"
+    destroy_wires $net
+  }
+}
+
+# The database is written first, so that a failed route can be looked at.
+write_db [stage_path $design 5_3_eco]
+write_sdc build/$design/5_3_eco.sdc
+
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+  error "the ECO's detailed route left $markers violations"
+}
