@@ -9,7 +9,8 @@ block, feed it and time it. Each figure names the run that made it, as
 numbered in the runs table. Run 14 is the release run, a ``make signoff`` from
 a clean clone of commit 8dcc468. Its partition is recorded; its top was still
 in detailed routing when run 14 was recorded, so the top's figures below are
-those of runs 12 and 13.
+those of runs 12 and 13. Run 15, a clean build of commit 9eeffab, had not
+finished routing its top when it was recorded.
 
 The block is **not signed off**. The partition gives SIGNOFF PASS under its
 revised budgets (run 13) and under the release bars (run 14), and the top does

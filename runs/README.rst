@@ -35,6 +35,7 @@ Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overf
 13     top, fourth pass           GDS         -33.8     -811     +2.1      0         --    --
 14     release, partition         GDS         +50.3     0        +5.4      0         0     2,608.6
 14     release, top               global rt.  +2.5      0        -1.1      0         --    --
+15     clean build, top           global rt.  +3.2      0        -5.3      0         --    --
 ====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -53,3 +54,4 @@ The records below say what each deciding run showed and what followed.
 * ``12_top_third_pass.rst``, the release run of ``make signoff`` and the top's third pass, stopped in detailed route
 * ``13_top_fourth_pass.rst``, the partition's revised budgets, the top's RTL changes, and the top to GDS without the placement region
 * ``14_top_fifth_pass.rst``, the copy select, the latches' clocks, the rtl check traced, and the release run of ``make signoff`` (partition signed off with ``--release``, top in detailed route when recorded)
+* ``15_top_sixth_pass.rst``, a clean build of commit 9eeffab with the top routed on 12 threads (top in detailed route when recorded), the post-route ECO stage and the hand-off views of both levels

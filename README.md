@@ -24,7 +24,12 @@ on 10 pins, and the `rtl` comparison on its final netlist. Flat timing gives
 latches at the partitions' scan outputs. Run 14 changes the copy select's RTL
 and the clocks of the lockup latches against these misses, and traces the
 `rtl` miss to four latches on clock gates' leaves, fixed after the release
-run had started (commit 7a01aa7). Every miss stands in `signoff/pending`.
+run had started (commit 7a01aa7). Run 15, a `make signoff` from a clean clone
+of commit 9eeffab with all of these fixes, repeated run 14's partition and
+top to global route (+3.2 ps at SS), but its top was still in detailed routing
+when it was recorded. A post-route ECO stage (`make top-eco`) is written and
+has not yet run on a routed database, so it is not part of `make signoff`.
+Release 1.0 waits for a finished top. Every miss stands in `signoff/pending`.
 
 ## RTL freeze and outlines
 
@@ -126,6 +131,7 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
-| `make handoff` | the integration views of both levels into `build/handoff/`, listed with their sizes; both levels' final databases must exist (after `make signoff`), or `HANDOFF_PARTITION_SOURCE` and `HANDOFF_TOP_SOURCE` name folders that hold them |
+| `make top-eco` | post-route ECO on the routed top (extraction, repair, changed nets routed again); not yet run on a routed database and not part of `make signoff` |
+| `make handoff` | the integration views of both levels into `build/handoff/` (GDS, abstract, Liberty by corner, netlists with and without supplies, parasitics, plain SDC, scan chains), listed with their sizes; both levels' final databases must exist (after `make signoff`), or `HANDOFF_PARTITION_SOURCE` and `HANDOFF_TOP_SOURCE` name folders that hold them |
 
 `build/` is where every run writes. It may be a link to a larger disk.
