@@ -50,6 +50,26 @@ density-picture: $(TOP_BUILD)/5_1_hold.odb scripts/density_map.tcl
 	DENSITY_DATABASE=$< DENSITY_PICTURE=$(TOP_BUILD)/band_density.ppm openroad -no_init -exit scripts/density_map.tcl
 	convert $(TOP_BUILD)/band_density.ppm doc/images/precoder_band_density.png
 
+# ROUTE DIAGNOSIS
+# The route stage's first PROBE_PASSES passes on a copy of its input, with markers after every
+# pass; the global route's usage by layer and region; and the map of the probe's markers over
+# the floorplan (doc/images/precoder_route_markers.png, generated here).
+PROBE_PASSES := 3
+PROBE_TRIAL :=
+PROBE_OUT := $(TOP_BUILD)/route_probe
+.PHONY: route-probe route-usage marker-map
+route-probe: $(TOP_BUILD)/5_1_hold.odb flow/$(TOP)/route_probe.tcl
+	PROBE_OUT=$(PROBE_OUT) PROBE_PASSES=$(PROBE_PASSES) PROBE_TRIAL=$(PROBE_TRIAL) openroad -no_init -threads 8 -exit flow/$(TOP)/route_probe.tcl 2>&1 | tee $(TOP_BUILD)/logs/route_probe.log; test $${PIPESTATUS[0]} -eq 0
+
+route-usage: $(TOP_BUILD)/5_1_hold.odb scripts/route_usage.tcl scripts/floorplan_regions.tcl
+	USAGE_DATABASE=$< USAGE_OUT=$(TOP_BUILD)/route_usage QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 4 scripts/route_usage.tcl 2>&1 | tee $(TOP_BUILD)/logs/route_usage.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -q '^pins ' $(TOP_BUILD)/logs/route_usage.log
+
+marker-map: $(TOP_BUILD)/5_1_hold.odb scripts/marker_map.tcl scripts/floorplan_regions.tcl
+	MARKER_DATABASE=$< MARKER_REPORTS="$$(ls $(PROBE_OUT)/route_drc.rpt-*.rpt | sort -t- -k2 -n)" MARKER_PICTURE=$(TOP_BUILD)/route_markers.ppm \
+	  openroad -no_init -exit scripts/marker_map.tcl 2>&1 | tee $(TOP_BUILD)/logs/marker_map.log; test $${PIPESTATUS[0]} -eq 0
+	convert $(TOP_BUILD)/route_markers.ppm doc/images/precoder_route_markers.png
+
 # Pictures of the final layouts, for the README
 pictures-final: $(PARTITION_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb scripts/picture.tcl
 	PICTURE_LEVEL=$(PARTITION) PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
