@@ -2,6 +2,7 @@ source flow/common/setup.tcl
 source flow/precoder/settings.tcl
 
 read_db [stage_path $design 5_1_hold]
+puts "Tree root rules taken off [clear_tree_root_rules] nets"
 
 # GLOBAL ROUTE
 # Made here once, on the cells as the hold repair left them: a second global route in one

@@ -9,6 +9,7 @@ source flow/precoder/settings.tcl
 set out $::env(PROBE_OUT)
 file mkdir $out
 read_db [stage_path $design 5_1_hold]
+puts "Tree root rules taken off [clear_tree_root_rules] nets"
 if {[info exists ::env(PROBE_TRIAL)] && $::env(PROBE_TRIAL) ne ""} {
   source $::env(PROBE_TRIAL)
 }

@@ -14,6 +14,26 @@ proc read_top_libraries {corner} {
 # The flow leaves scan_en free so that repair buffers its fanout and sees hold on the shift
 # paths. Sign-off never times its setup at the functional period, because the functional mode
 # holds it low and the shift mode runs at 10 ns.
+# TREE ROOT RULES
+# The tree builder gives each tree's root net a rule of double spacing (CTS_NDR_*). Of its 166
+# roots, 72 lie behind the tracker's clock gates in the band's most crowded block, where 44% of
+# the detailed route's markers stood (run 16). The route stage takes these rules off before its
+# global route: the first pass then took 2 h 23 min of CPU against 4 h 17 min, for 12,937
+# markers against 13,834, and its global route read +1.8 ps at SS against +3.2. The trunk keeps
+# its own rule (clock_trunk). The flow's timing has no coupling, so the spacing counts only
+# through the paths that the wires take.
+proc clear_tree_root_rules {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 proc read_top_flow_constraints {design} {
   read_flow_constraints $design
   set_false_path -setup -from [get_ports scan_en]

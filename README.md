@@ -29,6 +29,15 @@ of commit 9eeffab with all of these fixes, repeated run 14's partition and
 top to global route (+3.2 ps at SS), but its top was still in detailed routing
 when it was recorded. A post-route ECO stage (`make top-eco`) is written and
 has not yet run on a routed database, so it is not part of `make signoff`.
+Run 16 found where the top's detailed route is held: 91% of the markers
+after its second pass stand in the south band, and 44% in the tracker's
+block west of the spine, where the cells stand at about 4.6 a square micron
+and the global route fills M2 to capacity. The tree builder's double-spacing
+rule on the 72 roots behind the tracker's clock gates is part of the cause:
+taken off every tree root (the route stage now does so), the first pass
+needed 44% less CPU. The head's top has still not been routed to the end,
+so the ECO stage, the top's sign-off and the route-time target (0 violations
+in 100 minutes on 12 threads) stay open.
 Release 1.0 waits for a finished top. Every miss stands in `signoff/pending`.
 
 ## RTL freeze and outlines
@@ -132,6 +141,7 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
 | `make top-eco` | post-route ECO on the routed top (extraction, repair, changed nets routed again); not yet run on a routed database and not part of `make signoff` |
+| `make route-probe` | the route stage's first `PROBE_PASSES` passes (3) on the top's route-stage input, with a marker report after each pass (`PROBE_TRIAL` names a trial change); `make route-usage` gives the global route's usage by layer and region, `make marker-map` the map of the probe's markers (`doc/images/precoder_route_markers.png`) |
 | `make handoff` | the integration views of both levels into `build/handoff/` (GDS, abstract, Liberty by corner, netlists with and without supplies, parasitics, plain SDC, scan chains), listed with their sizes; both levels' final databases must exist (after `make signoff`), or `HANDOFF_PARTITION_SOURCE` and `HANDOFF_TOP_SOURCE` name folders that hold them |
 
 `build/` is where every run writes. It may be a link to a larger disk.
