@@ -3,11 +3,12 @@ Top route time: where the detailed route is held
 
 Runs 12, 14 and 15 each ended in the top's detailed route, and run 15's took
 over four hours on 12 threads. This run looks for the region that holds the
-router, from the route stage's own input, and tries two changes at its cause
-on the first passes, of which one is taken into the route stage. No
-clean-clone build ran in it, and the top was not
-routed to the end, so the post-route ECO stage, the top's sign-off, flat
-timing and the port table are not recorded here.
+router, from the route stage's own input, and tries three changes at its
+cause on the first passes, of which one is taken into the route stage. No
+clean-clone build ran in it. The route stage with that change was started on
+run 15's route-stage input at the end of the run (see the last section); the
+post-route ECO stage, the top's sign-off, flat timing and the port table are
+not recorded here.
 
 What ran
 --------
@@ -28,6 +29,8 @@ padding trial       run 15's scan netlist (``3_1_scan``) placed again with  6, t
                     stage, then probed
 root-rule trial     the baseline probe with the tree builder's rule taken  8
                     off its 166 root nets (``trials/root_ndr_off.tcl``)
+region trial        the baseline probe with a global-route adjustment of   7
+                    0.5 on M2 to M5 over the tracker's block
 =================== ====================================================== =========
 
 The probe is ``make route-probe`` (``flow/precoder/route_probe.tcl``; the
@@ -177,6 +180,16 @@ layers gained most (M5 spacing 9 against 75, M3 spacing 512 against 790).
 The probe was stopped a minute into its second pass, since the route stage
 itself now takes the rules off and its own run gives the later passes.
 
+Region adjustment. The baseline probe with half the capacity of M2 to M5
+taken over the tracker's block (x 43 to 72 um, y 7 to 61 um, the 5th to 95th
+percentiles of its cells), against the quarter elsewhere
+(``trials/tracker_region_adjustment.tcl``), so that the plan would send other
+wires round the block. The global route did not converge: it was still
+removing overflow in its 19th extra iteration after 25 minutes (the baseline
+needed 4), since the tracker's own nets need that capacity. It was stopped
+there, so no detailed pass ran; the block's demand is its own wiring, not
+wires passing through.
+
 Taken into the flow: the route stage (``5_2_route.tcl``, and the probe with
 it) takes the tree builder's root rules off before its global route
 (``clear_tree_root_rules`` in ``flow/precoder/settings.tcl``). The trunk's own
@@ -185,11 +198,27 @@ earlier stages' global routes estimate with it; building the tree without it
 (``clock_tree_synthesis -apply_ndr none``) has not been tried. Padding is not
 taken into the flow.
 
+The route stage with the change
+-------------------------------
+
+The route stage of commit cb62193 (``make -f Makefile.flow
+build/precoder/5_2_route.odb`` on 12 threads, a development build on run
+15's route-stage input, which the change does not alter) started at 16:58
+UTC, its detailed route at about 17:11. Its global route read as the trial's
+(+1.8 ps at SS, hold -7.0 / -5.4 ps at SS / FF, 365,204 um), and its first
+pass ended with the trial's 12,937 markers in 13 min 50 s and 2 h 31 min of
+CPU, against run 15's 25 min 6 s and 4 h 35 min. The rest of the route was
+still running when this record was written, and its end is not recorded.
+The first minutes of its global route shared the machine with a clean-clone
+CI run.
+
 Not done
 --------
 
 * The head's top routed to 0 violations in 100 minutes or less on 12 threads:
-  not reached; no fix was carried through a full route in this run.
+  not shown; the route stage with the change had ended only its first pass
+  when recorded. The tail passes that held run 15 (213 to 64 markers at 30
+  minutes or more each) were not probed.
 * The ECO stage on a routed top, its sign-off run, the misses by class, flat
   timing and the port table: not done, for want of a routed database.
 * Each stage's wall time of a whole ``make signoff`` with the fix: not

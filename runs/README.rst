@@ -56,4 +56,4 @@ The records below say what each deciding run showed and what followed.
 * ``13_top_fourth_pass.rst``, the partition's revised budgets, the top's RTL changes, and the top to GDS without the placement region
 * ``14_top_fifth_pass.rst``, the copy select, the latches' clocks, the rtl check traced, and the release run of ``make signoff`` (partition signed off with ``--release``, top in detailed route when recorded)
 * ``15_top_sixth_pass.rst``, a clean build of commit 9eeffab with the top routed on 12 threads (top in detailed route when recorded), the post-route ECO stage and the hand-off views of both levels
-* ``16_top_route_probe.rst``, where the top's detailed route is held (marker map, global-route usage by region), and two trials at the cause on the route's first passes
+* ``16_top_route_probe.rst``, where the top's detailed route is held (marker map, global-route usage by region), and three trials at the cause on the route's first passes, one taken into the route stage
