@@ -4,13 +4,15 @@
 # over its gcells: the mean, the 90th percentile and the count of gcells at 80% and at 100% or
 # more, and the placement density and pin count of the top's cells in the same regions. Run under
 # 'openroad -gui' (QT_QPA_PLATFORM=offscreen): the heatmaps that it reads are filled only there.
-# Gcells over partitions and macros read as full, since the top may not route there.
+# Gcells over partitions and macros read as full, since the top may not route there. The timing
+# on that global route is reported first, as the route stage reports it.
 source flow/common/setup.tcl
 source flow/precoder/settings.tcl
 source scripts/floorplan_regions.tcl
 set out $::env(USAGE_OUT)
 file mkdir $out
 read_db $::env(USAGE_DATABASE)
+puts "Tree root rules taken off [clear_tree_root_rules] nets"
 set block [ord::get_db_block]
 set regions [load_floorplan_regions $block]
 
@@ -23,6 +25,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -congestion_iterations 30 -resistance_aware
+estimate_parasitics -global_routing
+puts "Global route"
+report_corner_timing {SS FF}
 
 proc summarize {file label} {
   set channel [open $file r]

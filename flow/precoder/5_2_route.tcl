@@ -23,8 +23,11 @@ puts "Global route"
 report_corner_timing {SS FF}
 
 # DETAILED ROUTE
+# A marker report is written after every pass (route_drc.rpt-<pass>.rpt), so that the last
+# passes can be mapped over the floorplan (make marker-map).
 detailed_route \
   -output_drc build/$design/reports/route_drc.rpt \
+  -drc_report_iter_step 1 \
   -output_maze build/$design/reports/route_maze.log \
   -droute_end_iter 64 \
   -verbose 1
