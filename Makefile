@@ -80,8 +80,12 @@ pictures-final: $(PARTITION_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb scripts/
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then sign-off and the own checks. The partition's
 # views come from its routed database, each corner in a session of its own, before the top
-# starts. Every check runs even when one before it fails; the target fails if any did.
+# starts. The partition's sign-off runs on 3 threads beside the top's stages, which take at most
+# 12 (the route), so that the two add up to the machine's 15 cores; its output goes to its log
+# and is shown once the top is built. Every check runs even when one before it fails; the target
+# fails if any did.
 SIGNOFF_RUN_THREADS := 8
+SIGNOFF_PARTITION_LOG := build/signoff/$(PARTITION).log
 OWN_CHECKS := figures-partition figures-top figures-fails four-state four-state-fails \
   scan-shift-partition scan-shift-top scan-shift-fails bumps-check bumps-fails flat-timing flat-timing-fails
 
@@ -89,9 +93,12 @@ OWN_CHECKS := figures-partition figures-top figures-fails four-state four-state-
 signoff:
 	$(MAKE) partition-place partition-final
 	$(MAKE) partition-views
-	$(MAKE) top-place top-cts top-final pictures-final
+	mkdir -p build/signoff
+	$(MAKE) signoff-partition SIGNOFF_RUN_THREADS=3 > $(SIGNOFF_PARTITION_LOG) 2>&1 & partition=$$!; \
+	$(MAKE) top-place top-cts top-final pictures-final || { wait $$partition; cat $(SIGNOFF_PARTITION_LOG); exit 1; }; \
 	status=0; \
-	$(MAKE) signoff-partition || status=1; \
+	wait $$partition || status=1; \
+	cat $(SIGNOFF_PARTITION_LOG); \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
