@@ -11,34 +11,28 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
-The design is **not signed off**, and release 1.0 is not made. The release
-run, a `make signoff` from a clean clone of commit 8dcc468 (run 14), built
-the partition again, and it gives SIGNOFF PASS under `signoff run --release`.
-The top of that run was still in detailed routing when run 14 was recorded,
-so the top's latest complete figures are those of run 13. Run 13 reached GDS
-with 0 routing violations, and DRC, LVS, equivalence, gate-level simulation
-and a static IR drop of 1.16% passing. It misses setup by 33.8 ps at SS (80
-endpoints), the clock-pin slew by 2.9 ps on 5 pins, the signal slew by 3.2 ps
-on 10 pins, and the `rtl` comparison on its final netlist. Flat timing gives
-584.5 ps of insertion (limit 595 ps) but 281.4 ps of skew, from the lockup
-latches at the partitions' scan outputs. Run 14 changes the copy select's RTL
-and the clocks of the lockup latches against these misses, and traces the
-`rtl` miss to four latches on clock gates' leaves, fixed after the release
-run had started (commit 7a01aa7). Run 15, a `make signoff` from a clean clone
-of commit 9eeffab with all of these fixes, repeated run 14's partition and
-top to global route (+3.2 ps at SS), but its top was still in detailed routing
-when it was recorded. A post-route ECO stage (`make top-eco`) is written and
-has not yet run on a routed database, so it is not part of `make signoff`.
-Run 16 found where the top's detailed route is held: 91% of the markers
-after its second pass stand in the south band, and 44% in the tracker's
-block west of the spine, where the cells stand at about 4.6 a square micron
-and the global route fills M2 to capacity. The tree builder's double-spacing
-rule on the 72 roots behind the tracker's clock gates is part of the cause:
-taken off every tree root (the route stage now does so), the first pass
-needed 44% less CPU. The head's top has still not been routed to the end,
-so the ECO stage, the top's sign-off and the route-time target (0 violations
-in 100 minutes on 12 threads) stay open.
-Release 1.0 waits for a finished top. Every miss stands in `signoff/pending`.
+The design is **not signed off**, and release 1.0 is not made. The partition
+gives SIGNOFF PASS under `signoff run --release` (run 14, the last release
+run). Run 17 routed the head's top to the end for the first time since run
+13: on run 15's route-stage input (commit 9eeffab's, which the later commits
+do not change), the route stage of commit 64138ff ended at 0 violations after
+67 min of detailed routing on 8 threads (run 15: over 210 minutes on 12, not
+finished). The post-route ECO stage (`make top-eco`) then ran clean on it (25
+cells added, 51 nets routed again) and is now part of `make signoff`. On that
+final top, sign-off passes setup (+6.2 ps at SS), hold, the signal and
+clock-pin slew, the `rtl` comparison, IR drop, LVS and equivalence, among
+others, with DRC clean. That run ended SIGNOFF FAIL only on four pending rows
+that nothing fails under any more (now removed), on `levels`, which needs the
+partition's own run in the same build folder (`make signoff` makes it), and
+on `record`, which is open. Flat timing over the eight contexts passes setup (+6.2 ps),
+hold (+6.1 ps at FF), insertion (587.9 ps against 595) and skew (99.1 ps
+against 100, the twelve lockup latches included). One port misses its
+budget: `scan_in[0]` in the shift mode, 871.4 ps outside the far partition
+against 740. A whole `make signoff` from an empty build is estimated at
+about 5 h 40 min from its stages (target 4 h 30), held by the ECO stage's
+detailed route of the whole top (about 55 minutes) and the top's sign-off
+run. Release 1.0 waits for a clean-clone release run of the head. Every miss
+stands in `signoff/pending`.
 
 ## RTL freeze and outlines
 
@@ -56,13 +50,15 @@ floorplan scripts and are fixed: the partition die is 71.280 x 135.000 um
 Figures name their run (see `runs/`). Run 13's partition is commit dfb67e7,
 and run 13's top was built with the RTL of commit 89a4d4c and the flow of
 commits 9c21667 and 1486cff. Run 14, the release run, is commit 8dcc468, and
-its partition gives the same figures as run 13's. Figures that rest on the
+its partition gives the same figures as run 13's. Run 17's top is the route stage of
+commit 64138ff and the ECO and final stages of commit b6d7b27, on run 15's
+route-stage input (commit 9eeffab), a development build. Figures that rest on the
 typical-only, abstract `fakeram_256x64` model are marked (est.).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +50.3 ps; top -33.8 ps (flat and alone), extracted | run 13 |
-| Hold | 8 ps uncertainty, SS and FF | partition +5.4 ps at FF; top +2.1 ps at FF, flat +1.7 ps at SS | run 13 |
+| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +50.3 ps (run 09); top +5.8 ps (sign-off), flat +6.2 ps, extracted | run 17 |
+| Hold | 8 ps uncertainty, SS and FF | partition +5.4 ps at FF (run 09); top +6.1 ps at FF (sign-off and flat) | run 17 |
 | Vectors | one per 8 cycles | 8.0 cycles a vector | bench `test=workload` |
 | Latency | at most 20 cycles | 15 cycles | bench `test=workload` |
 | Refresh | at most 8,000 cycles | 6,239 cycles | bench `test=refresh` |
@@ -72,13 +68,13 @@ typical-only, abstract `fakeram_256x64` model are marked (est.).
 | Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 09 |
 | Channels between partitions | at most 10 um | 3.0 um | `make figures-top` |
 | SLVT share | at most 35% a level | partition 0.15% (run 09); top 0.45% of cell area | run 13 |
-| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 584.5 ps; skew 95.6 ps over flops, 281.4 ps with the lockup latches (flat, SS) | run 13 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS (est.); top 1.16% VDD, 1.15% VSS (est.) | run 13 |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 587.9 ps; skew 99.1 ps over registers and the lockup latches (flat, SS) | run 17 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS (est., run 13); top 1.12% (est.) | run 17 |
 | Coverage | 90% lines and branches | 99.6% lines, 99.5% branches (top, design runs) | run 13 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (top); 27 of 30, 17 of 20 (partition); survivors shown equivalent in `doc/verification.rst` | run 13 |
-| DRC, LVS | clean | both levels DRC clean and LVS clean, with the macros as black boxes, LVS on metal and vias to the cells' pins (ASAP7 has no device deck), and the 19 rule classes that stock blocks also break not counted | run 13 |
+| DRC, LVS | clean | top DRC clean and LVS clean (run 17; the deck on 202 of the die's 1,008 windows, and 17 rule classes that stock blocks also break not judged); partition DRC and LVS clean (run 13); macros as black boxes, LVS on metal and vias to the cells' pins (ASAP7 has no device deck) | run 17 |
 | Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
-| Port table | every partition port, eight contexts | 185 pins, budgets before and after; 1 outside (scan_in[0], shift, 740.5 against 740 ps) | run 13 |
+| Port table | every partition port, eight contexts | 185 pins, budgets before and after; 1 outside (scan_in[0], shift, 871.4 against 740 ps), `doc/port_table.rst` | run 17 |
 | Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,403 or 2,404 flops, final netlists | run 13 |
 
 ## Estimates
@@ -120,7 +116,7 @@ covered by the project's own scripts, each seen to fail on a spoiled input:
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off tool |
-| `doc/` | specification, interface, arithmetic, verification plan, review |
+| `doc/` | specification, interface, arithmetic, verification plan, review, and the port table (`doc/port_table.rst`, generated by `scripts/port_table.py`) |
 | `runs/` | table of runs and the record of each run that decided something |
 
 ## Tools
@@ -140,7 +136,7 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
-| `make top-eco` | post-route ECO on the routed top (extraction, repair, changed nets routed again); not yet run on a routed database and not part of `make signoff` |
+| `make top-eco` | post-route ECO on the routed top (extraction, repair, changed nets routed again); part of `make signoff`, whose fill stage reads its database |
 | `make route-probe` | the route stage's first `PROBE_PASSES` passes (3) on the top's route-stage input, with a marker report after each pass (`PROBE_TRIAL` names a trial change); `make route-usage` gives the global route's usage by layer and region, `make marker-map` the map of the probe's markers (`doc/images/precoder_route_markers.png`) |
 | `make handoff` | the integration views of both levels into `build/handoff/` (GDS, abstract, Liberty by corner, netlists with and without supplies, parasitics, plain SDC, scan chains), listed with their sizes; both levels' final databases must exist (after `make signoff`), or `HANDOFF_PARTITION_SOURCE` and `HANDOFF_TOP_SOURCE` name folders that hold them |
 
