@@ -30,14 +30,17 @@ final               ``make top-final`` with the fill stage reading the     6
 sign-off            ``signoff run signoff/precoder.toml`` on that final    6
                     build, its own ``--out``
 flat timing         ``make flat-timing`` on the final netlists             4 x 1
-trial A             routability-driven global placement                    3
-trial B             one site of padding each side of the tracker's cells   2
+trial A             routability-driven global placement                    8
+trial B             one site of padding each side of the tracker's cells   8, then 2
                     in every legalisation
-trial C             the band's cells placed again at a density of 0.65      3
+trial C             the band's cells placed again at a density of 0.65      8
                     with the core above the band blocked
 trial D             the tree built without root rules (``-apply_ndr        2, route 8
                     none``), then the route stage
 =================== ====================================================== =========
+
+The placement stages of the trials ran on the flow's 8 threads, their later
+stages on the count given.
 
 The route
 ---------
@@ -93,7 +96,8 @@ by region) and by the density of the band in 5 um bins
 (``scripts/density_map.tcl``) on the trial's ``5_1_hold``. The baseline is
 the same two scripts on run 15's ``5_1_hold``. The usage script does not
 repeat the route stage's pin access, so its timing differs from the route
-stage's by about 2 ps.
+stage's by up to 2.6 ps (baseline: +1.9 ps, hold -5.0 / -2.8 ps, against
+the route stage's +1.8 ps, -7.0 / -5.4 ps).
 
 =============== ========= ============ ============ ========== ===============
 Build           Setup SS  Hold SS/FF   M2 at 100%   Bins over  Hold buffers at
@@ -108,8 +112,8 @@ M3 beside the spine at 100%: baseline 1,107, B 1,188, D 1,078.
 
 - **A, routability-driven placement** (``-routability_driven`` with the
   timing mode and the route stage's layer adjustment of 0.25). The placer's
-  own congestion estimate read 1.07 at first and 1.045 at the end against
-  its target of 1.01 ("could not reach target"), and it inflated only 13 to
+  own congestion estimate read 1.07 at first and 1.045 at the end, and it
+  stopped short of its target ("could not reach target"), and it inflated only 13 to
   36 um2 of cells (0.2 to 0.7%). The band's density came out as the
   baseline's (8 bins over 85% after placement in both, 121 against 125 nearly
   empty bins). Stopped after placement: the estimate does not see the
@@ -124,8 +128,8 @@ M3 beside the spine at 100%: baseline 1,107, B 1,188, D 1,078.
 - **C, a lower density for the band.** After the normal placement every cell
   above the band was held, the core above it blocked, and the band's cells
   placed again at 0.65. The placer did not converge (5,000 iterations,
-  GPL-1010), moved about 5,100 engine cells and 1,400 tracker cells out of the
-  band through the blockage, and read -28.5 ns. A placement region for the
+  GPL-1010), left about 5,100 engine cells (run 15: 1,352) and 1,400 tracker
+  cells (run 15: none) above the band despite the blockage, and read -28.5 ns. A placement region for the
   band's units is no way round: the placer treats a group's region as
   blocked to every other cell (the top's fixed area rose by 8,346 um2) and
   counts no macro inside it. Stopped after placement, not taken.
@@ -139,9 +143,9 @@ M3 beside the spine at 100%: baseline 1,107, B 1,188, D 1,078.
   (head: 1,527, 14 min 56 s, 1 h 45), pass 3 57 in 6 min 38 s and 46 min
   (head: 52, 6 min 9 s, 43 min); it routed to 0 violations in 70 min 46 s
   and 8 h 39 min of CPU (head: 67 min 21 s, 8 h 7 min), and its route stage
-  took 83 min 0 s (head: 77 min 45 s). It ran beside the ECO stage (6
-  threads) where the head's route ran beside trials B and D (4 threads), so
-  part of the difference may be load; it is not taken, since it did not
+  took 83 min 0 s (head: 77 min 45 s). It ran beside the ECO stage and the
+  sign-off run (6 threads each) where the head's route ran beside the trials
+  (2 to 8 threads), so part of the difference may be load; it is not taken, since it did not
   route in less CPU.
 
 None of the four routes in less CPU without losing timing, so the flow's
@@ -168,7 +172,7 @@ top sign-off run                          80.7           6          17
 A whole ``make signoff`` from an empty build, estimated from the stages above, with
 the route stage on 12 threads scaled from its 8-thread time (about 66
 minutes), the partition's sign-off (34 min 21 s on 8 threads in run 14's
-release run) now beside the top's stages, flat timing (24 min 53 s here) and
+release run, 18 min 47 s on 6 threads here) now beside the top's stages, flat timing (24 min 53 s here) and
 the hand-off (4 min 23 s in run 15), come to about 59 + 42 + 66 + 66 + 5 +
 81 + 25 + 4 = 348 minutes, about 5 h 50 min, before the other own checks (not
 timed here). The target of 4 h 30 min is **not met**. The largest parts are
@@ -226,12 +230,17 @@ fails under the pending row ...: remove the row"), ``levels`` failed and
 - ``FAIL levels 0 of 1``: ``fail beam_partition: no run of its own has
   judged this GDS``: the development build had no partition sign-off run in
   its build folder (``make signoff`` runs it first). A partition run on the
-  same GDS was started after it (below).
+  same GDS then ran in the same build (``signoff run
+  signoff/beam_partition.toml -j 6``, 18 min 47 s): SIGNOFF PASS, 29
+  checks passed. With it, ``signoff run signoff/precoder.toml --only
+  levels`` (its own ``--out``) gave ``PASS levels 1 of 1`` (SIGNOFF
+  PARTIAL, as ``--only`` must).
 - ``OPEN record``: ``runs/signoff.csv has no row for precoder``.
 
-The four pending rows are removed (this commit), so that on this layout only
-``levels`` (the partition's run in the same build) and ``record`` (a run with
-``--record``) stand between the top and SIGNOFF PASS. The figures:
+The four pending rows are removed (commit 66ad7a9). On this layout, with the
+partition's run in the same build, only ``record`` is left open: it needs a
+whole run with ``--record``, which follows in the release run. The top's whole
+run was not repeated after the rows were removed. The figures:
 
 ==================================== ==========================================
 Figure                               Run 17 (run 13)

@@ -23,13 +23,13 @@ final top, sign-off passes setup (+6.2 ps at SS), hold, the signal and
 clock-pin slew, the `rtl` comparison, IR drop, LVS and equivalence, among
 others, with DRC clean. That run ended SIGNOFF FAIL only on four pending rows
 that nothing fails under any more (now removed), on `levels`, which needs the
-partition's own run in the same build folder (`make signoff` makes it), and
-on `record`, which is open. Flat timing over the eight contexts passes setup (+6.2 ps),
+partition's own run in the same build folder (`make signoff` makes it; with
+that run, which passes, `levels` passed), and on `record`, which is open. Flat timing over the eight contexts passes setup (+6.2 ps),
 hold (+6.1 ps at FF), insertion (587.9 ps against 595) and skew (99.1 ps
 against 100, the twelve lockup latches included). One port misses its
 budget: `scan_in[0]` in the shift mode, 871.4 ps outside the far partition
 against 740. A whole `make signoff` from an empty build is estimated at
-about 5 h 40 min from its stages (target 4 h 30), held by the ECO stage's
+about 5 h 50 min from its stages (target 4 h 30), held by the ECO stage's
 detailed route of the whole top (about 55 minutes) and the top's sign-off
 run. Release 1.0 waits for a clean-clone release run of the head. Every miss
 stands in `signoff/pending`.
