@@ -311,8 +311,11 @@ partition first.
 What was not done
 -----------------
 
-- The scan shift check (``make scan-shift-top``) and the other own checks
-  were not run on this final build.
+- The scan shift check on the top's final netlist (``make scan-shift-top``,
+  5 min 36 s) passed: SCAN SHIFT PASS, 8 chains of 2,407 or 2,408 flops,
+  19,261 in all, through the twelve lockup latches (three each on chains 0
+  and 1, one on each other chain). The other own checks (figures, four-state, bumps and
+  the checks seen to fail) were not run on this final build.
 - The trials' figures at the route stage's global route come from the usage
   script, which leaves out pin access.
 - The ECO stage's detailed route passes over the whole top; a route of only

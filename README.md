@@ -75,7 +75,7 @@ typical-only, abstract `fakeram_256x64` model are marked (est.).
 | DRC, LVS | clean | top DRC clean and LVS clean (run 17; the deck on 202 of the die's 1,008 windows, and 17 rule classes that stock blocks also break not judged); partition DRC and LVS clean (run 13); macros as black boxes, LVS on metal and vias to the cells' pins (ASAP7 has no device deck) | run 17 |
 | Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
 | Port table | every partition port, eight contexts | 185 pins, budgets before and after; 1 outside (scan_in[0], shift, 871.4 against 740 ps), `doc/port_table.rst` | run 17 |
-| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,403 or 2,404 flops, final netlists | run 13 |
+| Scan shift | every chain flushes | partition 4 chains of 386 (run 13); top 8 chains of 2,407 or 2,408 flops, final netlists | run 17 |
 
 ## Estimates
 
