@@ -30,6 +30,9 @@ final               ``make top-final`` with the fill stage reading the     6
 sign-off            ``signoff run signoff/precoder.toml`` on that final    6
                     build, its own ``--out``
 flat timing         ``make flat-timing`` on the final netlists             4 x 1
+partition sign-off  ``signoff run signoff/beam_partition.toml`` in the     6
+                    same build, then the top's ``--only levels``
+scan shift          ``make scan-shift-top`` on the final netlists          1
 trial A             routability-driven global placement                    8
 trial B             one site of padding each side of the tracker's cells   8, then 2
                     in every legalisation

@@ -19,13 +19,14 @@ do not change), the route stage of commit 64138ff ended at 0 violations after
 67 min of detailed routing on 8 threads (run 15: over 210 minutes on 12, not
 finished). The post-route ECO stage (`make top-eco`) then ran clean on it (25
 cells added, 51 nets routed again) and is now part of `make signoff`. On that
-final top, sign-off passes setup (+6.2 ps at SS), hold, the signal and
-clock-pin slew, the `rtl` comparison, IR drop, LVS and equivalence, among
-others, with DRC clean. That run ended SIGNOFF FAIL only on four pending rows
-that nothing fails under any more (now removed), on `levels`, which needs the
-partition's own run in the same build folder (`make signoff` makes it; with
-that run, which passes, `levels` passed), and on `record`, which is open. Flat timing over the eight contexts passes setup (+6.2 ps),
-hold (+6.1 ps at FF), insertion (587.9 ps against 595) and skew (99.1 ps
+final top, sign-off passes setup (+5.8 ps at SS), hold (+6.1 ps at FF), the
+signal and clock-pin slew, the `rtl` comparison, IR drop (1.12%), LVS and
+equivalence, among others, with DRC clean. That run ended SIGNOFF FAIL only
+on four pending rows that nothing fails under any more (now removed), on
+`levels`, which needs the partition's own run in the same build folder
+(`make signoff` makes it; with that run, which passes, `levels` passed), and
+on `record`, which is open. Flat timing over the eight contexts passes setup
+(+6.2 ps), hold (+6.1 ps at FF), insertion (587.9 ps against 595) and skew (99.1 ps
 against 100, the twelve lockup latches included). One port misses its
 budget: `scan_in[0]` in the shift mode, 871.4 ps outside the far partition
 against 740. A whole `make signoff` from an empty build is estimated at
