@@ -82,9 +82,12 @@ pictures-final: $(PARTITION_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb scripts/
 # views come from its routed database, each corner in a session of its own, before the top
 # starts. The partition's sign-off runs on 3 threads beside the top's stages, which take at most
 # 12 (the route), so that the two add up to the machine's 15 cores; its output goes to its log
-# and is shown once the top is built. Every check runs even when one before it fails; the target
-# fails if any did.
+# and is shown once the top is built. The top's sign-off then takes 11 threads beside flat
+# timing's four single-threaded runs. Every check runs even when one before it fails; the target
+# fails if any did. SIGNOFF_FLAGS goes to both levels' sign-off runs (--release for a release).
 SIGNOFF_RUN_THREADS := 8
+SIGNOFF_TOP_THREADS := 11
+SIGNOFF_FLAGS :=
 SIGNOFF_PARTITION_LOG := build/signoff/$(PARTITION).log
 OWN_CHECKS := figures-partition figures-top figures-fails four-state four-state-fails \
   scan-shift-partition scan-shift-top scan-shift-fails bumps-check bumps-fails flat-timing flat-timing-fails
@@ -99,15 +102,18 @@ signoff:
 	status=0; \
 	wait $$partition || status=1; \
 	cat $(SIGNOFF_PARTITION_LOG); \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) flat-timing > build/signoff/flat_timing.log 2>&1 & flat=$$!; \
+	$(MAKE) signoff-top SIGNOFF_RUN_THREADS=$(SIGNOFF_TOP_THREADS) || status=1; \
+	wait $$flat || status=1; \
+	cat build/signoff/flat_timing.log; \
+	$(MAKE) -k $(filter-out flat-timing,$(OWN_CHECKS)) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
 signoff-partition:
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_RUN_THREADS) --out build/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION)
 
 signoff-top:
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_RUN_THREADS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_RUN_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 own-checks: $(OWN_CHECKS)
