@@ -240,9 +240,12 @@ Scan and shift mode
 -------------------
 
 With ``scan_en`` high and ``clk`` at 10 ns, the block shifts eight chains from
-``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` runs through the four chains of
-``u_beam(k)`` and then through its share of the top's own flops. ``scan_en``
-must be low in the functional mode.
+``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` first takes one station flop
+in the row of ``u_beam(k)``, beside the partition's ``scan_in[0]`` pin, then
+runs through the four chains of ``u_beam(k)`` and then through its share of
+the top's own flops. The long route from the south edge therefore ends at a
+flop of the top, and each partition takes its first scan bit from the spine
+beside it. ``scan_en`` must be low in the functional mode.
 
 ===================== ================================================== ====== ======
 Item                  Value                                              Run    Status

@@ -490,13 +490,16 @@ def all_flops(design):
 # REPORTS
 
 def read_report(path):
-    """Chain lengths from the flow's scan report: {chain: (own flops, block or None)}."""
+    """Chain lengths from the flow's scan report: {chain: (own flops, block or None)}. A chain
+    can take own flops before its block ("1 flop, then u_beam0, then 863 flops")."""
     result = {}
     with open(path) as handle:
         for line in handle:
-            found = re.match(r"scan_in\[(\d+)\] to scan_out\[\d+\]: (?:(\w+), then )?(\d+) flops", line)
+            found = re.match(r"scan_in\[(\d+)\] to scan_out\[\d+\]: (?:(\d+) flops?, then )?"
+                             r"(?:([A-Za-z_]\w*), then )?(\d+) flops", line)
             if found:
-                result[int(found.group(1))] = (int(found.group(3)), found.group(2))
+                before = int(found.group(2)) if found.group(2) else 0
+                result[int(found.group(1))] = (before + int(found.group(4)), found.group(3))
     if not result:
         raise SystemExit(f"{path}: no chain lengths found")
     return result

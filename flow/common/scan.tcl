@@ -46,12 +46,13 @@ proc scan_swap_flops {block scan_enable} {
 # inverting from stage to stage. Where starts gives a net for chain k, the chain begins there
 # instead of at scan_in[k]. Where band names a procedure, which gives each flop's band of the
 # clock tree as a number counted from the north, the strips of each band are taken in turn, so
-# that a chain passes from one band into the next once at most.
-proc scan_stitch {block chains strip_height buffer {starts {}} {band ""}} {
+# that a chain passes from one band into the next once at most. Flops listed in exclude are left
+# out, for the caller to place on the chains.
+proc scan_stitch {block chains strip_height buffer {starts {}} {band ""} {exclude {}}} {
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFHx* [[$inst getMaster] getName]]} {
+    if {[string match SDFHx* [[$inst getMaster] getName]] && $inst ni $exclude} {
       set box [$inst getBBox]
       lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }

@@ -48,17 +48,22 @@ proc band_number {inst} {
 set latches 0
 set repeaters 0
 proc add_lockup {band net si x y} {
-  global block lockup_latch clock_net latches repeaters dbu scan_repeater scan_repeater_step
-  lassign [[$si getInst] getLocation] to_x to_y
+  global block lockup_latch clock_net latches dbu
   set latch [scan_lockup $block scan_lockup_${band}_$latches $lockup_latch $clock_net $net $si \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr latches
+  $si disconnect
+  add_repeaters [[$latch findITerm Q] getNet] $si $x $y
+}
 
+# Repeaters on the straight line from (x, y) in database units to the scan input si, one each
+# scan_repeater_step, from the net that reaches (x, y) onto si
+proc add_repeaters {feed si x y} {
+  global block repeaters dbu scan_repeater scan_repeater_step
+  lassign [[$si getInst] getLocation] to_x to_y
   set length [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
   set count [expr {int($length / $scan_repeater_step)}]
   set master [[ord::get_db] findMaster $scan_repeater]
-  set feed [[$latch findITerm Q] getNet]
-  $si disconnect
   for {set index 1} {$index <= $count} {incr index} {
     set share [expr {double($index) / ($count + 1)}]
     set buffer [odb::dbInst_create $block $master scan_repeater_$repeaters]
@@ -81,8 +86,46 @@ proc scan_input_on {net} {
   return ""
 }
 
+# HEADS
+# Chain k enters u_beam(k) from a station flop of the partition's own row, the flop of that band
+# nearest to the partition's scan_in[0] pin, so that the partition's first scan bit crosses no
+# more than the spine beside it. The long route from the scan_in[k] port on the south edge ends
+# at that flop's scan input, which the functional mode does not time for setup and the shift
+# mode times at 10 ns (run 17: 871.4 ps outside u_beam0 against its 740 ps budget, with the
+# port routed to the pin). The flop leaves the stitch of the rest, so each chain keeps its
+# length.
+set heads {}
+set row_index 0
+foreach row $partition_rows {
+  foreach name $row {
+    regexp {(\d+)$} $name -> chain
+    lassign [[[$block findInst $name] findITerm "scan_in\[0\]"] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance ""
+    foreach inst [$block getInsts] {
+      if {![string match SDFHx* [[$inst getMaster] getName]] || [band_of $inst] ne $row_index
+          || $inst in [dict values $heads]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no flop in the band of $name for the head of chain $chain"
+    }
+    dict set heads $chain $best
+    puts [format "Chain %d enters %s from %s, %.1f um from its scan_in\[0\]" $chain $name [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+  incr row_index
+}
+
 # CHAINS
-# The top's part of chain k starts at the end of the fourth chain of u_beam(k).
+# The top's part of chain k after its head starts at the end of the fourth chain of u_beam(k).
 set starts {}
 set rows_of {}
 set row_index 0
@@ -100,7 +143,37 @@ foreach row $partition_rows {
   }
   incr row_index
 }
-set lengths [scan_stitch $block $scan_chains $scan_strip_height $port_buffer $starts band_number]
+set lengths [scan_stitch $block $scan_chains $scan_strip_height $port_buffer $starts band_number [dict values $heads]]
+
+# The port's buffered net moves from the partition's scan_in[0] to the head's scan input, with
+# repeaters from the buffer on, and the head's output drives the partition pin.
+set head_lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set head [dict get $heads $chain]
+  set pin [[$block findInst u_beam$chain] findITerm "scan_in\[0\]"]
+  set feed [$pin getNet]
+  set driver ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength [$feed getITerms]] != 2} {
+    error "u_beam$chain/scan_in\[0\] is not fed by its port buffer alone"
+  }
+  $pin disconnect
+  lassign [$driver getLocation] x y
+  add_repeaters $feed [$head findITerm SI] $x $y
+  set output [[$head findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "[$head getName]_scan"]
+    [$head findITerm QN] connect $output
+  }
+  $pin connect $output
+  lappend head_lengths [expr {[lindex $lengths $chain] + 1}]
+}
+set after_lengths $lengths
+set lengths $head_lengths
 
 # Each chain takes a latch where it leaves its partition and wherever it passes from one band
 # into another.
@@ -133,13 +206,13 @@ if {$traced ne $lengths} {
 
 set report [open build/$design/reports/scan_chains.txt w]
 set chain 0
-foreach length $lengths {
-  puts $report "scan_in\[$chain\] to scan_out\[$chain\]: u_beam$chain, then $length flops"
+foreach length $after_lengths {
+  puts $report "scan_in\[$chain\] to scan_out\[$chain\]: 1 flop, then u_beam$chain, then $length flops"
   incr chain
 }
 puts $report "lockup latches: $latches, with $repeaters repeaters on their routes"
 close $report
-puts "Stitched $scan_chains chains of $lengths flops after the partitions, with $latches lockup latches"
+puts "Stitched $scan_chains chains of one flop, a partition and $after_lengths flops, with $latches lockup latches"
 
 # New buffers and latches join the supply nets
 global_connect
