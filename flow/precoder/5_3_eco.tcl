@@ -82,15 +82,19 @@ puts "Lockup latches moved off gated leaves: $moved_latches"
 # SCAN INPUT ROUTES
 # The shift mode allows each partition's scan inputs 740 ps outside the partition, counted from
 # its mean register clock arrival (202.1 ps at SS inside the partition). The flow's constraints
-# make the setup checks at the partitions' scan inputs false, so no repair shortens the long
-# routes from the scan_in ports to the far rows (run 13: 740.5 ps). A route over the budget less
-# a margin gets a path delay limit at its partition pin that takes the excess off.
+# make the setup checks at the partitions' scan inputs false, so no repair would shorten a long
+# route to one. Each chain now enters its partition from a station flop beside it; a route over
+# the budget less a margin still gets a path delay limit at its partition pin that takes the
+# excess off.
 set scan_in_budget 740
-set scan_in_margin 15
+# The margin covers what this measure, at the partition pin against the clock pin's arrival plus
+# the partition's own mean, reads short of flat timing's, at the first cell inside against the
+# registers' flat mean: about 66 ps on u_beam0/scan_in[0] (run 17).
+set scan_in_margin 85
 set partition_mean_arrival 202.1
-proc worst_arrival {pin min_max} {
+proc worst_arrival {pin min_max {edges {rise fall}}} {
   set worst ""
-  foreach edge {rise fall} {
+  foreach edge $edges {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge $min_max]
     if {$path ne "NULL"} {
       set arrival [sta::time_sta_ui [$path arrival]]
@@ -109,7 +113,9 @@ foreach pin $scan_pins {
   set name [get_full_name $pin]
   set instance [lindex [split $name /] 0]
   set arrival [worst_arrival $pin max]
-  set clock [worst_arrival [get_pins $instance/clk] max]
+  # The clock pin's rising edge alone: its falling edge arrives half a period later, and taking
+  # the later of the two read every route about 440 ps shorter than it is (run 17).
+  set clock [worst_arrival [get_pins $instance/clk] max rise]
   if {$arrival eq "" || $clock eq ""} {
     error "no arrival at $name or its partition's clock pin"
   }
