@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/precoder/settings.tcl
 
-read_db [stage_path $design 5_3_eco]
+read_db [stage_path $design 5_4_vt]
 
 # FILL
 # Plain fillers only: decap cells added after routing can break spacing to the wires.
