@@ -374,12 +374,92 @@ top are now caught.
   that the new loop in ``test=during_refresh`` catches it: two DEPOL reads
   there return another beam's element.
 
-The survivors that remain change no output under the specification's inputs,
-which we show from the RTL. The power_up runs were in both draws and left
-them standing, as the argument below expects.
+Assertions inside the block
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Five survivors of the last draw change nothing at the ports but do change pins
+inside the block: a clock gate that stays open or closed, a coefficient word
+written again, a macro read during reset. We check these with assertions on
+the pins of the kit cells, because only those survive into the mutant netlist.
+The mutants check flattens the design with Yosys, and only the clock gate cells
+and the macros keep their instance names there (``\u_beam5.u_gate_row.u_icg``,
+``\u_beam5.u_coeff_e0.u_macro``). Every other register and net is renamed. A
+hierarchical reference from the bench into one of our modules would not
+build there.
+
+The design check also fails the design's own bench wherever it reaches inside
+the design, and a ``bind`` counts. It reported
+``bench/inside: 2 places where the bench reaches inside the design`` when we
+first included the checks in ``precoder_tb``. The assertions are therefore
+kept in ``tb/bench_internal_checks.sv``, which is compiled only into the extra
+benches of both sign-off configurations. These are the power_up runs and a
+second extra bench that repeats the eleven runs of the design's list. The
+file binds small checkers to ``ICGx1_ASAP7_75t_R``, to ``fakeram_256x64`` and
+to the ports of ``precoder``, and reads only their pins. The instance path
+(``%m``) tells a partition gate or a coefficient macro from the others, in the
+RTL and in the flattened netlist alike. A failed assertion ends the run with
+``%Error: ... Assertion failed`` and a non-zero exit, so the mutants check
+counts the mutant as caught.
+
+================================================ ============================================= ===============
+Assertion (``tb/bench_internal_checks.sv``)      Why it holds                                  Survivor
+================================================ ============================================= ===============
+SE of every clock gate is low at every falling   SE is ``scan_en``, which every functional     partition,
+edge after the first reset                       run holds low                                 ``scan_en``
+                                                                                               inverted at the
+                                                                                               product gate
+Every clock gate is open once ``rst_n`` has      every enable is ORed with its level's         partition,
+been sampled low at 6 edges in a row             registered reset, and the reset of row 0      reset term of
+                                                 partitions is 6 registers from the pin        ``u_gate_partial``
+                                                                                               stuck at 0
+The hold, symbol, operand, partial, product,     after a reset no set is valid, so no beat     partition,
+row and accumulator gates of every partition     reads a macro, and no write comes before a    reset term of
+are closed from 6 edges after reset ends until   refresh                                       ``u_gate_row``
+a START is requested                                                                           stuck at 1
+A coefficient macro is written at most once in   the spine paces writes to a partition 8       top,
+7 cycles                                         cycles apart, and the partition holds a       ``hold_valid``
+                                                 write for at most one cycle                   of ``u_beam5``
+                                                                                               stuck at 1
+A coefficient macro is not read while its        ``beat_valid`` is masked with the             partition,
+partition's reset register is high (the pin      registered reset, so only a held write can    ``~reset`` stuck
+history delayed by 2 to 5 edges, by row)         reach a macro then                            at 1 in
+                                                                                               ``beat_valid``
+================================================ ============================================= ===============
+
+Each assertion was seen to fail once. We applied each change by hand to a
+copy of the RTL and built the bench with the sign-off command's Verilator
+flags. The top's mutant was applied to ``u_beam5`` alone, through a
+parameter of the copy, and the partition's mutants to every partition, as the
+partition's mutant netlist does. Every run passes on the unchanged RTL, also
+in the mutants check, which repeats each run from an all-ones start.
+
+============================ =========== ================================================================
+Change by hand               Runs failed First failure
+============================ =========== ================================================================
+product gate SE inverted     14 of 14    ``u_beam6.u_gate_product.u_icg``: clock gate SE high in a
+                                         functional run, 5 ns into the first reset
+partial gate without reset   14 of 14    ``u_beam0.u_gate_partial.u_icg``: clock gate closed while every
+                                         reset register is asserted, 5 ns
+row gate always enabled      14 of 14    ``u_beam0.u_gate_row.u_icg``: partition clock gate open after
+                                         reset before any refresh has started, 20 ns
+``hold_valid`` of            14 of 14    ``u_beam5.u_coeff_e0.u_macro``: coefficient macro written again
+``u_beam5`` stuck at 1                   1 cycles after its last write, 6 ns
+``beat_valid`` without reset 2 of 14     ``u_beam6.u_coeff_o0.u_macro`` in ``test=stream_errors`` and
+                                         ``u_beam0.u_coeff_o0.u_macro`` in ``test=power_up +seed=3``:
+                                         coefficient macro read while its partition is in reset
+============================ =========== ================================================================
+
+The fourteen runs are the eleven of the design's list and the three power_up
+runs. The last change shows only when a beat of a refreshed set reaches a
+partition in the first cycle of its reset, so only runs with a reset in
+mid-traffic, or a random start with a beat waiting, can catch it.
+
+Extra benches count for the coverage and mutants checks but not at a
+release. At a release, the survivors caught only by these assertions count as
+survivors again. None of them changes an output, for the reasons below.
 
 ============================================= ==============================================
-Survivor                                      Why no output can change
+Caught only inside the block                  Why no output can change
 ============================================= ==============================================
 top, write buffer of ``u_beam5``,             Every write still reaches its macro, one or
 ``hold_valid`` stuck at 1                     two cycles late, and the last word is written
@@ -392,23 +472,6 @@ top, write buffer of ``u_beam5``,             Every write still reaches its macr
                                               set is refreshed, and a set's page is written
                                               in full before it is read, so a word that the
                                               register writes after reset is never read.
-top, engine, ``!state_busy`` stuck at 1 in    START reaches the engine only from the
-the copy of SET                               register port while its BUSY is low. BUSY is
-                                              set with that START and cleared only after
-                                              the engine is idle again, and both take the
-                                              same reset register.
-top, spine output, ``gather_valid`` stuck at  The last gather station changes its data only
-1 in the load of ``m_axis_tdata``             at an edge that also raises ``gather_valid``.
-                                              During reset every station loads the zero
-                                              that enters at the south end, because a
-                                              row's partitions can deliver a result only
-                                              in the first two cycles of its station's
-                                              reset, so the port loads zero after reset as
-                                              its reset does.
-partition, reset term of ``valid_stage`` and  ``beat_valid`` and ``read_enable`` are held
-``active_stage``                              low by the registered reset, so six cycles of
-                                              reset fill both shift registers with zeros.
-                                              The minimum reset reaches the partition as 8.
 partition, ``~reset`` stuck at 1 in           The stages are held at zero by the reset
 ``beat_valid``                                anyway. Only the macros see a read during
                                               reset, which can keep a held write from its
@@ -421,11 +484,73 @@ partition, reset term of ``u_gate_row`` stuck The row sum register then loads ev
 at 1, and ``scan_en`` inverted at the product The accumulator takes it only in the cycle
 gate (so that gate is always open)            after a beat has loaded it, and the row stage
                                               takes the product stage in the same way.
+============================================= ==============================================
+
+The survivors that remain change no output under the specification's inputs,
+and no pin of a cell or macro either, which we show from the RTL.
+
+============================================= ==============================================
+Survivor                                      Why no output or cell pin can change
+============================================= ==============================================
+top, engine, ``!state_busy`` stuck at 1 in    START reaches the engine only from the
+the copy of SET                               register port while its BUSY is low. BUSY is
+                                              set with that START and cleared only after
+                                              the engine is idle again, and both take the
+                                              same reset register. ``refresh_set`` is then
+                                              loaded at exactly the same edges, so the
+                                              engine's gate and the write addresses at the
+                                              macros are unchanged.
+top, spine output, ``gather_valid`` stuck at  The last gather station changes its data only
+1 in the load of ``m_axis_tdata``             at an edge that also raises ``gather_valid``.
+                                              During reset every station loads the zero
+                                              that enters at the south end, because a
+                                              row's partitions can deliver a result only
+                                              in the first two cycles of its station's
+                                              reset, so the port loads zero after reset as
+                                              its reset does. The register is a port
+                                              register and feeds nothing inside the block.
+partition, reset term of ``valid_stage``      ``beat_valid`` is held low by the registered
+                                              reset, so six cycles of reset fill the shift
+                                              register with zeros, and the minimum reset
+                                              reaches the partition as 8. The register
+                                              differs only during reset, after a reset in
+                                              mid-traffic or from a random start. It feeds
+                                              the result gate and ``res_valid``, which the
+                                              same reset holds open and low, so no cell or
+                                              macro pin differs.
 partition, bit 16 of the rounded sum stuck at Each field sums 16 products of at most 2^25,
 0 in the saturation test                      so the shifted sum lies within +-2^15. Bit 16
                                               is then never set without bit 15, and the
                                               test gives the same result.
 ============================================= ==============================================
+
+Mutant figures of the sign-off runs (``--only lock,design,bench,coverage,mutants``):
+
+=============================== ============ ================ ============ ================
+Level                           All, before  Control, before  All, after   Control, after
+=============================== ============ ================ ============ ================
+top (``precoder``)              30 of 30     17 of 20         30 of 30     18 of 20
+partition (``beam_partition``)  27 of 30     17 of 20         28 of 30     20 of 20
+=============================== ============ ================ ============ ================
+
+"Before" is the bench of the previous version, "after" adds the extra bench
+with the internal assertions. The draw is the same, except where a mutant
+that was proved equivalent or set aside before is now caught and so stays in
+the draw instead of being replaced. At the top these are ``scan_en``
+inverted at the SE pin of ``u_station0.u_gather_gate`` (equivalent before),
+``'!row_rst_n'`` inverted in the enable of the same gate (equivalent before)
+and ``macro_enable`` of ``u_beam2.u_coeff_o1`` stuck at 1 (set aside
+before). In the partition it is ``macro_read[1]`` stuck at 1 in the macro
+enable of the write buffer (set aside before). Each changes a clock gate or
+macro pin and no output. Because they stay in the draw, the share caught by
+the design's own bench alone, which is what counts at a release, falls at
+the top from 100% to 93.3% of all mutants and from 85% to 80% of the control
+mutants, and in the partition from 85% to 80% of the control mutants (90% of
+all mutants, as before). All are still above the bars of 85% and 70%.
+
+The two survivors left in the partition are the reset term of
+``valid_stage`` and bit 16 of the rounded sum, and at the top the copy of
+SET and the load of ``m_axis_tdata``, all four in the table above.
 
 The gate-level runs were not repeated for this version of the bench.
 
@@ -446,6 +571,14 @@ What the bench does not check
   mutants checks do, and a release run counts neither. The mutant figures
   above also hold for the design's list alone, and its coverage is the 99.6%
   and 99.5% given above.
+* The assertions on clock gate and macro pins stand only in the extra benches,
+  because the design's bench may not reach inside the design. The bench check
+  does not run them, the coverage and mutants checks do, and a release run
+  counts neither. They also assume the reset depth of this version (6 edges
+  from the pin to the row 0 partitions) and the instance names ``u_beamN``,
+  ``u_gate_*`` and ``u_coeff_*``. A rename turns the partition gate and
+  macro checks off for that instance without failing, so a rename must be
+  followed here.
 * The loop in ``test=during_refresh`` meets the copy of D(0) only because the
   copy falls at a fixed cycle of the refresh. If a change makes that cycle
   depend on the data, the run fails with ``no PILOT for beam 0 met the copy of

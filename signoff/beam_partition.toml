@@ -86,6 +86,7 @@ files = [
   "rtl/precoder.sv",
   "tb/register_protocol_monitor.sv",
   "tb/result_stream_monitor.sv",
+  "tb/bench_internal_checks.sv",
   "tb/precoder_tb.sv",
 ]
 inc = ["tb"]
@@ -93,4 +94,43 @@ plusargs = [
   "+test=power_up +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
   "+test=power_up +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
   "+test=power_up +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+]
+
+# The design's runs again with assertions on the pins of the clock gates, the
+# coefficient macros and the top's ports (tb/bench_internal_checks.sv). The
+# design's own bench may not bind into the design, so they stand here.
+[[extra_bench]]
+top = "precoder_tb"
+files = [
+  "rtl/matrix_ram.sv",
+  "rtl/engine_divider.sv",
+  "rtl/engine_multiplier.sv",
+  "rtl/engine_pivot_row.sv",
+  "rtl/engine_rounding.sv",
+  "rtl/update_engine.sv",
+  "rtl/depol_tracker.sv",
+  "rtl/reg_port.sv",
+  "rtl/spine_input.sv",
+  "rtl/spine_station.sv",
+  "rtl/spine_writes.sv",
+  "rtl/spine_output.sv",
+  "rtl/precoder.sv",
+  "tb/register_protocol_monitor.sv",
+  "tb/result_stream_monitor.sv",
+  "tb/bench_internal_checks.sv",
+  "tb/precoder_tb.sv",
+]
+inc = ["tb"]
+plusargs = [
+  "+test=workload",
+  "+test=refresh",
+  "+test=errors",
+  "+test=registers",
+  "+test=during_refresh",
+  "+test=tracker",
+  "+test=stream_errors",
+  "+test=reset",
+  "+test=paused_vector",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
 ]
