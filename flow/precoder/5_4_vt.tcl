@@ -4,19 +4,14 @@ source flow/precoder/settings.tcl
 read_db [stage_path $design 5_3_eco]
 set block [ord::get_db_block]
 
-# EXTRACTION
-# As in the final stage, so that this stage sees the slack that the final report will show
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# TIMING
+# Functional mode as the final report reads it, on the ECO's extracted parasitics
 read_top_corner_libraries {SS FF}
 set ::clock_tree_built 1
 read_constraints $design func
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/$design/5_4_vt.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner build/$design/5_4_vt.spef
+  read_spef -corner $corner build/$design/5_3_eco.spef
 }
 puts "Extracted, before the swap"
 report_corner_timing {SS FF}
