@@ -250,19 +250,24 @@ beside it. ``scan_en`` must be low in the functional mode.
 ===================== ================================================== ====== ======
 Item                  Value                                              Run    Status
 ===================== ================================================== ====== ======
-top chains            8, each of 2,392 flops (1,544 in the partition and 12     passes
-                      848 in the top), not inverting
-partition chains      4 of 386 flops                                     09, 12 passes
-lockup latches        12 ``DLLx1``, with 30 repeaters on their routes    12     passes
-scan shift simulation every chain traced and flushed, 2,648 cycles       12     passes
-shift mode at SS      setup +4,370.1 ps, hold -11.2 ps                   12     open
+top chains            8, of 2,407 or 2,408 flops (1,544 in the           18     passes
+                      partition, 863 or 864 in the top); the chains of
+                      2,407 invert
+chain heads           one station flop beside each partition, 1.1 to     18     passes
+                      11.7 um from its ``scan_in[0]``
+partition chains      4 of 386 flops                                     18     passes
+lockup latches        12 ``DLLx1``, with 68 repeaters on their routes    18     passes
+scan shift simulation every chain traced and flushed, 2,664 cycles       18     passes
+shift mode, flat      setup +4,281.5 ps at SS, hold +6.3 ps at FF;       18     passes
+                      partition scan inputs at most 151.0 ps outside
+                      (budget 740)
 ===================== ================================================== ====== ======
 
-In the release run (run 14) the chains hold 1,544 partition flops and 863 or
-864 of the top's, as its scan report gives them; ``make handoff`` carries
-each level's report. The simulation proves connectivity, length and polarity
-on the final netlists, without delays. Timing in the shift mode is the sign-off's, and its
-hold miss is the same input path as in the functional mode.
+In run 18 the chains hold 1,544 partition flops and 863 or 864 of the top's,
+as its scan report gives them; ``make handoff`` carries each level's report.
+The simulation proves connectivity, length and polarity on the final
+netlists, without delays. Timing in the shift mode is the sign-off's and flat
+timing's.
 
 Macros and power
 ----------------
@@ -363,15 +368,15 @@ latest figure.
 =========================== ======================================================= ======
 Item                        Latest figure                                           Run
 =========================== ======================================================= ======
-top setup                   -33.8 ps at SS, 80 endpoints; hold passes               13
-clock-pin slew              62.9 ps at TT against 60, 5 pins; port skew passes      13
-electrical slew             10 pins over 320 ps, the worst at 323.2 ps              13
-rtl comparison              1,643 of 6,841 next states differ; cause traced and     13, 14
-                            fixed after the release run started
-skew with the latches       281.4 ps against 100 (insertion 584.5 ps)               13
-port budgets                scan_in[0] in shift 740.5 ps outside against 740 ps     13
-top figures record          not recorded while the top fails                        13
+rtl comparison              1,639 of 6,869 registers not matched to the RTL since    18
+                            the chains start at station flops; run 17's top passes
+top figures record          not recorded while the top fails ``rtl``                18
+``make signoff`` time       about 4 h 29 min against 4 h 30, partly from run 15     18
 =========================== ======================================================= ======
+
+Runs 17 and 18 closed the others: top setup (+4.4 ps at SS in run 18's sign-off), clock-pin
+and signal slew, skew with the latches (95.0 ps, flat) and the port budgets
+(no pin outside).
 
 Estimates
 ---------

@@ -38,6 +38,7 @@ Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overf
 15     clean build, top           global rt.  +3.2      0        -5.3      0         --    --
 16     top, tree root rules off   global rt.  +1.8      0        -5.4      0         --    --
 17     top, routed and ECO        sign-off    +5.8      0        +6.1      0         0     5,255.5
+18     top, scan chain heads      sign-off    +4.4      0        +4.7      0         0     5,258.5
 ====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -59,3 +60,4 @@ The records below say what each deciding run showed and what followed.
 * ``15_top_sixth_pass.rst``, a clean build of commit 9eeffab with the top routed on 12 threads (top in detailed route when recorded), the post-route ECO stage and the hand-off views of both levels
 * ``16_top_route_probe.rst``, where the top's detailed route is held (marker map, global-route usage by region), and three trials at the cause on the route's first passes, one taken into the route stage
 * ``17_top_routed.rst``, the head's top routed to 0 violations in 67 minutes, four spreading trials (none taken), the post-route ECO stage run and put into ``make signoff``, the top's sign-off run, flat timing and the port table
+* ``18_scan_heads.rst``, top chains started at a station flop beside each partition (no port outside its budget), the top built with ``make signoff``'s stages and signed off but for ``rtl``, the threshold swap after the ECO, assertions for the mutant survivors, and each stage's wall time
