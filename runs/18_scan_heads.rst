@@ -245,6 +245,10 @@ stitch stage, new chain heads' scan inputs open    fails, 1,639
 stitch stage, a lockup latch before each head      fails, 1,637
 stitch stage, partitions' inputs back on the ports fails, 1,639
 run 15's stitch stage                              passes
+placement, tree and scan order stages              fail, 1,639
+placement stage, heads' scan inputs open and the   fails, 1,639
+partitions' inputs back on the ports
+placement stage, a lockup latch before each head   fails, 1,637
 ================================================== ===============
 
 A netlist of this build's stitch stage and one of run 15's, both written from
@@ -255,7 +259,7 @@ no flop reads ``SI``. Run 14 bisected the same kind of failure (1,641
 registers, no counterexample) to scan-only cells as well, four lockup latches
 on gated clock leaves, and found the stitch stage failing the comparison even
 in a build whose later stages passed, so the stitch-stage rows above weigh
-less than the final ones. Here every latch stands on an ungated leaf (4 moved
+less than the later ones; from the placement stage on, run 14's build passed. Here every latch stands on an ungated leaf (4 moved
 by the tree stage, none by the ECO). We have not found why the comparison
 tells the final netlists apart; ``rtl`` stays failed and listed in
 ``signoff/pending`` with these figures.
