@@ -90,7 +90,8 @@ SIGNOFF_TOP_THREADS := 11
 SIGNOFF_FLAGS :=
 SIGNOFF_PARTITION_LOG := build/signoff/$(PARTITION).log
 OWN_CHECKS := figures-partition figures-top figures-fails four-state four-state-fails \
-  scan-shift-partition scan-shift-top scan-shift-fails bumps-check bumps-fails flat-timing flat-timing-fails
+  scan-shift-partition scan-shift-top scan-shift-fails \
+  scan-inert-partition scan-inert-top scan-inert-fails bumps-check bumps-fails flat-timing flat-timing-fails
 
 .PHONY: signoff signoff-partition signoff-top own-checks
 signoff:

@@ -106,6 +106,7 @@ covered by the project's own scripts, each seen to fail on a spoiled input:
 | SLVT share, utilization, channel and spine widths | `scripts/check_figures.tcl` | `make figures-fails` |
 | Four-state reset in Icarus | `tb/four_state/`, `scripts/four_state.sh` | `make four-state-fails` |
 | Scan shift through every chain of the final netlists | `tb/scan_shift/`, `scripts/scan_shift.py` | `make scan-shift-fails` |
+| Scan wiring inert with `scan_en` low: every scan flop's SE from `scan_en` through buffers alone, and the scan inputs, lockup latches and partition scan outputs reaching scan inputs alone | `scripts/scan_inert.tcl` | `make scan-inert-fails` |
 | Flat timing, insertion and skew through the hierarchy, port table | `scripts/flat_timing.tcl`, `scripts/port_table.py` | `make flat-timing-fails` |
 | Power sources are the stated bumps | `scripts/bumps.tcl` | `make bumps-fails` |
 | Floorplan and scan targets at placement | `scripts/check_floorplan*.tcl`, `flow/beam_partition/3_check.tcl` | `make -f Makefile.flow flow-ci-fails top-floorplan-fails` |
