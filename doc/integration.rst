@@ -6,18 +6,16 @@ The precoder is delivered as one hard block, ``precoder``. Inside it, one harden
 band holds the input stage, the register port, the tracker and the update
 engine with its two macros. These notes give what the chip needs to place the
 block, feed it and time it. Each figure names the run that made it, as
-numbered in the runs table. Run 14 is the release run, a ``make signoff`` from
-a clean clone of commit 8dcc468. Its partition is recorded; its top was still
-in detailed routing when run 14 was recorded, so the top's figures below are
-those of runs 12 and 13. Run 15, a clean build of commit 9eeffab, had not
-finished routing its top when it was recorded.
+numbered in the runs table. Run 19 is the release run of release 1.0, a
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+9bd0b09, and every figure below is its own unless the row names another run.
 
-The block is **not signed off**. The partition gives SIGNOFF PASS under its
-revised budgets (run 13) and under the release bars (run 14), and the top does
-not (runs 12 and 13). Rows whose
-status reads *open* are not signed off. They hold the latest recorded figure, which the next release run
-replaces. Figures marked (est.) rest on the abstract, typical-only
-``fakeram_256x64`` model (see Estimates).
+The block is **not signed off**. The partition gives SIGNOFF PASS under the
+release bars (run 19). The top passes every check but ``rtl``, whose verdict
+changes with scan wiring that the functional mode cannot use, and
+``record``, which a release run cannot write (see the README). Rows whose
+status reads *open* are not signed off. Figures marked (est.) rest on the
+abstract, typical-only ``fakeram_256x64`` model (see Estimates).
 
 Outline and placement
 ---------------------
@@ -32,10 +30,7 @@ Level              Die (um)          Core (um)         Signal layers Power layer
 ``beam_partition`` 71.280 x 135.000  70.200 x 130.680  M2 to M6      M1, M2, M5, M6
 ================== ================= ================= ============= ================
 
-The top's database of the release run (run 12) is 158.004 x 624.240 um,
-because its south band then followed the synthesized area. The band is now
-fixed at 227 rows, which gives the declared outline, and the next release run
-is built that way.
+The release run's databases (run 19) have these outlines.
 
 The block uses every metal layer up to M9 over its whole area, and the M8 and
 M9 mesh covers the die. The chip therefore routes nothing across the block
@@ -56,10 +51,8 @@ Instance                       Orientation x (um)        y (um)  Place
 
 West instances stand R0 and east instances MY, so every partition signal pin
 faces the spine, which is 10.044 um wide. Rows are 138.048 um apart, with
-3.048 um channels. The x positions and the row pitch are those of the release
-run (run 12), whose rows stand 0.768 um higher because of its taller band.
-The y positions above are those that the floorplan script gives at the
-declared outline.
+3.048 um channels. The positions are those of the release run's top
+(run 19).
 
 Pins
 ----
@@ -67,7 +60,7 @@ Pins
 Every signal pin of the top is on the south or the north edge, within 15 um
 of the middle of the spine. Pins take slots of 0.192 um and alternate between
 M5 (0.024 x 0.192 um) and M7 (0.032 x 0.192 um). The positions are those of
-the release run's database (run 12) and do not depend on the die height.
+the release run's top (run 19).
 
 ==================================================== ===== ================
 Pins                                                 Edge  x (um)
@@ -120,14 +113,14 @@ chip's package and redistribution layer is outside it. Each macro is taken at
 ================= ===== ======================================= ====== ==========
 Rail share        Limit Measured                                Run    Status
 ================= ===== ======================================= ====== ==========
-partition, VDD    1.0%  0.62% (est.)                            13     signed off
-partition, VSS    1.0%  0.63% (est.)                            13     signed off
-top, VDD          2.0%  1.16%, 8.1 mV (est.)                    13     passes
-top, VSS          2.0%  1.15%, 8.1 mV (est.)                    13     passes
+partition, VDD    1.0%  0.62%, 4.3 mV (est.)                    19     signed off
+partition, VSS    1.0%  0.63%, 4.4 mV (est.)                    19     signed off
+top, VDD          2.0%  1.16%, 8.1 mV (est.)                    19     passes
+top, VSS          2.0%  1.16%, 8.1 mV (est.)                    19     passes
 ================= ===== ======================================= ====== ==========
 
 Percentages are of the 0.7 V supply. The top's figures are those of its
-sign-off run in run 13, which is not signed off as a whole.
+sign-off run in run 19, which is not signed off as a whole.
 
 Clock
 -----
@@ -146,31 +139,29 @@ registers, not from the pin. The modulator, the pulse shaper and the host
 bridge must therefore see the clock edge as late as those registers do, which
 is the time at the ``clk`` pin plus the mean arrival below.
 
-===================================================== ========================== ====== ==========
-Figure                                                Value                      Run    Status
-===================================================== ========================== ====== ==========
-mean arrival at the top's port registers, SS, TT, FF  516.0, 378.9, 302.0 ps     12     open
-port register spread from that mean, SS, TT, FF       20.8, 30.5, 45.0 ps (44.4) 12     open
-insertion, registers and latches, flat, SS            303.0 to 584.5 ps (595)    13     open
-insertion, flops alone, flat, SS                      488.9 to 584.5 ps (595)    13     open
-partitions' registers, flat, SS                       514.8 to 563.6 ps          12     open
-clock-pin slew, TT                                    62.9 ps (60)               13     open
-partition, clock pin to registers, SS, TT, FF views   206.0, 154.0, 125.1 ps     14     signed off
-partition, mean arrival at port registers, SS, TT, FF 202.1, 147.4, 116.9 ps     14     signed off
-partition, port register spread, SS, TT, FF           17.1, 14.7, 13.7 ps (44.4) 14     signed off
-===================================================== ========================== ====== ==========
+======================================================= ========================== ====== ==========
+Figure                                                  Value                      Run    Status
+======================================================= ========================== ====== ==========
+mean arrival at the top's port registers, SS, TT, FF    511.5, 371.0, 291.9 ps     19     passes
+port register spread from that mean, SS, TT, FF         25.0, 15.2, 26.1 ps (44.4) 19     passes
+insertion, registers and lockup latches, flat, SS       493.3 to 588.3 ps (595)    19     passes
+skew over registers and lockup latches, flat, SS        95.0 ps (100)              19     passes
+partitions' registers, flat, SS                         493.3 to 559.2 ps          19     passes
+clock-pin slew, TT                                      42.5 ps (60)               19     passes
+partition, clock pin to registers, SS, TT, FF views     206.0, 154.0, 125.1 ps     19     signed off
+partition, mean arrival at port registers, SS, TT, FF   202.1, 147.4, 116.9 ps     19     signed off
+partition, port register spread, SS, TT, FF             17.1, 14.7, 13.7 ps (44.4) 19     signed off
+======================================================= ========================== ====== ==========
 
 Limits are in brackets. The limits of 595 ps for insertion and 100 ps for
-skew hold through both levels. The first insertion row counts the 12 lockup
-latches of the scan chains, which take the clock net of the flop or partition
-pin that launches into them. In run 13 the eight at the partitions' scan
-outputs were clocked at the partition pin, about 200 ps before the
-partition's registers, which is why the skew with latches is open. From run
-14 on, each takes a chain of delay buffers as long as the partition's
-insertion delay; at the placement estimate the twelve latches stand between
-541.9 and 567.3 ps. From commit 7a01aa7, a latch whose launching flop is
-behind a clock gate takes the nearest ungated leaf. The top's mean arrivals and port register spread
-in the table are still those of run 12.
+skew hold through both levels. The insertion and skew rows count the 12
+lockup latches of the scan chains, which take the clock net of the flop or
+partition pin that launches into them. Each latch at a partition's scan
+output takes a chain of delay buffers as long as the partition's insertion
+delay, and a latch whose launching flop is behind a clock gate takes the
+nearest ungated leaf. Status *passes* marks a figure that the top's
+sign-off run or flat timing passes while the top as a whole is not signed
+off.
 
 Port timing
 -----------
@@ -197,23 +188,27 @@ scan chains   ``scan_in``, ``scan_out``                                222.2 / 0
 The scan ports keep 222.2 ps in both modes, because ``scan_in`` reaches the
 partitions of every row without a register. The worst slack of each interface
 in the top's sign-off run, with the partitions timed by their views, is given
-below for the functional mode.
+below for the functional mode. An input's figure is the worst path from the
+port at each corner. The hand-off's read-back of the plain SDC gives the same
+figures at SS.
 
 ================= =============================== ==================================== === ======
 Interface         Setup at SS                     Hold, worst corner                   Run Status
 ================= =============================== ==================================== === ======
-symbols in        +24.2 ps, ``s_axis_tdata[33]``  -11.2 ps at SS, ``s_axis_tdata[30]`` 12  open
-``s_axis_tready`` +381.5 ps                       +31.5 ps at FF                       12  open
-results out       +271.2 ps, ``m_axis_tdata[27]`` +100.7 ps at FF                      12  open
-register in       +87.4 ps, ``reg_addr[4]``       -2.8 ps at TT, ``reg_wdata[1]``      12  open
-register out      +171.7 ps, ``reg_rdata[1]``     +30.5 ps at FF, ``reg_irq``          12  open
-``rst_n``         +62.9 ps                        +5.0 ps at TT                        12  open
-scan in           +36.7 ps, ``scan_in[3]``        +74.7 ps at FF                       12  open
-scan out          +287.9 ps, ``scan_out[0]``      +62.6 ps at FF                       12  open
+symbols in        +235.4 ps, ``s_axis_tvalid``    +4.7 ps at FF, ``s_axis_tdata[38]``  19  passes
+``s_axis_tready`` +377.2 ps                       +39.1 ps at FF                       19  passes
+results out       +252.9 ps, ``m_axis_tdata[33]`` +77.5 ps at FF, ``m_axis_tuser[1]``  19  passes
+register in       +60.6 ps, ``reg_addr[2]``       +6.3 ps at FF, ``reg_addr[9]``       19  passes
+register out      +205.4 ps, ``reg_irq``          +38.5 ps at FF, ``reg_rdata[13]``    19  passes
+``rst_n``         +4.4 ps                         +15.2 ps at FF                       19  passes
+scan in           not timed (false in this mode)  +14.7 ps at FF, ``scan_in[6]``       19  passes
+scan out          +330.8 ps, ``scan_out[0]``      +53.9 ps at FF, ``scan_out[6]``      19  passes
 ================= =============================== ==================================== === ======
 
-The hold misses at the symbol and register inputs belong to the top's open
-slack item. Both modes hold ``scan_en`` constant by case analysis, so no path
+The top's worst setup path runs from ``rst_n`` to the register port's read
+data (``u_registers/reg_rdata[1]``). The functional constraints make the
+setup checks at the scan inputs false, since they feed only scan inputs
+there. Both modes hold ``scan_en`` constant by case analysis, so no path
 from it is timed, and the timing of its change between modes is left to the
 test program.
 
@@ -250,20 +245,20 @@ beside it. ``scan_en`` must be low in the functional mode.
 ===================== ================================================== ====== ======
 Item                  Value                                              Run    Status
 ===================== ================================================== ====== ======
-top chains            8, of 2,407 or 2,408 flops (1,544 in the           18     passes
+top chains            8, of 2,407 or 2,408 flops (1,544 in the           19     passes
                       partition, 863 or 864 in the top); the chains of
                       2,407 invert
-chain heads           one station flop beside each partition, 1.1 to     18     passes
+chain heads           one station flop beside each partition, 1.1 to     19     passes
                       11.7 um from its ``scan_in[0]``
-partition chains      4 of 386 flops                                     18     passes
-lockup latches        12 ``DLLx1``, with 68 repeaters on their routes    18     passes
-scan shift simulation every chain traced and flushed, 2,664 cycles       18     passes
-shift mode, flat      setup +4,281.5 ps at SS, hold +6.3 ps at FF;       18     passes
+partition chains      4 of 386 flops                                     19     passes
+lockup latches        12 ``DLLx1``, with 68 repeaters on their routes    19     passes
+scan shift simulation every chain traced and flushed, 2,664 cycles       19     passes
+shift mode, flat      setup +4,281.5 ps at SS, hold +6.3 ps at FF;       19     passes
                       partition scan inputs at most 151.0 ps outside
                       (budget 740)
 ===================== ================================================== ====== ======
 
-In run 18 the chains hold 1,544 partition flops and 863 or 864 of the top's,
+In run 19 the chains hold 1,544 partition flops and 863 or 864 of the top's,
 as its scan report gives them; ``make handoff`` carries each level's report.
 The simulation proves connectivity, length and polarity on the final
 netlists, without delays. Timing in the shift mode is the sign-off's and flat
@@ -286,13 +281,21 @@ Figure                        Value                                             
 ============================= ================================================= ====== ==========
 power of one macro            3 mW (est.), the specification's assumption              assumed
 clock to output               218 ps in the typical view, derated by 10% (est.)        assumed
-partition power, workload, TT 31.05 mW (est.), 12.0 mW of it in its four macros 09, 12 signed off
-top power, workload, TT       275.1 mW (est.), of which own logic 20.7 mW,      12     open
-                              partitions 248.4 mW and engine macros 6.0 mW
+partition power, workload, TT 31.14 mW (est.), 24.8 mW of it in its four        19     signed off
+                              macros (12.0 mW assumed, 12.8 mW from the
+                              model's Liberty)
+top power, workload, TT       274.5 mW (est.), of which the partitions          19     passes
+                              249.1 mW (eight times the partition's own run),
+                              the top's cells 12.9 mW and the engine macros
+                              12.4 mW (6.0 mW assumed, 6.4 mW from the Liberty)
 ============================= ================================================= ====== ==========
 
 Power comes from the bench's workload run without cell delays, so glitch
-power is left out.
+power is left out. The model's Liberty carries a switching energy for its
+pins, and sign-off adds the specification's 3 mW a macro to it, so each macro
+is counted about twice (about 3.2 mW from the Liberty on the workload). The
+totals therefore lie above what the specification's assumption alone gives,
+by 12.8 mW in a partition and about 109 mW at the top.
 
 Hand-off views
 --------------
@@ -362,21 +365,17 @@ mode only.
 Open items
 ----------
 
-These items stand open on the pending list or in the own checks, each with its
-latest figure.
+This item stands open on the pending list, with its latest figure.
 
 =========================== ======================================================= ======
 Item                        Latest figure                                           Run
 =========================== ======================================================= ======
-rtl comparison              1,639 of 6,869 registers not matched to the RTL since    18
-                            the chains start at station flops; run 17's top passes
-top figures record          not recorded while the top fails ``rtl``                18
-``make signoff`` time       about 4 h 29 min against 4 h 30, partly from run 15     18
+rtl comparison (``tool:``)  1,639 of 6,869 registers not proved; passes with only   19
+                            the eight chain heads' scan inputs moved off the ports
 =========================== ======================================================= ======
 
-Runs 17 and 18 closed the others: top setup (+4.4 ps at SS in run 18's sign-off), clock-pin
-and signal slew, skew with the latches (95.0 ps, flat) and the port budgets
-(no pin outside).
+The release run closed ``make signoff`` time (2 h 16 min against 4 h 30),
+and a recording run after it wrote the top's figures.
 
 Estimates
 ---------
@@ -401,7 +400,8 @@ Not checked
   black boxes with their LEF pins.
 * Devices in LVS. ASAP7 has no LVS deck, so sign-off traces the GDS's metal
   and vias to the cells' pins.
-* DRC markers in the 19 rules that stock blocks break too (103,578 in the top,
-  run 12). The deck ran on 202 of the die's 1,008 windows.
+* DRC markers in the rule classes that stock blocks break too (211,125 in 17
+  classes in the top, 9,273 in 14 in the partition, run 19). The deck ran on
+  202 of the top's 1,008 windows and 36 of the partition's 112.
 * Antennas, which sign-off reports as not applicable.
 * Glitch power.

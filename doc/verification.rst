@@ -548,6 +548,14 @@ the top from 100% to 93.3% of all mutants and from 85% to 80% of the control
 mutants, and in the partition from 85% to 80% of the control mutants (90% of
 all mutants, as before). All are still above the bars of 85% and 70%.
 
+The release run (run 19) counts the design's own bench alone and draws as
+the previous version did: 30 of 30 and 17 of 20 at the top, 27 of 30 and 17
+of 20 in the partition, all above the bars. Its survivors are those of the two
+tables above: at the top the write buffer of ``u_beam5``, the copy of SET and
+the load of ``m_axis_tdata``; in the partition the reset terms of
+``valid_stage``, ``beat_valid``, ``u_gate_partial`` and ``u_gate_row``, the
+``scan_en`` inversion at the product gate, and bit 16 of the rounded sum.
+
 The two survivors left in the partition are the reset term of
 ``valid_stage`` and bit 16 of the rounded sum, and at the top the copy of
 SET and the load of ``m_axis_tdata``, all four in the table above.

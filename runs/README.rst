@@ -39,6 +39,8 @@ Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overf
 16     top, tree root rules off   global rt.  +1.8      0        -5.4      0         --    --
 17     top, routed and ECO        sign-off    +5.8      0        +6.1      0         0     5,255.5
 18     top, scan chain heads      sign-off    +4.4      0        +4.7      0         0     5,258.5
+19     release, partition         sign-off    +50.3     0        +5.4      0         0     2,608.6
+19     release, top               sign-off    +4.4      0        +4.7      0         0     5,258.5
 ====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -61,3 +63,4 @@ The records below say what each deciding run showed and what followed.
 * ``16_top_route_probe.rst``, where the top's detailed route is held (marker map, global-route usage by region), and three trials at the cause on the route's first passes, one taken into the route stage
 * ``17_top_routed.rst``, the head's top routed to 0 violations in 67 minutes, four spreading trials (none taken), the post-route ECO stage run and put into ``make signoff``, the top's sign-off run, flat timing and the port table
 * ``18_scan_heads.rst``, top chains started at a station flop beside each partition (no port outside its budget), the top built with ``make signoff``'s stages and signed off but for ``rtl``, the threshold swap after the ECO, assertions for the mutant survivors, and each stage's wall time
+* ``19_release.rst``, release 1.0: ``make signoff --release`` from a clean clone in 2 h 16 min, the partition signed off, the top failing only ``rtl`` (a fault of the command, shown by probes on the chain heads' scan inputs) and ``record``, the own check ``scan-inert``, flat timing, the port table and the hand-off

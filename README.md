@@ -11,31 +11,43 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
-The design is **not signed off**, and release 1.0 is not made. The partition
-gives SIGNOFF PASS (run 18, in the same build folder as the top, and under
-`--release` in run 14, the last release run). Run 18 starts each top scan
-chain at a station flop beside its partition, so that no partition takes its
-first scan bit from the far edge, and builds the top with `make signoff`'s own
-stages and thread counts on the partition that a clean clone rebuilds: the
-route stage reached 0 violations in 55 minutes on 12 threads (45 of them in
-detailed routing), the post-route ECO ran clean, and a new threshold-swap
-stage after it took the extracted result from +0.4 to +11.3 ps of setup at SS
-without changing a wire. On that top, sign-off passes 28 checks, setup (+4.4
-ps at SS), hold (+4.7 ps at FF), DRC, LVS, equivalence, IR drop (1.16%) and
-`levels` among them, and fails `rtl`: 1,639 of 6,869 registers are not matched
-to the RTL, while run 17's top passes it with the same configuration, and
-run 18's stitched netlist differs from the one that run 17 was built on only
-in its scan wiring, which the comparison reads with `scan_en` held low. The cause is not found, so the top's figures
-are not recorded. Flat timing over the eight contexts passes setup (+11.3
-ps), hold (+6.3 ps at FF), insertion (588.3 ps against 595) and skew (95.0 ps
-against 100), and every one of the 185 partition ports now lies inside its
-budget (run 17: `scan_in[0]` 871.4 ps outside against 740; now at most 141.1
-ps). A whole `make signoff` comes to about 4 h 29 min from run 18's stages and
-run 15's partition build (target 4 h 30), not yet measured in one build, held
-by the route stage, the ECO
-stage's detailed route of the whole top and the top's sign-off run. Release
-1.0 waits for `rtl` and a clean-clone release run. Every miss stands in
-`signoff/pending`.
+Release 1.0 is run 19 (`runs/19_release.rst`), a `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit 9bd0b09 with an empty
+build folder. The design is **not signed off**. The partition gives SIGNOFF
+PASS under the release bars. The top passes 28 checks and fails `rtl`, the
+comparison of its final netlist with the RTL, and `record`, since its figures
+had not been recorded. A run of its own recorded them after the release run
+(23 min on 12 threads), so `rtl` is the one open item. Its failure comes with
+scan wiring that no functional path uses (see Release 1.0 below), and it
+stands in `signoff/pending` as a fault of the command.
+
+## Release 1.0
+
+Run 19 took 2 h 16 min from the clean clone to the end of the hand-off,
+against the target of 4 h 30, and ran alone on the machine up to the end of
+the top's route stage. Its own checks all pass, and so does the new check
+`scan-inert`, which came after commit 9bd0b09 and ran by hand on the same
+build.
+
+| Level | Verdict | Checks | Failed |
+|---|---|---|---|
+| `beam_partition` | SIGNOFF PASS (`--release`) | 29 passed; N/A frozen, antenna, rebuilt, levels, faults | none |
+| `precoder` | SIGNOFF FAIL (`--release`) | 28 passed; N/A frozen, antenna, rebuilt, faults | `rtl`, `record` |
+
+Setup at SS is +4.4 ps and hold at FF +4.7 ps in the top's sign-off run,
+with the partitions timed by their views. Flat timing through both levels
+gives +11.3 ps and +6.3 ps, insertion 588.3 ps (595) and skew 95.0 ps (100),
+and every one of the 185 partition ports lies inside its revised budget.
+
+The one row left in `signoff/pending`:
+
+| Row | Best figure | Cause and what was tried |
+|---|---|---|
+| `precoder:rtl` (`tool:`) | 1,639 of 6,869 registers not proved, `row0_write_valid` shown to differ, no counterexample (run 19) | Each top chain starts at a station flop whose scan input (SI) comes from its `scan_in` port. Moving only those eight SI pins to each head's own output makes the comparison pass, and leaving any one head on its port makes it fail again (1,640 or 1,641). The partition, whose heads also take SI from its ports, passes. SI acts only while `scan_en` is high and the comparison holds `scan_en` low, so the verdict turns on wiring that cannot act in the functional mode. The own check `scan-inert` and the comparison on the moved copy (`make scan-head-probe`) stand in. Run 18 also tried the partitions' first scan inputs back on the ports, a buffer before them, open head inputs and a lockup latch before each head, all failing |
+
+The figures that rest on the abstract `fakeram_256x64` model are marked
+(est.) below and listed under Estimates: the slack of paths through the 34
+macros, power and IR drop.
 
 ## RTL freeze and outlines
 
@@ -50,49 +62,46 @@ floorplan scripts and are fixed: the partition die is 71.280 x 135.000 um
 
 ## Targets and results
 
-Figures name their run (see `runs/`). Run 13's partition is commit dfb67e7,
-and run 13's top was built with the RTL of commit 89a4d4c and the flow of
-commits 9c21667 and 1486cff. Run 14, the release run, is commit 8dcc468, and
-its partition gives the same figures as run 13's. Run 17's top is the route stage of
-commit 64138ff and the ECO and final stages of commit b6d7b27, on run 15's
-route-stage input (commit 9eeffab), a development build. Run 18's top is the
-stitch-to-route stages of commit 2ca205e, the ECO of ec3c6ee and the threshold
-swap, fill and final stages of 3989734, on run 15's partition and early top
-stages, signed off with the configuration of c4e8486; its partition sign-off
-is commit ae60565's. Figures that rest on the
-typical-only, abstract `fakeram_256x64` model are marked (est.).
+Every figure below comes from run 19, the release run of commit 9bd0b09, as
+its sign-off reports, flat timing, own checks and bench give it. Figures that
+rest on the typical-only, abstract `fakeram_256x64` model are marked (est.).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +50.3 ps (run 09); top +4.4 ps (sign-off), flat +11.3 ps, extracted | run 18 |
-| Hold | 8 ps uncertainty, SS and FF | partition +5.4 ps at FF (run 09); top +4.7 ps at FF (sign-off), +6.3 ps (flat) | run 18 |
-| Vectors | one per 8 cycles | 8.0 cycles a vector | bench `test=workload` |
-| Latency | at most 20 cycles | 15 cycles | bench `test=workload` |
-| Refresh | at most 8,000 cycles | 6,239 cycles | bench `test=refresh` |
-| Partition size | planned 24,000 cells, corrected to 18,000 | 17,953 synthesized, 19,274 placed | run 09 |
-| Top size, own cells | planned 17,000, corrected to 34,000 | 32,279 at the end, with 731 hold buffers (run 12: 36,410 and 3,817) | run 13 |
-| Starting utilization | 56% | partition 58.6% at the end (cells and macros) | run 09 |
-| Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 09 |
-| Channels between partitions | at most 10 um | 3.0 um | `make figures-top` |
-| SLVT share | at most 35% a level | partition 0.15% (run 09); top 0.45% of cell area | run 13 |
-| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 588.3 ps; skew 95.0 ps over registers and the lockup latches (flat, SS) | run 18 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS (est., run 13); top 1.16% (est.) | run 18 |
-| Coverage | 90% lines and branches | 100% lines and branches (top, all runs); 99.6% lines, 99.5% branches (design runs alone) | run 18 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (top); 28 of 30, 20 of 20 (partition), with the extra bench's assertions; by the design's own bench alone 93.3% and 80% (top), 90% and 80% (partition); survivors shown equivalent in `doc/verification.rst` | run 18 |
-| DRC, LVS | clean | top DRC clean and LVS clean (run 18; the deck on 202 of the die's 1,008 windows, and 17 rule classes that stock blocks also break not judged); partition DRC and LVS clean (run 18); macros as black boxes, LVS on metal and vias to the cells' pins (ASAP7 has no device deck) | run 18 |
-| Four-state reset | no control output unknown | none unknown over 406 cycles | `make four-state` |
-| Port table | every partition port, eight contexts | 185 pins, budgets before and after; none outside (`scan_in[0]` in shift at most 141.1 ps against 740), `doc/port_table.rst` | run 18 |
-| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,407 or 2,408 flops, each started at a station flop beside its partition, final netlists | run 18 |
+| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +50.3 ps; top +4.4 ps (sign-off), flat +11.3 ps, extracted | run 19 |
+| Hold | 8 ps uncertainty, SS and FF | partition +5.4 ps at FF; top +4.7 ps at FF (sign-off), +6.3 ps (flat) | run 19 |
+| Vectors | one per 8 cycles | 8.0 cycles a vector | run 19, bench `test=workload` |
+| Latency | at most 20 cycles | 15 cycles | run 19, bench `test=workload` |
+| Refresh | at most 8,000 cycles | 6,239 cycles | run 19, bench `test=refresh` |
+| Partition size | planned 24,000 cells, corrected to 18,000 | 17,953 synthesized, 19,856 in the final layout (taps, fill and decap aside) | run 19 |
+| Top size, own cells | planned 17,000, corrected to 34,000 | 31,310 synthesized, 33,216 in the final layout (taps, fill and decap aside) | run 19 |
+| Starting utilization | 56% | partition 59.1% at the end (cells and macros over the core) | run 19 |
+| Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 19 |
+| Channels between partitions | at most 10 um | 3.048 um | run 19, `make figures-top` |
+| SLVT share | at most 35% a level | partition 0.13%, top 0.60% of cell area | run 19 |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 588.3 ps; skew 95.0 ps over registers and the lockup latches (flat, SS) | run 19 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS; top 1.16% VDD, 1.16% VSS (est.) | run 19 |
+| Coverage | 90% lines and branches | partition 100% lines and branches; top 99.6% lines, 99.5% branches (the design's own runs, as a release counts them) | run 19 |
+| Mutants | 26 of 30, 14 of 20 | by the design's own bench, as a release counts them: top 30 of 30 and 17 of 20, partition 27 of 30 and 17 of 20; survivors shown equivalent or caught by the extra bench's assertions in `doc/verification.rst` | run 19 |
+| DRC, LVS | clean | top and partition clean; the deck on 202 of the top's 1,008 windows and 36 of the partition's 112, with 17 and 14 rule classes that stock blocks also break not judged; macros as black boxes, LVS on metal and vias to the cells' pins (ASAP7 has no device deck) | run 19 |
+| Four-state reset | no control output unknown | none unknown over 406 cycles | run 19, `make four-state` |
+| Port table | every partition port, eight contexts | 185 pins, budgets before and after; none outside (`scan_in[0]` in shift at most 141.1 ps against 740), `doc/port_table.rst` | run 19 |
+| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,407 or 2,408 flops, each started at a station flop beside its partition, final netlists | run 19 |
+| `make signoff` time | 4 h 30 | 2 h 16 min from the clean clone to the end of the hand-off | run 19 |
 
 ## Estimates
 
 The 34 SRAM macros are `fakeram_256x64`, an abstract model with a typical
-timing view only and no power data, since no memory compiler for ASAP7 is at
-hand. The flow uses that one view at every corner, with its delays derated by
-10% each way. So the slack of paths that start or end at a macro, the
-macros' 218 ps clock to output and 50 ps hold need (and the engine macros'
-80 ps clock lead set for it), the 3 mW taken for each macro, and every drop
-and power figure that includes them are estimates, marked (est.). A compiled
+timing view and a rough switching energy only, since no memory compiler for
+ASAP7 is at hand. The flow uses that one view at every corner, with its
+delays derated by 10% each way. So the slack of paths that start or end at a
+macro, the macros' 218 ps clock to output and 50 ps hold need (and the engine
+macros' 80 ps clock lead set for it), the 3 mW taken for each macro, and
+every drop and power figure that includes them are estimates, marked (est.).
+Sign-off adds the model's own switching power (about 3.2 mW a macro on the
+workload) to the 3 mW that the specification takes, so the power totals count
+each macro about twice and lie above the specification's assumption (by 12.8
+mW in the partition and about 109 mW at the top, run 19). A compiled
 memory's corner views and power data must replace the model before tape-out.
 
 ## Checks
@@ -146,6 +155,7 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 | `make -f Makefile.flow top-final` | top level to GDS |
 | `make top-eco` | post-route ECO on the routed top (extraction, repair, changed nets routed again); part of `make signoff`, in which a threshold swap on the ECO's extracted result follows and the fill stage reads its database |
 | `make route-probe` | the route stage's first `PROBE_PASSES` passes (3) on the top's route-stage input, with a marker report after each pass (`PROBE_TRIAL` names a trial change); `make route-usage` gives the global route's usage by layer and region, `make marker-map` the map of the probe's markers (`doc/images/precoder_route_markers.png`) |
+| `make scan-head-probe` | a probe of the top's RTL comparison, not a check: a copy of the final database with the chain heads' scan inputs moved to their own outputs (`PROBE_HEADS`, `PROBE_KEEP`), compared with the RTL by `signoff run --only rtl` |
 | `make handoff` | the integration views of both levels into `build/handoff/` (GDS, abstract, Liberty by corner, netlists with and without supplies, parasitics, plain SDC, scan chains), listed with their sizes; both levels' final databases must exist (after `make signoff`), or `HANDOFF_PARTITION_SOURCE` and `HANDOFF_TOP_SOURCE` name folders that hold them |
 
 `build/` is where every run writes. It may be a link to a larger disk.
