@@ -13,7 +13,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 
 # PORT BUDGETS
-# Revised once from the release run's flat timing: the worst of the eight contexts, with 45 ps
+# Revised once from run 12's flat timing: the worst of the eight contexts, with 45 ps
 # each way for the top's clock work still to come. Every port is registered at its pin.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

@@ -269,3 +269,152 @@ done about it (commits 8f8eaad and later).
      - The notes locate the macro views in the flow's platform. Each level's
        netlist also comes with its supplies, and each view is a make target
        of its own, so ``make -j`` limits the jobs (commit fcc83e2).
+
+Release review
+--------------
+
+Release 1.0 (run 19) was read by a reviewer with no part in the work, as an
+integrator would: ``make handoff`` from a clean checkout on the release run's
+databases, the README's and the run record's figures against the run's
+reports and logs, and the constraints and the port table against the
+specification. The hand-off worked from the README alone and matched the
+release run's own, byte for byte where the files come from the databases.
+The reviewer did not run flat timing, the scan shift or four-state benches,
+or look inside the GDS. Each finding is listed with what was done about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+   * - R1
+     - The hand-off carried no final budgets and no port table.
+     - missing
+     - The partition's hand-off folder now carries the port table
+       (``beam_partition_port_table.rst``), which gives every pin's final
+       budget with the first one and its flat slack.
+   * - R2
+     - The chain reports give lengths only, while the notes promised the
+       flops of each chain.
+     - wrong
+     - Each level's hand-off now carries ``LEVEL_scan_order.txt``, every
+       flop and lockup latch of each chain in shift order
+       (``scripts/handoff_scan_order.tcl``), and the notes say what each file
+       holds.
+   * - R3
+     - The hand-off's SDC header names the revision of the checkout that
+       runs ``make handoff``, and ``pictures-final`` rewrites the committed
+       pictures, so the release clone's hand-off reads ``9bd0b09-dirty``.
+     - unclear
+     - Left as it is and listed in the run record. The databases' own commit
+       is the run record's.
+   * - R4
+     - The Liberty views give the cells' area as the block's area and list
+       ``VDD`` and ``VSS`` as signal pins.
+     - wrong
+     - Left as it is and listed in the run record. The abstract gives the
+       footprint, and the netlist with supplies gives the supply pins.
+   * - R5
+     - The plain SDC takes the SS reference pin at every corner.
+     - unclear
+     - Said beside the interface table.
+   * - R6
+     - The ``rtl`` figure was given as "not proved" rather than in the
+       report's words.
+     - wrong
+     - The README, the notes and the pending row quote the report and give
+       the points list's split separately.
+   * - R7
+     - The record said that nothing ran beside the route and the ECO, while
+       probes ran beside the ECO and the sign-off run.
+     - wrong
+     - The record names the probes, their times and the stages beside them.
+   * - R8
+     - The recording run was said to follow the release run, but it started
+       beside the hand-off.
+     - wrong
+     - Corrected in the README and the record.
+   * - R9
+     - Two run-18 figures of the stage table were run 15's.
+     - wrong
+     - Marked as run 15's.
+   * - R10
+     - The SLVT share was given by area, while the limit counts cells.
+     - wrong
+     - Both shares are given, by cells first.
+   * - R11
+     - The starting utilization row did not give the starting figure.
+     - unclear
+     - It gives 56.00% from the floorplan and the final figure with its
+       definition.
+   * - R12
+     - The macros' minimum-period slack cited runs 09 and 12.
+     - wrong
+     - Cites run 19, which gives the same 731.8 ps.
+   * - R13
+     - The notes said that a release run cannot write the record.
+     - unclear
+     - They say that the top had no row before the release and that a run of
+       its own on the release build wrote it.
+   * - R14
+     - The ``scan-inert`` results had no log on disk.
+     - unclear
+     - The runs were repeated with their logs in the release build's
+       ``checks/`` folder, with the same results.
+   * - R15
+     - The top's sign-off gives ``clock_skew_ns`` 132 ps, above the skew
+       target, and neither document said what it measures.
+     - unclear
+     - The README names it as a figure without a bar, taken with the
+       partitions as views, and the target as flat timing's. Which two sinks
+       set it was not traced.
+   * - R16
+     - The notes said that the macro model has no power data, while it has a
+       switching energy that sign-off adds to the 3 mW a macro, and power
+       stood as passing.
+     - unclear
+     - Both documents describe the model alike and give the double count, and
+       the power rows read *estimate*.
+   * - R17
+     - A budget comment in the partition's constraints named "the release
+       run" without a number.
+     - unclear
+     - It names run 12 (a comment only).
+   * - R18
+     - The notes gave an outdated reason for the scan ports' 222.2 ps.
+     - wrong
+     - The notes give the constraints' reason, and say that the shift mode
+       keeps the delays on purpose.
+   * - R19
+     - The specification said that chain ``k`` enters ``u_beam(k)`` at
+       ``scan_in[k]``.
+     - wrong
+     - It describes the station flop ahead of each partition.
+   * - R20
+     - ``rst_n`` also reaches the register port's outputs through logic,
+       while the documents said every port is registered at the pin, and it
+       sets the top's worst setup path (+4.4 ps).
+     - unclear
+     - The interface specification and the notes name the exception and the
+       path.
+   * - R21
+     - The port table gives each pin in one mode only, and its first budget
+       and the ``scan_en`` row were not explained.
+     - unclear
+     - The notes explain the modes, the first budgets and ``scan_en``. The
+       table itself is left as generated.
+   * - R22
+     - The interface table did not name its source.
+     - unclear
+     - It names the sign-off run's timing tables and the hand-off's
+       read-back.
+   * - R23
+     - The documents read as if the delivered top were shown equal to its
+       RTL.
+     - unclear
+     - The README, the notes and the record say plainly that sign-off does
+       not show it, list the checks that cover it, and give the ``tool:``
+       reading as our judgement from the probes.

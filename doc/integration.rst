@@ -11,9 +11,15 @@ numbered in the runs table. Run 19 is the release run of release 1.0, a
 9bd0b09, and every figure below is its own unless the row names another run.
 
 The block is **not signed off**. The partition gives SIGNOFF PASS under the
-release bars (run 19). The top passes every check but ``rtl``, whose verdict
-changes with scan wiring that the functional mode cannot use, and
-``record``, which a release run cannot write (see the README). Rows whose
+release bars (run 19). The top passes every check but ``rtl`` and
+``record``. The record had no row for the top before the release run, and a
+run of its own on the release build wrote it afterwards. ``rtl`` reports
+1,639 of 6,869 registers whose next states differ from the RTL, so sign-off
+does not show the delivered top equal to its RTL. ``equiv`` (against the
+top's own synthesis), ``gatesim`` and the own check ``scan-inert`` pass, and
+probes on copies of the top in which only the scan inputs of the eight chain
+heads move make ``rtl`` pass. We read this as a fault of the command, which
+is our judgement from those probes (see the README). Rows whose
 status reads *open* are not signed off. Figures marked (est.) rest on the
 abstract, typical-only ``fakeram_256x64`` model (see Estimates).
 
@@ -169,7 +175,8 @@ Port timing
 Each mode's constraints are the mode file followed by the common file, and
 ``make handoff`` writes them as plain SDC. Every input is driven from a
 ``BUFx4_ASAP7_75t_R``, every output drives 4.0 fF, and every port is
-registered at the pin. A delay is the time spent outside the block, from the
+registered at the pin, except that ``rst_n`` also reaches the register port's
+outputs through logic (see below). A delay is the time spent outside the block, from the
 mean arrival above, given as max / min.
 
 ============= ======================================================== ========== =========== =============
@@ -185,12 +192,17 @@ scan enable   ``scan_en``                                              444.4 / 0
 scan chains   ``scan_in``, ``scan_out``                                222.2 / 0  222.2 / 0   project
 ============= ======================================================== ========== =========== =============
 
-The scan ports keep 222.2 ps in both modes, because ``scan_in`` reaches the
-partitions of every row without a register. The worst slack of each interface
+The scan inputs reach a station flop in the row of each chain's partition
+without a register, so their budget is a quarter of the functional period,
+and the shift mode keeps the same delays on purpose. The worst slack of each interface
 in the top's sign-off run, with the partitions timed by their views, is given
 below for the functional mode. An input's figure is the worst path from the
-port at each corner. The hand-off's read-back of the plain SDC gives the same
-figures at SS.
+port at each corner. Both columns come from the ``slack`` rows of the
+sign-off run's timing tables (``timing/func/CORNER/sta.tsv`` in its output
+folder), and the hand-off's read-back of the plain SDC gives the same figures
+at SS. The plain SDC names the SS reference pin at every corner, while
+sign-off takes the pin nearest the mean arrival at each corner, so hold at
+TT and FF from the plain SDC can differ slightly from this table.
 
 ================= =============================== ==================================== === ======
 Interface         Setup at SS                     Hold, worst corner                   Run Status
@@ -206,11 +218,19 @@ scan out          +330.8 ps, ``scan_out[0]``      +53.9 ps at FF, ``scan_out[6]`
 ================= =============================== ==================================== === ======
 
 The top's worst setup path runs from ``rst_n`` to the register port's read
-data (``u_registers/reg_rdata[1]``). The functional constraints make the
+data (``u_registers/reg_rdata[1]``), with 4.4 ps against the project's 444.4
+ps budget. ``rst_n`` is the one input that is not only registered at the
+pin, since it also clears ``reg_ack`` and ``reg_rdata`` directly. The functional constraints make the
 setup checks at the scan inputs false, since they feed only scan inputs
 there. Both modes hold ``scan_en`` constant by case analysis, so no path
 from it is timed, and the timing of its change between modes is left to the
 test program.
+
+The port table (``doc/port_table.rst``, and ``beam_partition_port_table.rst``
+in the hand-off) gives each partition scan pin in the shift mode and every
+other pin in the functional mode, the mode whose budget binds it. Its first
+budgets are half the functional period (444.4 ps) in both modes.
+``scan_en`` is held by case analysis in both modes, so it has no path.
 
 The common constraint files source the sign-off tool's SDC library
 (``/opt/signoff/sdc.tcl``). Its ``at_mean_arrival`` names, once the tree is
@@ -281,10 +301,10 @@ Figure                        Value                                             
 ============================= ================================================= ====== ==========
 power of one macro            3 mW (est.), the specification's assumption              assumed
 clock to output               218 ps in the typical view, derated by 10% (est.)        assumed
-partition power, workload, TT 31.14 mW (est.), 24.8 mW of it in its four        19     signed off
+partition power, workload, TT 31.14 mW (est.), 24.8 mW of it in its four        19     estimate
                               macros (12.0 mW assumed, 12.8 mW from the
                               model's Liberty)
-top power, workload, TT       274.5 mW (est.), of which the partitions          19     passes
+top power, workload, TT       274.5 mW (est.), of which the partitions          19     estimate
                               249.1 mW (eight times the partition's own run),
                               the top's cells 12.9 mW and the engine macros
                               12.4 mW (6.0 mW assumed, 6.4 mW from the Liberty)
@@ -320,8 +340,12 @@ File (``LEVEL`` is ``beam_partition`` or ``precoder``)  Content
                                                        ports and every supply pin connected
 ``LEVEL/LEVEL_{SS,TT,FF}.spef``                        extracted parasitics (the top's own nets)
 ``LEVEL/LEVEL.{func,shift}.sdc``                       constraints of each mode, as plain SDC
-``LEVEL/LEVEL_scan_chains.txt``                        flops of each scan chain; the top's also names
-                                                       the lockup latches
+``LEVEL/LEVEL_scan_chains.txt``                        length of each scan chain; the top's also counts
+                                                       its lockup latches and their repeaters
+``LEVEL/LEVEL_scan_order.txt``                         every flop and lockup latch of each chain in
+                                                       shift order, a partition's chains by name
+``beam_partition/beam_partition_port_table.rst``       final budgets of every partition pin, with the
+                                                       first budgets and the worst flat slack
 ====================================================== ===============================================
 
 Each Liberty view is written by an openroad process of its own, because a
@@ -370,8 +394,8 @@ This item stands open on the pending list, with its latest figure.
 =========================== ======================================================= ======
 Item                        Latest figure                                           Run
 =========================== ======================================================= ======
-rtl comparison (``tool:``)  1,639 of 6,869 registers not proved; passes with only   19
-                            the eight chain heads' scan inputs moved off the ports
+rtl comparison (``tool:``)  1,639 of 6,869 registers' next states differ; passes    19
+                            with only the eight chain heads' scan inputs moved
 =========================== ======================================================= ======
 
 The release run closed ``make signoff`` time (2 h 16 min against 4 h 30),
@@ -380,15 +404,16 @@ and a recording run after it wrote the top's figures.
 Estimates
 ---------
 
-The ``fakeram_256x64`` model has one typical timing view and no power data.
-Its delays are derated by 10% each way at every corner, and each macro is
-taken at 3 mW. These figures rest on it and are estimates:
+The ``fakeram_256x64`` model has one typical timing view and a rough
+switching energy, and no leakage. Its delays are derated by 10% each way at
+every corner, and sign-off adds the specification's 3 mW a macro to that
+energy. These figures rest on it and are estimates:
 
 * every static drop, at both levels
 * every power figure
 * the timing of paths that start or end at a macro, such as the coefficient
   reads into the partition's R2 register and the engine's matrix reads, and
-  the minimum-period check at its clock pin (731.8 ps of slack, runs 09 and 12)
+  the minimum-period check at its clock pin (731.8 ps of slack, run 19)
 * the engine macros' clock lead of 80 ps, set for the model's hold need
 
 None of the worst paths quoted in these notes starts or ends at a macro.

@@ -6,7 +6,9 @@ multiplies each 16-symbol vector by a 16x16 complex matrix and sends the
 result out as a second stream in beam order. A host loads the channel matrix
 and the polarization reports through a 32-bit register port, and the block
 computes the matrix itself. Everything below is seen at the ports of
-``precoder``. All ports are synchronous to ``clk`` and registered at the pin.
+``precoder``. All ports are synchronous to ``clk`` and registered at the pin,
+except that ``rst_n`` also clears ``reg_ack`` and ``reg_rdata`` directly
+(see Reset).
 
 Ports
 -----

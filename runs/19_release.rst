@@ -32,8 +32,8 @@ partition global route                      3.3      4         09:00:04    build
 partition detailed route                    15.1     4         09:03:23
 partition fill, final, views                1.2      4         09:18:26
 partition sign-off, beside the top          15.8     3         09:19:34    28.4
-top synthesis                               1.0      1         09:19:34    2.6
-top floorplan to placement                  2.9      8         09:20:35    4.1
+top synthesis                               1.0      1         09:19:34    2.6 (15)
+top floorplan to placement                  2.9      8         09:20:35    4.1 (15)
 top tree, scan order, repair, hold          5.0      6         09:23:30    24.8 with
 top global route and hold repair            8.6      6         09:28:27    the next
 top route stage                             25.5     12        09:37:02    55.0
@@ -51,8 +51,13 @@ hand-off                                    7.2      1         11:04:06    11.0
 ``signoff_time`` leaves ``signoff/pending``. Every stage gave the same
 figures as run 18 (the same route markers pass by pass, 12,881, 1,999, 1,645,
 62, 7, 7 and 0, the same ECO of 18 cells and 39 nets, the same 87 cells
-swapped), in about half of run 18's time. The machine was new for this session, and
-nothing but the release ran beside the route and the ECO.
+swapped), in about half of run 18's time, on a machine that was new for
+this session. Nothing else ran up to the end of the top's route stage. Then
+five single-threaded probes of the comparison (see below) ran beside the
+ECO stage from 10:04 to 10:12, and two more beside the top's sign-off and
+flat timing from 10:48 to 10:50, so those stages' times may carry a little
+of their load. The "(15)" figures of the last column are run 15's, which
+run 18 reused.
 
 Sign-off
 --------
@@ -95,7 +100,8 @@ and 0.63% (est.), and ``record`` passed on all 17 of its figures.
 
 The command refuses ``--record`` in a release, so the top's row was written
 by ``signoff run signoff/precoder.toml --record -j 12`` on the release
-build after the run (11:07 to 11:30 UTC, 23 min 8 s), and committed. That
+build, started beside the last minutes of the hand-off (11:07 to 11:30 UTC,
+23 min 8 s), and committed. That
 run gave the release run's verdicts on every check, wrote 15 figures for the
 top and failed ``record`` only with "nothing fails under the pending row
 precoder:record: remove the row", so the row is removed.
@@ -204,7 +210,7 @@ On the same build, as ``make signoff`` runs them:
   failed, as it must.
 - flat timing's spoiled inputs: each of the four failed with its own message.
 - scan-inert, which came after commit 9bd0b09 and so ran by hand on this
-  build: SCAN INERT PASS on both final databases (1,544 scan flops and 8
+  build after the run (logs in the build folder's ``checks/``): SCAN INERT PASS on both final databases (1,544 scan flops and 8
   clock gates in the partition; 6,909 scan flops, 73 clock gates, 8 partition
   pins, 12 lockup latches and 32 partition scan outputs at the top), and
   SCAN INERT FAIL on the top with one SE moved to a functional net and with
@@ -248,14 +254,30 @@ the partition's port delays in ``beam_partition.func.sdc`` and
 ``beam_partition.shift.sdc``, and ``doc/port_table.rst`` gives them before
 and after revision with their flat slack.
 
+After the review of the release, the hand-off also carries that port table
+and each level's chains in shift order (``LEVEL_scan_order.txt``). ``make
+handoff`` of the later commit on this run's databases wrote all 29 files in
+2 min 47 s on four jobs, the partition's scan order at 80,041 bytes and the
+top's at 324,305. The other files are as above, but for the SDC headers, which name the later revision.
+
 What failed or went unchecked
 -----------------------------
 
 - ``rtl`` fails at the top, a fault of the command as far as the probes
   show (see The RTL comparison). The top is not signed off.
-- ``record`` failed in the release because the top had no row; the row was
-  written by a run of its own afterwards, beside the last minutes of the
-  hand-off.
+- ``record`` failed in the release because the top had no row. The row was
+  written by a run of its own on the same build, started beside the last
+  minutes of the hand-off, so no release run has passed ``record`` at the
+  top yet.
+- ``rtl`` leaves the delivered top unproved against its RTL by sign-off.
+  ``equiv`` against its own synthesis, ``gatesim``, ``scan-inert`` and the
+  probes cover it instead, and calling the failure a fault of the command is
+  our judgement from the probes.
+- The hand-off's SDC headers name the revision of the checkout that runs
+  ``make handoff``, and ``pictures-final`` rewrites the committed pictures,
+  so the release clone's hand-off names ``9bd0b09-dirty``. The Liberty views
+  give the cells' area as the block's area and list ``VDD`` and ``VSS`` as
+  signal pins. These were noticed in the review and left as they are.
 - ``scan-inert`` is not part of commit 9bd0b09's ``make signoff``. It ran by
   hand on the release build, as did the probes of the comparison.
 - The probes that split the 89 scan inputs ran on run 18's stitch-stage

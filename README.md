@@ -17,9 +17,14 @@ build folder. The design is **not signed off**. The partition gives SIGNOFF
 PASS under the release bars. The top passes 28 checks and fails `rtl`, the
 comparison of its final netlist with the RTL, and `record`, since its figures
 had not been recorded. A run of its own recorded them after the release run
-(23 min on 12 threads), so `rtl` is the one open item. Its failure comes with
-scan wiring that no functional path uses (see Release 1.0 below), and it
-stands in `signoff/pending` as a fault of the command.
+(23 min on 12 threads, beside the last minutes of the hand-off), so `rtl` is
+the one open item. It reports 1,639 of 6,869 registers whose next states
+differ from the RTL, so sign-off does not show the delivered top equal to its
+RTL. `equiv` against the top's own synthesis, `gatesim` and the own check
+`scan-inert` pass, and the comparison passes when only the scan inputs of
+the eight chain heads are moved. We judge from those probes that the
+failure is a fault of the command (see Release 1.0 below), and the row in
+`signoff/pending` says so.
 
 ## Release 1.0
 
@@ -43,7 +48,7 @@ The one row left in `signoff/pending`:
 
 | Row | Best figure | Cause and what was tried |
 |---|---|---|
-| `precoder:rtl` (`tool:`) | 1,639 of 6,869 registers not proved, `row0_write_valid` shown to differ, no counterexample (run 19) | Each top chain starts at a station flop whose scan input (SI) comes from its `scan_in` port. Moving only those eight SI pins to each head's own output makes the comparison pass, and leaving any one head on its port makes it fail again (1,640 or 1,641). The partition, whose heads also take SI from its ports, passes. SI acts only while `scan_en` is high and the comparison holds `scan_en` low, so the verdict turns on wiring that cannot act in the functional mode. The own check `scan-inert` and the comparison on the moved copy (`make scan-head-probe`) stand in. Run 18 also tried the partitions' first scan inputs back on the ports, a buffer before them, open head inputs and a lockup latch before each head, all failing |
+| `precoder:rtl` (`tool:`) | "1639 of 6869 registers' next states differ from the RTL" (run 19); its points list gives `row0_write_valid` as differing and the rest as unmatched, with no counterexample | Each top chain starts at a station flop whose scan input (SI) comes from its `scan_in` port. Moving only those eight SI pins to each head's own output makes the comparison pass, and leaving any one head on its port makes it fail again (1,640 or 1,641). The partition, whose heads also take SI from its ports, passes. SI acts only while `scan_en` is high and the comparison holds `scan_en` low, so the verdict turns on wiring that cannot act in the functional mode. The own check `scan-inert` and the comparison on the moved copy (`make scan-head-probe`) stand in. Run 18 also tried the partitions' first scan inputs back on the ports, a buffer before them, open head inputs and a lockup latch before each head, all failing |
 
 The figures that rest on the abstract `fakeram_256x64` model are marked
 (est.) below and listed under Estimates: the slack of paths through the 34
@@ -75,11 +80,11 @@ rest on the typical-only, abstract `fakeram_256x64` model are marked (est.).
 | Refresh | at most 8,000 cycles | 6,239 cycles | run 19, bench `test=refresh` |
 | Partition size | planned 24,000 cells, corrected to 18,000 | 17,953 synthesized, 19,856 in the final layout (taps, fill and decap aside) | run 19 |
 | Top size, own cells | planned 17,000, corrected to 34,000 | 31,310 synthesized, 33,216 in the final layout (taps, fill and decap aside) | run 19 |
-| Starting utilization | 56% | partition 59.1% at the end (cells and macros over the core) | run 19 |
+| Starting utilization | 56% | 56.00% set by the partition's floorplan; 59.1% at the end (cells and macros over the core, fill, decap and taps aside) | run 19 |
 | Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 19 |
 | Channels between partitions | at most 10 um | 3.048 um | run 19, `make figures-top` |
-| SLVT share | at most 35% a level | partition 0.13%, top 0.60% of cell area | run 19 |
-| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 588.3 ps; skew 95.0 ps over registers and the lockup latches (flat, SS) | run 19 |
+| SLVT share | at most 35% a level | partition 0.17% of cells (0.13% of cell area), top 0.70% of cells (0.60% of cell area) | run 19 |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 588.3 ps; skew 95.0 ps over registers and the lockup latches (flat, SS); the top's sign-off also gives `clock_skew_ns` 132 ps, a figure without a bar taken with the partitions as views, whose two sinks we did not trace; the target is judged through the hierarchy by flat timing | run 19 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS; top 1.16% VDD, 1.16% VSS (est.) | run 19 |
 | Coverage | 90% lines and branches | partition 100% lines and branches; top 99.6% lines, 99.5% branches (the design's own runs, as a release counts them) | run 19 |
 | Mutants | 26 of 30, 14 of 20 | by the design's own bench, as a release counts them: top 30 of 30 and 17 of 20, partition 27 of 30 and 17 of 20; survivors shown equivalent or caught by the extra bench's assertions in `doc/verification.rst` | run 19 |
@@ -156,6 +161,6 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 | `make top-eco` | post-route ECO on the routed top (extraction, repair, changed nets routed again); part of `make signoff`, in which a threshold swap on the ECO's extracted result follows and the fill stage reads its database |
 | `make route-probe` | the route stage's first `PROBE_PASSES` passes (3) on the top's route-stage input, with a marker report after each pass (`PROBE_TRIAL` names a trial change); `make route-usage` gives the global route's usage by layer and region, `make marker-map` the map of the probe's markers (`doc/images/precoder_route_markers.png`) |
 | `make scan-head-probe` | a probe of the top's RTL comparison, not a check: a copy of the final database with the chain heads' scan inputs moved to their own outputs (`PROBE_HEADS`, `PROBE_KEEP`), compared with the RTL by `signoff run --only rtl` |
-| `make handoff` | the integration views of both levels into `build/handoff/` (GDS, abstract, Liberty by corner, netlists with and without supplies, parasitics, plain SDC, scan chains), listed with their sizes; both levels' final databases must exist (after `make signoff`), or `HANDOFF_PARTITION_SOURCE` and `HANDOFF_TOP_SOURCE` name folders that hold them |
+| `make handoff` | the integration views of both levels into `build/handoff/` (GDS, abstract, Liberty by corner, netlists with and without supplies, parasitics, plain SDC, scan chains and their order, and the partition's port table with its final budgets), listed with their sizes; both levels' final databases must exist (after `make signoff`), or `HANDOFF_PARTITION_SOURCE` and `HANDOFF_TOP_SOURCE` name folders that hold them |
 
 `build/` is where every run writes. It may be a link to a larger disk.
