@@ -98,6 +98,17 @@ cell area, 299,420 um of wire, 274.5 mW on the workload (est.), IR drop
 partition's: +50.3 ps, +5.4 ps, 2,608.6 um2, 31.1 mW (est.), IR drop 0.62%
 and 0.63% (est.), and ``record`` passed on all 17 of its figures.
 
+The worst paths in the functional mode:
+
+====================== ===================================================== =================================== ========
+Level, check           From                                                  To                                  Slack
+====================== ===================================================== =================================== ========
+top, setup at SS       ``rst_n`` (input port)                                ``u_registers/reg_rdata[1]``        +4.4 ps
+top, hold at FF        ``s_axis_tdata[38]`` (input port)                     ``u_input/beat_data[38]``           +4.7 ps
+partition, setup at SS ``first_stage[5]``                                    ``u_accumulator/accumulator_q[91]`` +50.3 ps
+partition, hold at FF  ``g_multiplier[1].u_multiplier/imaginary_rows_q[35]`` ``scan_out[3]`` (output port)       +5.4 ps
+====================== ===================================================== =================================== ========
+
 The command refuses ``--record`` in a release, so the top's row was written
 by ``signoff run signoff/precoder.toml --record -j 12`` on the release
 build, started beside the last minutes of the hand-off (11:07 to 11:30 UTC,

@@ -44,6 +44,37 @@ with the partitions timed by their views. Flat timing through both levels
 gives +11.3 ps and +6.3 ps, insertion 588.3 ps (595) and skew 95.0 ps (100),
 and every one of the 185 partition ports lies inside its revised budget.
 
+The worst paths of both sign-off runs (run 19, functional mode):
+
+| Level, check | From | To | Slack |
+|---|---|---|---|
+| top, setup at SS | `rst_n` (input port) | `u_registers/reg_rdata[1]` | +4.4 ps |
+| top, hold at FF | `s_axis_tdata[38]` (input port) | `u_input/beat_data[38]` | +4.7 ps |
+| partition, setup at SS | `first_stage[5]` | `u_accumulator/accumulator_q[91]` | +50.3 ps |
+| partition, hold at FF | `g_multiplier[1].u_multiplier/imaginary_rows_q[35]` | `scan_out[3]` (output port) | +5.4 ps |
+
+The data part of the top's worst setup path, from the sign-off run's report:
+
+```
+                              0.4444    0.9911 ^ input external delay
+     1    1.0428    0.0147    0.0024    0.9935 ^ rst_n (in)
+     1    0.5482    0.0106    0.0259    1.0194 ^ hold5268/Y (BUFx2_ASAP7_75t_R)
+     1    1.2400    0.0153    0.0270    1.0464 ^ hold4602/Y (BUFx2_ASAP7_75t_R)
+     2    2.8923    0.0221    0.0277    1.0741 ^ input45/Y (BUFx2_ASAP7_75t_L)
+     2    1.4317    0.0220    0.0357    1.1098 ^ u_registers/_3956_/Y (AND2x2_ASAP7_75t_R)
+    34   21.8387    0.1429    0.0735    1.1833 ^ u_registers/place3435/Y (BUFx2_ASAP7_75t_L)
+     1    0.6718    0.0170    0.0672    1.2505 ^ u_registers/_4465_/Y (AND2x2_ASAP7_75t_R)
+     1    0.8932    0.0201    0.0310    1.2815 ^ u_registers/_4467_/Y (AO21x1_ASAP7_75t_R)
+     1    0.6038    0.0131    0.0251    1.3066 ^ u_registers/_4468_/Y (OA21x2_ASAP7_75t_L)
+                                        1.3066   data arrival time
+                                        1.3110   data required time
+```
+
+The input delay of 444.4 ps counts from the clock at the reference flop
+that sign-off picks near the mean arrival. `rst_n` clears the register
+port's read data directly as well as through its reset register, so this is
+the one input path through logic.
+
 The one row left in `signoff/pending`:
 
 | Row | Best figure | Cause and what was tried |
@@ -85,7 +116,7 @@ rest on the typical-only, abstract `fakeram_256x64` model are marked (est.).
 | Channels between partitions | at most 10 um | 3.048 um | run 19, `make figures-top` |
 | SLVT share | at most 35% a level | partition 0.17% of cells (0.13% of cell area), top 0.70% of cells (0.60% of cell area) | run 19 |
 | Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 588.3 ps; skew 95.0 ps over registers and the lockup latches (flat, SS); the top's sign-off also gives `clock_skew_ns` 132 ps, a figure without a bar taken with the partitions as views, whose two sinks we did not trace; the target is judged through the hierarchy by flat timing | run 19 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS; top 1.16% VDD, 1.16% VSS (est.) | run 19 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS; top 1.16% VDD, 1.16% VSS (all est.) | run 19 |
 | Coverage | 90% lines and branches | partition 100% lines and branches; top 99.6% lines, 99.5% branches (the design's own runs, as a release counts them) | run 19 |
 | Mutants | 26 of 30, 14 of 20 | by the design's own bench, as a release counts them: top 30 of 30 and 17 of 20, partition 27 of 30 and 17 of 20; survivors shown equivalent or caught by the extra bench's assertions in `doc/verification.rst` | run 19 |
 | DRC, LVS | clean | top and partition clean; the deck on 202 of the top's 1,008 windows and 36 of the partition's 112, with 17 and 14 rule classes that stock blocks also break not judged; macros as black boxes, LVS on metal and vias to the cells' pins (ASAP7 has no device deck) | run 19 |
