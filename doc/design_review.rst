@@ -362,8 +362,9 @@ or look inside the GDS. Each finding is listed with what was done about it.
    * - R14
      - The ``scan-inert`` results had no log on disk.
      - unclear
-     - The runs were repeated with their logs in the release build's
-       ``checks/`` folder, with the same results.
+     - The runs were repeated after the review with their logs in the
+       release build's ``checks/`` folder, and gave the same results. The
+       first runs' output was read from the console and not kept.
    * - R15
      - The top's sign-off gives ``clock_skew_ns`` 132 ps, above the skew
        target, and neither document said what it measures.
@@ -386,8 +387,9 @@ or look inside the GDS. Each finding is listed with what was done about it.
    * - R18
      - The notes gave an outdated reason for the scan ports' 222.2 ps.
      - wrong
-     - The notes give the constraints' reason, and say that the shift mode
-       keeps the delays on purpose.
+     - The notes give the constraints' reason and why the shift mode keeps
+       the delays: the chip times its scan routes to one budget in both
+       modes, and the 10 ns shift clock leaves them ample room.
    * - R19
      - The specification said that chain ``k`` enters ``u_beam(k)`` at
        ``scan_in[k]``.
@@ -404,8 +406,11 @@ or look inside the GDS. Each finding is listed with what was done about it.
      - The port table gives each pin in one mode only, and its first budget
        and the ``scan_en`` row were not explained.
      - unclear
-     - The notes explain the modes, the first budgets and ``scan_en``. The
-       table itself is left as generated.
+     - The notes explain the modes, the first budgets and ``scan_en``, the
+       table's header says that the first budget is half the functional
+       period in both modes, and the specification gives the reason for the
+       scan ports' 410 ps in the functional mode. The table keeps one mode a
+       pin.
    * - R22
      - The interface table did not name its source.
      - unclear

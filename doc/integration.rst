@@ -193,8 +193,10 @@ scan chains   ``scan_in``, ``scan_out``                                222.2 / 0
 ============= ======================================================== ========== =========== =============
 
 The scan inputs reach a station flop in the row of each chain's partition
-without a register, so their budget is a quarter of the functional period,
-and the shift mode keeps the same delays on purpose. The worst slack of each interface
+without a register, so their budget is a quarter of the functional period.
+The shift mode keeps the same delays on purpose: the chip then times its
+scan routes to one budget in both modes, and the shift mode's 10 ns clock
+leaves them ample room. The worst slack of each interface
 in the top's sign-off run, with the partitions timed by their views, is given
 below for the functional mode. An input's figure is the worst path from the
 port at each corner. Both columns come from the ``slack`` rows of the

@@ -335,8 +335,10 @@ scan_in*   shift 694.5          15.2           740          -30
 scan_out*  shift 381.6          -42.4          430          -90
 ========== ===== ============== ============== ============ ============
 
-The functional mode gives the scan ports 410 ps, as it gives every port that
-the table leaves out. A minimum budget that the outside delay and the margin
+In the functional mode the scan ports and ``scan_en`` keep 410 ps, the
+symbol inputs' revised budget. Their chain routes need more only in the shift
+mode, whose clock is ten times slower, and the functional mode does not time
+the scan inputs for setup. A minimum budget that the outside delay and the margin
 leave above zero stays at zero. Negative minimum budgets make the partition
 hold its outputs past the mean clock arrival, because the gather stations in
 the spine capture up to 37 ps after it. The result data and the valid bit are

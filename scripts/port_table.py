@@ -276,7 +276,7 @@ def main():
              "Partition port table", "====================", "",
              "Setup at SS and hold at FF, in ps, worst of the eight instances. A budget is the",
              "partition's port delay from its mean clock arrival. Before is the first budget, half",
-             f"the period on every pin, and after is the revised one, read from {source}.",
+             f"the functional period on every pin in both modes, and after is the revised one, read from {source}.",
              "Outside is the part of the flat path spent outside the partition, as the port delay",
              "that would give the same check, and is held to the revised budget.",
              "", rule, " ".join(name.ljust(width) for name, width in zip(header, widths)), rule]
