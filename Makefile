@@ -70,12 +70,26 @@ marker-map: $(TOP_BUILD)/5_1_hold.odb scripts/marker_map.tcl scripts/floorplan_r
 	  openroad -no_init -exit scripts/marker_map.tcl 2>&1 | tee $(TOP_BUILD)/logs/marker_map.log; test $${PIPESTATUS[0]} -eq 0
 	convert $(TOP_BUILD)/route_markers.ppm doc/images/precoder_route_markers.png
 
-# Pictures of the final layouts, for the README
-pictures-final: $(PARTITION_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb scripts/picture.tcl
+# Pictures of the final layouts, for the README. A build writes them into build/pictures and
+# leaves the checkout untouched, so that the hand-off names a clean revision. pictures-doc
+# copies them into doc/images for a commit. The PNG date chunks are left out, so that the same
+# layout gives the same bytes and the copy changes nothing.
+PICTURES_BUILD := build/pictures
+FINAL_PICTURES := $(PICTURES_BUILD)/$(TOP)_final.png $(PICTURES_BUILD)/$(PARTITION)_final.png
+PNG_UNDATED := -define png:exclude-chunks=date,time
+.PHONY: pictures-final pictures-doc
+
+pictures-final: $(FINAL_PICTURES)
+
+$(FINAL_PICTURES) &: $(PARTITION_BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb scripts/picture.tcl
+	mkdir -p $(PICTURES_BUILD)
 	PICTURE_LEVEL=$(PARTITION) PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 	PICTURE_LEVEL=$(TOP) PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
-	convert $(TOP_BUILD)/final.png -resize 200x doc/images/precoder_final.png
-	convert $(PARTITION_BUILD)/final.png -resize 300x doc/images/beam_partition_final.png
+	convert $(TOP_BUILD)/final.png -resize 200x $(PNG_UNDATED) $(PICTURES_BUILD)/$(TOP)_final.png
+	convert $(PARTITION_BUILD)/final.png -resize 300x $(PNG_UNDATED) $(PICTURES_BUILD)/$(PARTITION)_final.png
+
+pictures-doc: $(FINAL_PICTURES)
+	cp $^ doc/images/
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then sign-off and the own checks. The partition's
