@@ -29,7 +29,12 @@ def main():
         print(f"FAIL {arguments.folder / name} is empty")
     if missing or empty:
         return 1
-    print(f"hand-off: {len(arguments.files)} files in {arguments.folder}")
+    summary = f"hand-off: {len(arguments.files)} files in {arguments.folder}"
+    if "revision.txt" in arguments.files:
+        first = (arguments.folder / "revision.txt").read_text().partition("\n")[0].strip()
+        if first:
+            summary += f", {first}"
+    print(summary)
     return 0
 
 
