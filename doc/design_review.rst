@@ -309,14 +309,20 @@ or look inside the GDS. Each finding is listed with what was done about it.
        runs ``make handoff``, and ``pictures-final`` rewrites the committed
        pictures, so the release clone's hand-off reads ``9bd0b09-dirty``.
      - unclear
-     - Left as it is and listed in the run record. The databases' own commit
-       is the run record's.
+     - ``pictures-final`` writes into ``build/pictures/`` and ``make
+       pictures-doc`` copies the pictures into ``doc/images/`` for a commit.
+       No other rule of ``make signoff`` or ``make handoff`` writes inside
+       the checkout. The hand-off also carries ``revision.txt``, which names
+       the same revision as the SDC headers and the folders it read.
    * - R4
      - The Liberty views give the cells' area as the block's area and list
        ``VDD`` and ``VSS`` as signal pins.
      - wrong
-     - Left as it is and listed in the run record. The abstract gives the
-       footprint, and the netlist with supplies gives the supply pins.
+     - The hand-off rewrites each view with ``VDD`` and ``VSS`` as
+       ``pg_pin`` groups with voltages, related supply pins on every signal
+       pin and the die area, and reads it back in ``sta`` against the
+       abstract. ``make handoff-views-fails`` shows the check failing on a
+       view with ``VDD`` as a signal pin and on one with the cells' area.
    * - R5
      - The plain SDC takes the SS reference pin at every corner.
      - unclear

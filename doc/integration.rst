@@ -333,14 +333,18 @@ the final files of another build. Every view is a make target of its own, so
 ====================================================== ===============================================
 File (``LEVEL`` is ``beam_partition`` or ``precoder``)  Content
 ====================================================== ===============================================
+``revision.txt``                                       revision of the checkout that wrote the
+                                                       hand-off, and the folders it read
 ``LEVEL/LEVEL.gds``                                    final layout, macros as empty cells; the top's
                                                        holds the partitions
 ``LEVEL/LEVEL.lef``                                    abstract, written from the final database
-``LEVEL/LEVEL_{SS,TT,FF}.lib``                         timing model of each corner, functional mode
+``LEVEL/LEVEL_{SS,TT,FF}.lib``                         timing model of each corner, functional mode,
+                                                       with supply pins and the die area
 ``LEVEL/LEVEL.v``                                      final netlist, without taps and fillers
 ``LEVEL/LEVEL_pg.v``                                   the same netlist with ``VDD`` and ``VSS``
                                                        ports and every supply pin connected
-``LEVEL/LEVEL_{SS,TT,FF}.spef``                        extracted parasitics (the top's own nets)
+``LEVEL/LEVEL_rc_nominal.spef``                        extracted parasitics (the top's own nets), for
+                                                       the SS, TT and FF timing corners alike
 ``LEVEL/LEVEL.{func,shift}.sdc``                       constraints of each mode, as plain SDC
 ``LEVEL/LEVEL_scan_chains.txt``                        length of each scan chain; the top's also counts
                                                        its lockup latches and their repeaters
@@ -350,6 +354,25 @@ File (``LEVEL`` is ``beam_partition`` or ``precoder``)  Content
                                                        first budgets and the worst flat slack
 ====================================================== ===============================================
 
+Revision
+~~~~~~~~
+
+``revision.txt`` gives the output of ``git describe --always --dirty`` in the
+checkout that ran ``make handoff``, followed by the partition and top source
+folders. The SDC headers name the same revision. The rules of ``make
+signoff`` and ``make handoff`` write inside ``build/`` only, so a hand-off
+made by ``make signoff`` from a clean clone names the built commit without
+``-dirty``. When the sources are another build, the databases are that
+build's and its run record names their commit.
+
+The README's layout pictures are the one product of ``make signoff`` that
+belongs in the checkout. ``make pictures-final`` writes them into
+``build/pictures/``, and ``make pictures-doc`` copies them into
+``doc/images/`` when they are to be committed.
+
+Timing models
+~~~~~~~~~~~~~
+
 Each Liberty view is written by an openroad process of its own, because a
 view written with several corners loaded takes the slow corner's arcs. It is
 timed with the functional clock propagated through the extracted tree and
@@ -357,9 +380,41 @@ without the common constraint file, so that no driving cell, uncertainty or
 derate of the level enters its arcs. The top's views time the partitions by
 the partition views of the same hand-off. The top's functional constraints
 make the setup checks at the scan inputs false, so its views have hold arcs
-and no setup arcs at ``scan_in``. ASAP7 has one set of extraction rules, so
-the three SPEF files of a level hold the same extraction under each corner's
-name.
+and no setup arcs at ``scan_in``.
+
+``write_timing_model`` lists ``VDD`` and ``VSS`` as signal inputs and gives
+the area of the cells inside. The hand-off keeps the model as written in its
+``logs/`` folder and rewrites each view before it lists it:
+
+* ``VDD`` and ``VSS`` become ``pg_pin`` groups of type ``primary_power`` and
+  ``primary_ground``, with ``voltage_map`` entries at the corner's supply
+  (0.63, 0.70 and 0.77 V at SS, TT and FF) and at 0 V.
+* Every signal pin names them as ``related_power_pin`` and
+  ``related_ground_pin``.
+* The cell's ``area`` is the die area of the final database, 9,622.800 um2
+  for the partition and 98,504.434 um2 for the top.
+
+``sta`` then reads each view back. The hand-off fails unless the cell's area
+is the abstract's size, each supply pin of the abstract is a ``pg_pin`` of
+its type with a voltage and not a signal pin, and every signal pin names both
+supplies. ``make handoff-views-fails`` spoils the partition's SS view of a
+finished hand-off twice, with ``VDD`` back as a signal pin and with the
+cells' area, and the check must fail on both.
+
+Parasitics
+~~~~~~~~~~
+
+The ASAP7 platform of OpenROAD-flow-scripts has one set of extraction rules
+(``rcx_patterns.rules``). It holds a single model, so there are no worst or
+best RC corners to extract. The final stage of each level extracts once with
+model 0, and the hand-off carries that one SPEF per level as
+``LEVEL_rc_nominal.spef``. The SS, TT and FF timing corners all read it, with
+their own Liberty files, so the corners differ in their cells only. Flat
+timing and the hand-off's own views and SDC read-back read the same
+extraction.
+
+Netlists and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The netlist with supplies is meant for LVS and power-aware simulation. Timing
 uses the plain netlist, because the ``fakeram_256x64`` Liberty has no supply
@@ -368,12 +423,12 @@ pins and a timer warns on the macro's ``VDD`` and ``VSS`` connections.
 Each SDC file is written by ``write_sdc`` from the final database with the
 constraints loaded as sign-off loads them, and names at its top the script,
 the constraint files, the revision and the database it was written from. The
-hand-off reads it back in ``sta`` on the handed-off netlist and SS
-parasitics, without the sign-off tool's SDC library, and fails unless the
-clocks, the worst setup and hold slack and the worst slack through every port
-match those of the original constraints, and unless ``write_sdc`` gives back
-the same statements. A changed port delay (410 to 400 ps on ``sym_data``) was
-seen to fail the read-back.
+hand-off reads it back in ``sta`` on the handed-off netlist and parasitics
+with the SS libraries, without the sign-off tool's SDC library, and fails
+unless the clocks, the worst setup and hold slack and the worst slack through
+every port match those of the original constraints, and unless ``write_sdc``
+gives back the same statements. A changed port delay (410 to 400 ps on
+``sym_data``) was seen to fail the read-back.
 
 OpenSTA, in the version that the flow installs, does not time the shift mode
 of either level as sign-off does. With ``scan_en`` held high by case analysis
