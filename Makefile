@@ -123,6 +123,7 @@ signoff:
 	cat build/signoff/flat_timing.log; \
 	$(MAKE) -k $(filter-out flat-timing,$(OWN_CHECKS)) || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) -k handoff-views-fails handoff-list-fails || status=1; \
 	exit $$status
 
 signoff-partition:

@@ -375,9 +375,12 @@ or look inside the GDS. Each finding is listed with what was done about it.
      - The top's sign-off gives ``clock_skew_ns`` 132 ps, above the skew
        target, and neither document said what it measures.
      - unclear
-     - The README names it as a figure without a bar, taken with the
-       partitions as views, and the target as flat timing's. Which two sinks
-       set it was not traced.
+     - Traced in ``sta`` sessions on run 19's top with the partitions as
+       views. It spreads over the top's own registers and latches only, and
+       counts each lockup latch at its falling edge, so it is the falling
+       edge at ``scan_lockup_3_11`` against the rising edge at a spine
+       station flop. The clock section of the integration notes says so and
+       why flat timing judges the target.
    * - R16
      - The notes said that the macro model has no power data, while it has a
        switching energy that sign-off adds to the 3 mW a macro, and power

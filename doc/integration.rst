@@ -169,6 +169,24 @@ nearest ungated leaf. Status *passes* marks a figure that the top's
 sign-off run or flat timing passes while the top as a whole is not signed
 off.
 
+The top's sign-off run also gives ``clock_skew_ns``, 132.0 ps at SS in both
+modes in run 19, which has no bar. It is the spread of clock arrival over the
+top's own 6,921 registers and lockup latches, the latest less the earliest,
+with each sink taken midway between its early and late arrival. The
+partitions' clock pins and registers are not among those sinks. A lockup
+latch counts there with its falling edge, which opens it, and at SS that edge
+arrives about 91 ps later than the rising edge through the spine and the
+latch's delay chain. The 132.0 ps is therefore the falling edge at
+``scan_lockup_3_11`` (600.3 ps) against the rising edge at
+``u_station0/write_data[35]`` (468.3 ps), two sinks with no path between
+them. We judge the skew target by flat timing instead, which takes the late
+rising edge, at which the latches close and their checks apply, at every
+register and latch of both levels. Taking the latches' late falling edges
+there would read about 142.8 ps, from that latch to a register of
+``u_beam1``. These figures come from ``sta`` sessions on run 19's top with
+the partitions as views, which gave the sign-off figure to within 1 fs
+(132.011 ps).
+
 Port timing
 -----------
 
