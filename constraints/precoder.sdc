@@ -33,9 +33,9 @@ set_output_delay {*}$outside -min 0 [get_ports {reg_rdata* reg_ack reg_irq}]
 set_input_delay {*}$outside -max 444.4 [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
 
-# The scan inputs reach a station flop in the row of each chain's partition without a
-# register, so their budget is a quarter of the functional period. The same delays stand in
-# the shift mode, whose clock period is 10 ns.
+# The scan inputs reach the partitions of every row without a register, over repeated routes
+# along the spine, so their budget is a quarter of the functional period. The same delays stand
+# in the shift mode, whose clock period is 10 ns.
 set_input_delay {*}$outside -max 222.2 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 222.2 [get_ports scan_out*]

@@ -282,11 +282,13 @@ Scan
 Every flip-flop of both levels is a scan flop (``SDFHx``, whose only output
 is inverted, so each chain inverts at every stage). The partition has four
 chains, ``scan_in[j]`` to ``scan_out[j]``, stitched by placement. The top has
-eight: chain ``k`` runs from ``scan_in[k]`` to one station flop beside
-``u_beam(k)``, enters the partition at its ``scan_in[0]``, runs through its
-four chains in turn (the top wires ``scan_out[j]`` of the partition to its
-``scan_in[j+1]``), leaves through a lockup latch, and runs through an eighth
-of the top's own flops, stitched by placement, to ``scan_out[k]``.
+eight: chain ``k`` enters ``u_beam(k)`` at its ``scan_in[0]`` straight from
+``scan_in[k]`` on the south edge, with no flop between them, over a route
+that runs up the spine with a repeater every 60 um. It runs through the
+partition's four chains in turn (the top wires ``scan_out[j]`` of the
+partition to its ``scan_in[j+1]``), leaves through a lockup latch, and runs
+through an eighth of the top's own flops, stitched by placement, to
+``scan_out[k]``.
 
 A lockup latch (``DLLx1``, open while the clock is low) stands wherever a
 chain leaves a partition or passes from one band of the top's clock tree into

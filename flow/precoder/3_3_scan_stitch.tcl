@@ -86,46 +86,8 @@ proc scan_input_on {net} {
   return ""
 }
 
-# HEADS
-# Chain k enters u_beam(k) from a station flop of the partition's own row, the flop of that band
-# nearest to the partition's scan_in[0] pin, so that the partition's first scan bit crosses no
-# more than the spine beside it. The long route from the scan_in[k] port on the south edge ends
-# at that flop's scan input, which the functional mode does not time for setup and the shift
-# mode times at 10 ns (run 17: 871.4 ps outside u_beam0 against its 740 ps budget, with the
-# port routed to the pin). The flop leaves the stitch of the rest, so each chain keeps its
-# length.
-set heads {}
-set row_index 0
-foreach row $partition_rows {
-  foreach name $row {
-    regexp {(\d+)$} $name -> chain
-    lassign [[[$block findInst $name] findITerm "scan_in\[0\]"] getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance ""
-    foreach inst [$block getInsts] {
-      if {![string match SDFHx* [[$inst getMaster] getName]] || [band_of $inst] ne $row_index
-          || $inst in [dict values $heads]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "no flop in the band of $name for the head of chain $chain"
-    }
-    dict set heads $chain $best
-    puts [format "Chain %d enters %s from %s, %.1f um from its scan_in\[0\]" $chain $name [$best getName] \
-      [expr {$best_distance / double($dbu)}]]
-  }
-  incr row_index
-}
-
 # CHAINS
-# The top's part of chain k after its head starts at the end of the fourth chain of u_beam(k).
+# The top's part of chain k starts at the end of the fourth chain of u_beam(k).
 set starts {}
 set rows_of {}
 set row_index 0
@@ -143,13 +105,62 @@ foreach row $partition_rows {
   }
   incr row_index
 }
-set lengths [scan_stitch $block $scan_chains $scan_strip_height $port_buffer $starts band_number [dict values $heads]]
+set lengths [scan_stitch $block $scan_chains $scan_strip_height $port_buffer $starts band_number]
 
-# The port's buffered net moves from the partition's scan_in[0] to the head's scan input, with
-# repeaters from the buffer on, and the head's output drives the partition pin.
-set head_lengths {}
+# ROUTES INTO THE PARTITIONS
+# scan_in[k] on the south edge drives u_beam(k)/scan_in[0] with no flop between them, as the RTL
+# connects it. The route runs from the port buffer beside the port to the spine, up the spine and
+# across to the partition pin. With BUFx4 every 60 um, as on the latch routes, the global route
+# of the longest (562 um, on M2 and M3) read 902.7 ps outside u_beam1 in the shift mode at SS
+# against 740, about 60 ps a stage. Buffers of the route's own size every 100 um, the port buffer
+# among them, read about 210 ps less on the same placement. The next stage legalises them.
+set route_repeater BUFx16f_ASAP7_75t_L
+set route_step 100.0
+set west_edge [[[$block findInst [lindex [lindex $partition_rows 0] 0]] getBBox] xMax]
+set east_edge [[[$block findInst [lindex [lindex $partition_rows 0] 1]] getBBox] xMin]
+set spine_x [expr {($west_edge + $east_edge) / 2}]
+set core_y [[$block getCoreArea] yMin]
+
+# Repeaters at equal steps along the path through points (each {x y} in database units, the
+# first the driver's place), from the net feed onto the input iterm
+proc add_path_repeaters {feed iterm points} {
+  global block dbu route_repeater route_step route_repeaters
+  set legs {}
+  set length 0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $leg]
+    set length [expr {$length + $leg}]
+  }
+  set count [expr {int($length / double($dbu) / $route_step)}]
+  set master [[ord::get_db] findMaster $route_repeater]
+  for {set index 1} {$index <= $count} {incr index} {
+    set at [expr {$length * double($index) / ($count + 1)}]
+    foreach leg $legs {
+      lassign $leg from to size
+      if {$at <= $size} {
+        break
+      }
+      set at [expr {$at - $size}]
+    }
+    set share [expr {$size > 0 ? $at / double($size) : 0.0}]
+    set x [expr {round([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share)}]
+    set y [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share)}]
+    set buffer [odb::dbInst_create $block $master scan_route_$route_repeaters]
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block scan_route_${route_repeaters}_out]
+    [$buffer findITerm Y] connect $feed
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr route_repeaters
+  }
+  $iterm connect $feed
+  return [list $count [expr {$length / double($dbu)}]]
+}
+
+set route_repeaters 0
+set route_report {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set head [dict get $heads $chain]
   set pin [[$block findInst u_beam$chain] findITerm "scan_in\[0\]"]
   set feed [$pin getNet]
   set driver ""
@@ -161,19 +172,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$driver eq "" || [llength [$feed getITerms]] != 2} {
     error "u_beam$chain/scan_in\[0\] is not fed by its port buffer alone"
   }
+  set port_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  set driver_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  $driver swapMaster [[ord::get_db] findMaster $route_repeater]
+  $driver setLocation $driver_x $core_y
+  $driver setPlacementStatus PLACED
+  lassign [$pin getAvgXY] found pin_x pin_y
   $pin disconnect
-  lassign [$driver getLocation] x y
-  add_repeaters $feed [$head findITerm SI] $x $y
-  set output [[$head findITerm QN] getNet]
-  if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block "[$head getName]_scan"]
-    [$head findITerm QN] connect $output
-  }
-  $pin connect $output
-  lappend head_lengths [expr {[lindex $lengths $chain] + 1}]
+  lassign [add_path_repeaters $feed $pin [list [list $driver_x $core_y] [list $spine_x $core_y] \
+    [list $spine_x $pin_y] [list $pin_x $pin_y]]] count length
+  lappend route_report [format "scan_in\[%d\] to u_beam%d/scan_in\[0\]: %.1f um, %d repeaters" \
+    $chain $chain $length $count]
 }
-set after_lengths $lengths
-set lengths $head_lengths
 
 # Each chain takes a latch where it leaves its partition and wherever it passes from one band
 # into another.
@@ -206,13 +216,17 @@ if {$traced ne $lengths} {
 
 set report [open build/$design/reports/scan_chains.txt w]
 set chain 0
-foreach length $after_lengths {
-  puts $report "scan_in\[$chain\] to scan_out\[$chain\]: 1 flop, then u_beam$chain, then $length flops"
+foreach length $lengths {
+  puts $report "scan_in\[$chain\] to scan_out\[$chain\]: u_beam$chain, then $length flops"
   incr chain
 }
 puts $report "lockup latches: $latches, with $repeaters repeaters on their routes"
+foreach line $route_report {
+  puts $report $line
+  puts $line
+}
 close $report
-puts "Stitched $scan_chains chains of one flop, a partition and $after_lengths flops, with $latches lockup latches"
+puts "Stitched $scan_chains chains of $lengths flops after the partitions, with $latches lockup latches"
 
 # New buffers and latches join the supply nets
 global_connect

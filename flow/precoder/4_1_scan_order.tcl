@@ -696,7 +696,7 @@ if {$moved} {
   set report [open build/$design/reports/scan_chains.txt w]
   set chain 0
   foreach length $traced_after {
-    puts $report "scan_in\[$chain\] to scan_out\[$chain\]: 1 flop, then u_beam$chain, then [expr {$length - 1}] flops"
+    puts $report "scan_in\[$chain\] to scan_out\[$chain\]: u_beam$chain, then $length flops"
     incr chain
   }
   puts $report "lockup latches: $latches, with $repeaters repeaters on their routes"
