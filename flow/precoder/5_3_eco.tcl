@@ -226,6 +226,9 @@ proc nets_named_in {block message} {
   set nets {}
   foreach word [regexp -all -inline {[^\s(),]+} $message] {
     set iterm [$block findITerm $word]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\[ [ \\] ]} $word]]
+    }
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend nets [$iterm getNet]
       continue
@@ -249,6 +252,7 @@ proc nets_named_in {block message} {
 
 set route_attempts 3
 for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
   set failed [catch {
     detailed_route \
       -output_drc build/$design/reports/eco_drc.rpt \
@@ -256,11 +260,15 @@ for {set attempt 1} {1} {incr attempt} {
       -droute_end_iter 64 \
       -verbose 1
   } message]
+  set output [utl::teeStringEnd]
   if {!$failed} {
     break
   }
   puts "ECO route attempt $attempt stopped: $message"
-  set nets [nets_named_in $block $message]
+
+  # The Tcl error gives the message's id alone, and the router's log line names the pin
+  set named [join [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $output]]
+  set nets [nets_named_in $block $named]
   if {$attempt >= $route_attempts || ![string match *1231* $message] || [llength $nets] == 0} {
     error "the ECO's detailed route stopped: $message"
   }
