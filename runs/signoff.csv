@@ -17,15 +17,15 @@ beam_partition,wire_length_um,100198
 precoder,bench_cycles_per_vector,8
 precoder,bench_latency_cycles,15
 precoder,bench_refresh_cycles,6239
-precoder,cell_area_um2,5258.52
+precoder,cell_area_um2,5265.71
 precoder,core_area_um2,97153.2
 precoder,die_area_um2,98504.4
 precoder,excepted_endpoints,6941
 precoder,exceptions,4
-precoder,hold_slack_ns,0.004729
+precoder,hold_slack_ns,0.005784
 precoder,period_ns,0.8888
-precoder,power_mw,274.481
-precoder,setup_slack_ns,0.00439
+precoder,power_mw,274.494
+precoder,setup_slack_ns,0.010101
 precoder,synth_cells,31310
 precoder,timed_endpoints,23457
-precoder,wire_length_um,299416
+precoder,wire_length_um,299414

@@ -28,6 +28,69 @@ proc report_eco {title} {
 }
 report_eco "Routed, extracted"
 
+# PARTITION CLOCK TRIM
+# The trunk's routed delay differs from the placement estimate that the tree stage balanced
+# by: the north row's partition pins came 39 ps earlier than estimated in run 20, and 5.4 ps
+# earlier than in run 19, which took flat skew from 95.0 to 101.3 ps against 100. Flat skew runs
+# from the top's latest register to the partitions' earliest, which lies partition_early_latency
+# after its clock pin (flat timing of run 20 at SS, 185.4 ps on every instance). A partition whose
+# earliest register comes more than skew_aim before the top's latest gets its clock driver in a
+# higher threshold, which shares the outline and pins, so no wire changes.
+set skew_aim 94.0
+set partition_early_latency 185.4
+set driver_flavours {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R}
+
+proc late_rise {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
+}
+
+sta::worst_slack -max
+set top_latest 0.0
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match {[SD]*} $cell]} {
+    set arrival [late_rise $pin]
+    if {$arrival ne ""} {
+      set top_latest [expr {max($top_latest, $arrival)}]
+    }
+  }
+}
+puts [format "Latest top register at SS: %.1f ps" $top_latest]
+
+set trimmed 0
+foreach pair $partition_rows {
+  foreach name $pair {
+    set driver [$block findInst clkbuf_partition_$name]
+    set pin [get_pins $name/clk]
+    set arrival [late_rise $pin]
+    set before $arrival
+    set flavour [lsearch $driver_flavours [[$driver getMaster] getName]]
+    while {$top_latest - ($arrival + $partition_early_latency) > $skew_aim
+        && $flavour >= 0 && $flavour < [llength $driver_flavours] - 1} {
+      incr flavour
+      $driver swapMaster [[ord::get_db] findMaster [lindex $driver_flavours $flavour]]
+      sta::worst_slack -max
+      set arrival [late_rise $pin]
+    }
+    if {$arrival != $before} {
+      incr trimmed
+    }
+    puts [format "%s clock pin %.1f ps (was %.1f), earliest register %.1f ps, %s" $name $arrival $before \
+      [expr {$arrival + $partition_early_latency}] [[$driver getMaster] getName]]
+  }
+}
+puts "Partition clocks trimmed: $trimmed"
+
+# A master swapped in the database leaves the estimator's state inconsistent (EST-0104 in the
+# repair below), so the parasitics are read again as at the start.
+if {$trimmed} {
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner build/$design/5_2_route.spef
+  }
+}
+
 # STATE BEFORE REPAIR
 # Master, place and orientation of every cell, and the pins of every net
 proc cell_state {inst} {
@@ -83,9 +146,9 @@ puts "Lockup latches moved off gated leaves: $moved_latches"
 # The shift mode allows each partition's scan inputs 740 ps outside the partition, counted from
 # its mean register clock arrival (202.1 ps at SS inside the partition). The flow's constraints
 # make the setup checks at the partitions' scan inputs false, so no repair would shorten a long
-# route to one. Each chain now enters its partition from a station flop beside it; a route over
-# the budget less a margin still gets a path delay limit at its partition pin that takes the
-# excess off.
+# route to one. Each chain now enters its partition over a route repeated at the stitch stage; a
+# route over the budget less a margin still gets a path delay limit at its partition pin that
+# takes the excess off.
 set scan_in_budget 740
 # The margin covers what this measure, at the partition pin against the clock pin's arrival plus
 # the partition's own mean, reads short of flat timing's, at the first cell inside against the
