@@ -432,3 +432,44 @@ or look inside the GDS. Each finding is listed with what was done about it.
      - The README, the notes and the record say plainly that sign-off does
        not show it, list the checks that cover it, and give the ``tool:``
        reading as our judgement from the probes.
+
+Scan input change
+-----------------
+
+A first proposal for release 1.1 moved each ``scan_in[k]`` to the die edge
+beside ``u_beam(k)``. Its review gave three findings, and the pins stayed on
+the south edge. Run 20 holds the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix and test
+   * - LR1
+     - A side pin lies behind its partition. The partition's signal pins face
+       the spine, and the top has no horizontal layer over a partition, so
+       the route would run through the row channel and the spine, about 143
+       to 212 um.
+     - major
+     - The pins stay on the south edge. The route stage's global route gives
+       each partition's ``scan_in[0]`` outside delay against its 740 ps
+       shift budget (run 20).
+   * - LR2
+     - Side pins move the long wire out to the chip. A chip scan source by
+       the other south-edge pins would need 615 to 640 um of its own wire
+       while the block keeps 222.2 ps of outside delay, so run 17's miss
+       would be hidden rather than removed.
+     - major
+     - The station flops of run 18 are gone, ``scan_in[k]`` drives
+       ``u_beam(k)/scan_in[0]`` directly, and the stitch stage repeats each
+       route along the spine. The port table and the RTL comparison on the
+       route stage's database are the tests (run 20).
+   * - LR3
+     - The top's floorplan check holds every ``scan_*`` pin to the south
+       edge, so a side pin would fail CI.
+     - minor
+     - None needed while the pins stay on the south edge. The check runs in
+       CI unchanged.

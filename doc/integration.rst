@@ -19,7 +19,10 @@ does not show the delivered top equal to its RTL. ``equiv`` (against the
 top's own synthesis), ``gatesim`` and the own check ``scan-inert`` pass, and
 probes on copies of the top in which only the scan inputs of the eight chain
 heads move make ``rtl`` pass. We read this as a fault of the command, which
-is our judgement from those probes (see the README). Rows whose
+is our judgement from those probes (see the README). Since then the chains
+enter the partitions straight from their pins, ``rtl`` passes, and the top
+gives SIGNOFF PASS on run 20's development build. Rows of run 20 describe that
+build, which is not yet a release. Rows whose
 status reads *open* are not signed off. Figures marked (est.) rest on the
 abstract, typical-only ``fakeram_256x64`` model (see Estimates).
 
@@ -152,6 +155,7 @@ mean arrival at the top's port registers, SS, TT, FF    511.5, 371.0, 291.9 ps  
 port register spread from that mean, SS, TT, FF         25.0, 15.2, 26.1 ps (44.4) 19     passes
 insertion, registers and lockup latches, flat, SS       493.3 to 588.3 ps (595)    19     passes
 skew over registers and lockup latches, flat, SS        95.0 ps (100)              19     passes
+insertion, skew, flat, SS, after the partition trim     589.2, 92.0 ps             20     passes
 partitions' registers, flat, SS                         493.3 to 559.2 ps          19     passes
 clock-pin slew, TT                                      42.5 ps (60)               19     passes
 partition, clock pin to registers, SS, TT, FF views     206.0, 154.0, 125.1 ps     19     signed off
@@ -168,6 +172,14 @@ delay, and a latch whose launching flop is behind a clock gate takes the
 nearest ungated leaf. Status *passes* marks a figure that the top's
 sign-off run or flat timing passes while the top as a whole is not signed
 off.
+
+The tree stage balances on placement estimates, and the routed trunk can
+move a row of partitions by a few ps (run 20 clocked the north row 5.4 ps
+earlier than run 19, for 101.3 ps of flat skew). The ECO stage therefore
+measures the extracted top and moves a partition's clock driver to a higher
+threshold while its earliest register would lie more than 94 ps before the
+top's latest register. In run 20 it moved ``u_beam0`` and ``u_beam1`` to RVT,
+9 ps later.
 
 The top's sign-off run also gives ``clock_skew_ns``, 132.0 ps at SS in both
 modes in run 19, which has no bar. It is the spread of clock arrival over the
@@ -210,11 +222,10 @@ scan enable   ``scan_en``                                              444.4 / 0
 scan chains   ``scan_in``, ``scan_out``                                222.2 / 0  222.2 / 0   project
 ============= ======================================================== ========== =========== =============
 
-The scan inputs reach a station flop in the row of each chain's partition
-without a register, so their budget is a quarter of the functional period.
-The shift mode keeps the same delays on purpose: the chip then times its
-scan routes to one budget in both modes, and the shift mode's 10 ns clock
-leaves them ample room. The worst slack of each interface
+The scan inputs reach the partitions of every row without a register, so
+their budget is a quarter of the functional period. The shift mode keeps the
+same delays on purpose: the chip then times its scan routes to one budget in
+both modes, and the shift mode's 10 ns clock leaves them ample room. The worst slack of each interface
 in the top's sign-off run, with the partitions timed by their views, is given
 below for the functional mode. An input's figure is the worst path from the
 port at each corner. Both columns come from the ``slack`` rows of the
@@ -275,34 +286,36 @@ Scan and shift mode
 -------------------
 
 With ``scan_en`` high and ``clk`` at 10 ns, the block shifts eight chains from
-``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` first takes one station flop
-in the row of ``u_beam(k)``, beside the partition's ``scan_in[0]`` pin, then
-runs through the four chains of ``u_beam(k)`` and then through its share of
-the top's own flops. The long route from the south edge therefore ends at a
-flop of the top, and each partition takes its first scan bit from the spine
-beside it. ``scan_en`` must be low in the functional mode.
+``scan_in[k]`` to ``scan_out[k]``. Chain ``k`` enters ``u_beam(k)`` at its
+``scan_in[0]`` straight from its pin on the south edge, runs through the
+partition's four chains and then through its share of the top's own flops.
+The route from each pin runs up the spine with a ``BUFx16f`` every 100 um,
+its port buffer included, so the chip sees one buffer input at each
+``scan_in`` pin and no flop of the block before the partition. ``scan_en``
+must be low in the functional mode.
 
 ===================== ================================================== ====== ======
 Item                  Value                                              Run    Status
 ===================== ================================================== ====== ======
-top chains            8, of 2,407 or 2,408 flops (1,544 in the           19     passes
+top chains            8, of 2,407 or 2,408 flops (1,544 in the           20     passes
                       partition, 863 or 864 in the top); the chains of
                       2,407 invert
-chain heads           one station flop beside each partition, 1.1 to     19     passes
-                      11.7 um from its ``scan_in[0]``
-partition chains      4 of 386 flops                                     19     passes
-lockup latches        12 ``DLLx1``, with 68 repeaters on their routes    19     passes
-scan shift simulation every chain traced and flushed, 2,664 cycles       19     passes
-shift mode, flat      setup +4,281.5 ps at SS, hold +6.3 ps at FF;       19     passes
-                      partition scan inputs at most 151.0 ps outside
-                      (budget 740)
+routes into the       562 um to the north row (5 repeaters) down to 149  20     passes
+partitions            um to the south row (1), 24 repeaters
+partition chains      4 of 386 flops                                     20     passes
+lockup latches        12 ``DLLx1``, with 30 repeaters on their routes    20     passes
+scan shift simulation every chain traced and flushed, 2,664 cycles       20     passes
+shift mode, flat      setup +4,260.7 ps at SS, hold +5.8 ps at FF;       20     passes
+                      partitions' first scan inputs 343.0 to 671.7 ps
+                      outside at SS (budget 740, ``u_beam1`` the
+                      latest), hold 39.3 to 209.4 ps outside at FF
 ===================== ================================================== ====== ======
 
-In run 19 the chains hold 1,544 partition flops and 863 or 864 of the top's,
-as its scan report gives them; ``make handoff`` carries each level's report.
-The simulation proves connectivity, length and polarity on the final
-netlists, without delays. Timing in the shift mode is the sign-off's and flat
-timing's.
+The chains hold 1,544 partition flops and 863 or 864 of the top's, as the
+scan report gives them; ``make handoff`` carries each level's report and
+shift order. The simulation proves connectivity, length and polarity on the
+final netlists, without delays. Timing in the shift mode is the sign-off's
+and flat timing's.
 
 Macros and power
 ----------------
@@ -464,14 +477,19 @@ mode only.
 Open items
 ----------
 
-This item stands open on the pending list, with its latest figure.
+The pending list is empty from run 20 on. Its last item and what closed it:
 
 =========================== ======================================================= ======
-Item                        Latest figure                                           Run
+Item                        Figure                                                  Run
 =========================== ======================================================= ======
-rtl comparison (``tool:``)  1,639 of 6,869 registers' next states differ; passes    19
-                            with only the eight chain heads' scan inputs moved
+rtl comparison (``tool:``)  1,639 of 6,869 registers' next states differed while    19
+                            the chains started at station flops
+rtl comparison              passes with the chains entering the partitions          20
+                            straight from their pins, from the placement stage on
 =========================== ======================================================= ======
+
+Release 1.1, a release run of these commits from a clean clone, is still to
+run.
 
 The release run closed ``make signoff`` time (2 h 16 min against 4 h 30),
 and a recording run after it wrote the top's figures.

@@ -64,3 +64,4 @@ The records below say what each deciding run showed and what followed.
 * ``17_top_routed.rst``, the head's top routed to 0 violations in 67 minutes, four spreading trials (none taken), the post-route ECO stage run and put into ``make signoff``, the top's sign-off run, flat timing and the port table
 * ``18_scan_heads.rst``, top chains started at a station flop beside each partition (no port outside its budget), the top built with ``make signoff``'s stages and signed off but for ``rtl``, the threshold swap after the ECO, assertions for the mutant survivors, and each stage's wall time
 * ``19_release.rst``, release 1.0: ``make signoff --release`` from a clean clone in 2 h 16 min, the partition signed off, the top failing only ``rtl`` (a fault of the command, shown by probes on the chain heads' scan inputs) and ``record``, the own check ``scan-inert``, flat timing, the port table and the hand-off
+* ``20_scan_routes.rst``, the chains entering the partitions straight from their pins over repeated routes along the spine, the RTL comparison passing from placement on, the partition clock trim of the ECO stage, and the top signed off and recorded on a development build

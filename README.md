@@ -12,19 +12,33 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
 Release 1.0 is run 19 (`runs/19_release.rst`), a `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of commit 9bd0b09 with an empty
-build folder. The design is **not signed off**. The partition gives SIGNOFF
-PASS under the release bars. The top passes 28 checks and fails `rtl`, the
-comparison of its final netlist with the RTL, and `record`, since its figures
-had not been recorded. A run of its own recorded them after the release run
-(23 min on 12 threads, beside the last minutes of the hand-off), so `rtl` is
-the one open item. It reports 1,639 of 6,869 registers whose next states
-differ from the RTL, so sign-off does not show the delivered top equal to its
-RTL. `equiv` against the top's own synthesis, `gatesim` and the own check
-`scan-inert` pass, and the comparison passes when only the scan inputs of
-the eight chain heads are moved. We judge from those probes that the
-failure is a fault of the command (see Release 1.0 below), and the row in
-`signoff/pending` says so.
+SIGNOFF_FLAGS=--release` on a clean clone of commit 9bd0b09. It signed off
+the partition, while the top failed `rtl`, the comparison of its final
+netlist with the RTL, and `record`.
+
+Since then each top scan chain enters its partition straight from its
+`scan_in` pin on the south edge, over a route repeated along the spine, as
+the RTL connects it (run 20, `runs/20_scan_routes.rst`). The comparison
+passes again, and on run 20's development build the top gives **SIGNOFF
+PASS** (29 checks, `rtl` among them) with the partition's run 19 sign-off
+beside it, so `signoff/pending` is empty. Release 1.1, the clean-clone
+release run of these commits, has not run yet, so the delivered design of
+record is still release 1.0.
+
+## Since release 1.0
+
+| Change | Effect, run 20 |
+|---|---|
+| The station flops ahead of the partitions are gone. `scan_in[k]` drives `u_beam(k)/scan_in[0]` through its port buffer and one `BUFx16f_ASAP7_75t_L` every 100 um up the spine (24 repeaters, 1 to 5 a chain) | `rtl` passes from the placement stage on (`make rtl-stage`). The partitions' first scan inputs read 343.0 to 671.7 ps outside at SS in the shift mode (budget 740), none of the 185 ports outside its budget |
+| The ECO stage trims each partition's clock on the extracted top, moving its clock driver to a higher threshold when its earliest register would lie more than 94 ps before the top's latest | `u_beam0` and `u_beam1` to RVT. Flat skew 92.0 ps (100), insertion 589.2 ps (595); without the trim the same build read 101.3 ps |
+| The ECO stage's retry after DRT-1231 takes the pin from the router's log line | the ECO routes to 0 violations on its second attempt |
+| Hand-off Liberty views carry `VDD` and `VSS` as pg_pin groups and the die area, checked on read-back (`make handoff-views-fails`); one SPEF per level for the single extraction model (`LEVEL_rc_nominal.spef`) in place of three identical copies; `revision.txt` names the checkout | integration reads supplies and footprint from the views |
+| `make signoff` leaves the checkout clean: the final pictures stay in `build/pictures/` until `make pictures-doc` | the hand-off and the SDC headers name the built commit |
+
+Run 20's top figures: setup +10.1 ps at SS and hold +5.8 ps at FF in
+sign-off, flat +10.1 / +5.8 ps, cell area 5,265.7 um2, IR drop 1.16% (est.),
+power 274.5 mW (est.). They moved beyond the record's 2%, so the top's row in
+`runs/signoff.csv` comes from run 20's sign-off run (`--record`).
 
 ## Release 1.0
 
@@ -75,11 +89,11 @@ that sign-off picks near the mean arrival. `rst_n` clears the register
 port's read data directly as well as through its reset register, so this is
 the one input path through logic.
 
-The one row left in `signoff/pending`:
+Release 1.0 left one row in `signoff/pending`, removed after run 20:
 
 | Row | Best figure | Cause and what was tried |
 |---|---|---|
-| `precoder:rtl` (`tool:`) | "1639 of 6869 registers' next states differ from the RTL" (run 19); its points list gives `row0_write_valid` as differing and the rest as unmatched, with no counterexample | Each top chain starts at a station flop whose scan input (SI) comes from its `scan_in` port. Moving only those eight SI pins to each head's own output makes the comparison pass, and leaving any one head on its port makes it fail again (1,640 or 1,641). The partition, whose heads also take SI from its ports, passes. SI acts only while `scan_en` is high and the comparison holds `scan_en` low, so the verdict turns on wiring that cannot act in the functional mode. The own check `scan-inert` and the comparison on the moved copy (`make scan-head-probe`) stand in. Run 18 also tried the partitions' first scan inputs back on the ports, a buffer before them, open head inputs and a lockup latch before each head, all failing |
+| `precoder:rtl` (`tool:`) | "1639 of 6869 registers' next states differ from the RTL" (run 19); its points list gives `row0_write_valid` as differing and the rest as unmatched, with no counterexample | Each top chain starts at a station flop whose scan input (SI) comes from its `scan_in` port. Moving only those eight SI pins to each head's own output makes the comparison pass, and leaving any one head on its port makes it fail again (1,640 or 1,641). The partition, whose heads also take SI from its ports, passes. SI acts only while `scan_en` is high and the comparison holds `scan_en` low, so the verdict turns on wiring that cannot act in the functional mode. The own check `scan-inert` and the comparison on the moved copy (release 1.0's `make scan-head-probe`, removed with the station flops) stood in. Run 18 also tried the partitions' first scan inputs back on the ports, a buffer before them, open head inputs and a lockup latch before each head, all failing |
 
 The figures that rest on the abstract `fakeram_256x64` model are marked
 (est.) below and listed under Estimates: the slack of paths through the 34
@@ -115,7 +129,7 @@ rest on the typical-only, abstract `fakeram_256x64` model are marked (est.).
 | Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 19 |
 | Channels between partitions | at most 10 um | 3.048 um | run 19, `make figures-top` |
 | SLVT share | at most 35% a level | partition 0.17% of cells (0.13% of cell area), top 0.70% of cells (0.60% of cell area) | run 19 |
-| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 588.3 ps; skew 95.0 ps over registers and the lockup latches (flat, SS); the top's sign-off also gives `clock_skew_ns` 132 ps, a figure without a bar taken with the partitions as views, whose two sinks we did not trace; the target is judged through the hierarchy by flat timing | run 19 |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 588.3 ps; skew 95.0 ps over registers and the lockup latches (flat, SS); the top's sign-off also gives `clock_skew_ns` 132 ps, a figure without a bar over the top's own sinks that counts the lockup latches at their falling edge (see the integration notes, Clock); the target is judged through the hierarchy by flat timing | run 19 |
 | Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS; top 1.16% VDD, 1.16% VSS (all est.) | run 19 |
 | Coverage | 90% lines and branches | partition 100% lines and branches; top 99.6% lines, 99.5% branches (the design's own runs, as a release counts them) | run 19 |
 | Mutants | 26 of 30, 14 of 20 | by the design's own bench, as a release counts them: top 30 of 30 and 17 of 20, partition 27 of 30 and 17 of 20; survivors shown equivalent or caught by the extra bench's assertions in `doc/verification.rst` | run 19 |
