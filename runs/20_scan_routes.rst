@@ -177,7 +177,7 @@ pin arrivals, but the routed trunk net from ``clkbuf_trunk_1`` to
 ``clkbuf_trunk_2`` now takes 29.4 ps where run 19's took 34.8, so every
 partition north of the south row is clocked about 5 ps earlier. The tree
 stage balances on placement estimates, and the north row's routed pin
-arrival lies 39 ps before its estimate, so run 19's 5 ps of skew margin was
+arrival lies about 38 ps before its estimate, so run 19's 5 ps of skew margin was
 routing chance.
 
 The ECO stage now trims the partition clocks on the extracted database before
@@ -244,7 +244,21 @@ scan flops, 8 scan inputs) and ``make figures-top`` was clean (SLVT 163 of
 33,213 cells). ``make handoff`` ran on this build with the hand-off changes
 of this series (Liberty views with supply pins and the die area, one SPEF a
 level for the single extraction model, pictures and revision kept out of the
-checkout).
+checkout). It wrote 26 files in 2 min 18 s on three jobs, and its view and
+list checks failed on their spoiled copies as they must. It ran before the
+trim's commit, so its revision reads ``ecfa9e2-dirty``. The listing's tail:
+
+::
+
+  precoder/precoder_SS.lib                            183,559
+  precoder/precoder_TT.lib                            183,370
+  precoder/precoder_FF.lib                            183,210
+  precoder/precoder_rc_nominal.spef                70,786,171
+  precoder/precoder.func.sdc                          558,545
+  precoder/precoder.shift.sdc                          89,857
+  precoder/precoder_scan_chains.txt                       462
+  precoder/precoder_scan_order.txt                    324,305
+  hand-off: 26 files in build/handoff, revision ecfa9e2-dirty
 
 Stage wall times
 ----------------

@@ -30,7 +30,7 @@ report_eco "Routed, extracted"
 
 # PARTITION CLOCK TRIM
 # The trunk's routed delay differs from the placement estimate that the tree stage balanced
-# by: the north row's partition pins came 39 ps earlier than estimated in run 20, and 5.4 ps
+# by: the north row's partition pins came 38 ps earlier than estimated in run 20, and 5.4 ps
 # earlier than in run 19, which took flat skew from 95.0 to 101.3 ps against 100. Flat skew runs
 # from the top's latest register to the partitions' earliest, which lies partition_early_latency
 # after its clock pin (flat timing of run 20 at SS, 185.4 ps on every instance). A partition whose
