@@ -4,13 +4,14 @@ SHELL := /bin/bash
 SIGNOFF_THREADS := 4
 PYTHON := python3
 
-.PHONY: all ci pictures density-picture cases cases-check accuracy bench bench-partition early-partition early-top
+.PHONY: all ci pictures density-picture cases cases-check accuracy bench bench-eco bench-partition early-partition early-top
 
 all: ci
 
 include Makefile.flow
 include Makefile.checks
 include Makefile.handoff
+include Makefile.eco
 
 # REFERENCE MODEL
 cases:
@@ -26,6 +27,11 @@ accuracy:
 bench:
 	signoff run signoff/precoder.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/precoder.function
 
+# The register ECO's patched RTL and bench. Its coverage and mutants run with its sign-off in
+# make signoff.
+bench-eco: eco-source
+	signoff run signoff/precoder_eco.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/precoder_eco.function
+
 bench-partition:
 	signoff run signoff/beam_partition.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/beam_partition.function
 
@@ -37,7 +43,7 @@ early-top: $(TOP_BUILD)/1_synth.odb
 	signoff run signoff/precoder.toml --early $(TOP_BUILD)/1_synth.v -j $(SIGNOFF_THREADS) --out build/signoff/precoder.early
 
 # CI
-ci: cases-check four-state four-state-fails bench bench-partition flow-ci early-partition early-top top-floorplan-check
+ci: cases-check four-state four-state-fails bench bench-eco bench-partition flow-ci early-partition early-top top-floorplan-check
 
 # PICTURES
 # The README's layout pictures, scaled down from the placement reports
@@ -97,8 +103,10 @@ pictures-doc: $(FINAL_PICTURES)
 # starts. The partition's sign-off runs on 3 threads beside the top's stages, which take at most
 # 12 (the route), so that the two add up to the machine's 15 cores; its output goes to its log
 # and is shown once the top is built. The top's sign-off then takes 11 threads beside flat
-# timing's four single-threaded runs. Every check runs even when one before it fails; the target
-# fails if any did. SIGNOFF_FLAGS goes to both levels' sign-off runs (--release for a release).
+# timing's four single-threaded runs. The register ECO then runs on the top's routed database,
+# and its sign-off, own checks and hand-off follow in the same way. Every check runs even when
+# one before it fails; the target fails if any did. SIGNOFF_FLAGS goes to every sign-off run
+# (--release for a release).
 SIGNOFF_RUN_THREADS := 8
 SIGNOFF_TOP_THREADS := 11
 SIGNOFF_FLAGS :=
@@ -124,6 +132,16 @@ signoff:
 	$(MAKE) -k $(filter-out flat-timing,$(OWN_CHECKS)) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k handoff-views-fails handoff-list-fails || status=1; \
+	if $(MAKE) eco-final eco-synth; then \
+	  $(MAKE) flat-timing-eco > build/signoff/flat_timing_eco.log 2>&1 & flat=$$!; \
+	  $(MAKE) signoff-eco SIGNOFF_RUN_THREADS=$(SIGNOFF_TOP_THREADS) || status=1; \
+	  wait $$flat || status=1; \
+	  cat build/signoff/flat_timing_eco.log; \
+	  $(MAKE) -k $(filter-out flat-timing-eco,$(ECO_CHECKS)) || status=1; \
+	  $(MAKE) handoff-eco || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	exit $$status
 
 signoff-partition:

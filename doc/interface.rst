@@ -153,25 +153,26 @@ Register map
 Addresses are word addresses. Reads of an unlisted address return zero and
 writes to it are acknowledged and ignored.
 
-=============== =========== ===== =====================================================
-Address         Name        Acc.  Content
-=============== =========== ===== =====================================================
-0x000           ID          R     0x50524331
-0x001           CONTROL     W     bit 0 START: write 1 to start a refresh. Reads 0.
-0x002           STATUS      R/W1C see below
-0x003           SET         RW    bits 4:0, the set that a refresh writes
-0x004           ALPHA       RW    bits 15:0, regularization, unsigned, 14 fraction bits
-0x005           SCALE       RW    bits 15:0, power scale, unsigned, 14 fraction bits
-0x006           SHIFT       RW    bits 2:0, the tracker's smoothing shift s
-0x007           CYCLES      R     cycles taken by the last refresh that committed
-0x008           ACTIVE      R     active page of each set, bit n for set n
-0x009           VALID       R     bit n is 1 once set n has been refreshed
-0x00A           PILOT       W     bits 2:0, beam k: applies the held report to D(k). Reads 0.
-0x00C - 0x00F   REPORT      RW    report elements R00, R01, R10, R11 as {Q, I}
-0x010           DEPOL_VALID R     bit k is 1 once beam k has had a report
-0x020 - 0x03F   DEPOL       R     D(k) element e at 0x020 + 4k + e, as {Q, I}
-0x100 - 0x1FF   CHANNEL     RW    channel element (i, j) at 0x100 + 16i + j, as {Q, I}
-=============== =========== ===== =====================================================
+=============== ============= ===== =====================================================
+Address         Name          Acc.  Content
+=============== ============= ===== =====================================================
+0x000           ID            R     0x50524331
+0x001           CONTROL       W     bit 0 START: write 1 to start a refresh. Reads 0.
+0x002           STATUS        R/W1C see below
+0x003           SET           RW    bits 4:0, the set that a refresh writes
+0x004           ALPHA         RW    bits 15:0, regularization, unsigned, 14 fraction bits
+0x005           SCALE         RW    bits 15:0, power scale, unsigned, 14 fraction bits
+0x006           SHIFT         RW    bits 2:0, the tracker's smoothing shift s
+0x007           CYCLES        R     cycles taken by the last refresh that committed
+0x008           ACTIVE        R     active page of each set, bit n for set n
+0x009           VALID         R     bit n is 1 once set n has been refreshed
+0x00A           PILOT         W     bits 2:0, beam k: applies the held report to D(k). Reads 0.
+0x00B           STREAM_ERRORS R/WC  bits 15:0, beats in error since reset or the last write (release 1.2 on)
+0x00C - 0x00F   REPORT        RW    report elements R00, R01, R10, R11 as {Q, I}
+0x010           DEPOL_VALID   R     bit k is 1 once beam k has had a report
+0x020 - 0x03F   DEPOL         R     D(k) element e at 0x020 + 4k + e, as {Q, I}
+0x100 - 0x1FF   CHANNEL       RW    channel element (i, j) at 0x100 + 16i + j, as {Q, I}
+=============== ============= ===== =====================================================
 
 All registers reset to zero except ID. ``reg_irq`` is high while any of
 STATUS bits 7 to 2 is set.
@@ -193,6 +194,33 @@ Bit Name           Meaning
 
 Writing 1 to a sticky bit clears it. When an event sets a bit in the same
 cycle as a write clears it, the bit stays set.
+
+Stream error count
+~~~~~~~~~~~~~~~~~~
+
+STREAM_ERRORS is added to the released top by the register ECO of release
+1.2. In release 1.1 and before, 0x00B is unlisted.
+
+The register counts the beats in error, as the stream checks define them, one
+for each such beat however many of its checks fail. Dropped beats are not
+counted, since they are not checked. The count is zero after reset, stops at
+0xFFFF, and is read in bits 15:0 with zero in bits 31:16. A write of any value
+is acknowledged, reads back zero in ``reg_rdata`` as every write does, and
+clears the count. ``ERR_STREAM`` and ``reg_irq`` behave as before, whatever
+the count or its clear.
+
+Both events fall on rising edges that can be named at the ports:
+
+* A beat in error is counted at the second rising edge after the one at which
+  it is handshaken, the edge at which it sets ``ERR_STREAM``.
+* A write to STREAM_ERRORS clears the count at the rising edge at which
+  ``reg_ack`` rises, the second after the first edge that samples
+  ``reg_req`` high.
+* A read returns the count as it stood just before the edge at which
+  ``reg_ack`` rises.
+
+When a beat in error is counted at the edge of a clearing write, it is
+counted after the clear, so the count is 1 after that edge.
 
 Refresh
 -------

@@ -272,9 +272,9 @@ The bumps stand in an array over the whole die, centred on it, in columns
 straps) and rows 50 um apart, with VDD and VSS alternating along each row and
 each column. Each bump has a 16 um pad over the M9 straps of its own net. On
 the 158.0 x 623.4 um die this gives 13 rows of 4, 26 bumps on each rail. The
-top's sign-off configuration lists them as its power sources, a point every
-2 um along each strap of the bump's net under its pad, generated from the
-power grid.
+top's sign-off settings, which the register ECO shares, list them as power
+sources, a point every 2 um along each strap of the bump's net under its pad,
+generated from the power grid.
 
 Scan
 ----
@@ -388,6 +388,55 @@ select of 47 and 38 loads into the copy multiplexer. The engine now keeps four
 registered one-hot copies of the beam, one for each element position of that
 multiplexer, and the tracker reads them directly. The bench figures are
 unchanged (8, 15 and 6,239 cycles).
+
+Register ECO
+------------
+
+Release 1.2 adds the STREAM_ERRORS register (interface notes, stream error
+count) to the routed top of release 1.1 as an ECO. The partition build and the
+top's floorplan, pins, placement, clock tree and routes are not reopened for
+it.
+
+We keep the released RTL, bench and flow scripts as they are, so that make
+still rebuilds the released database. The change to ``reg_port`` and the bench
+is a patch (``eco/stream_errors.patch``) that make applies to a copy of the RTL
+and bench under ``build/precoder_eco/source``. The logic that the ECO adds is
+written as a module of its own (``eco/stream_errors_logic.sv``) against the
+released nets that it reads, and is mapped by Yosys to the top's LVT cells,
+with the read path's last gates instantiated in SLVT. The ECO script
+(``eco/1_eco.tcl``) starts from the released top's routed database before
+fill:
+
+* It connects the module to released nets by register name: the pin reset
+  register, the raw ``rst_n`` past its input buffers, the input stage's
+  ``stream_error`` register, and the port's address, write, channel, busy and
+  state registers. Synthesis recoded the port's state machine one-hot, and
+  its next-state logic shows ``state[3]`` as EXECUTE and ``state[4]`` as PILOT.
+* Each of the ``reg_rdata[15:0]`` registers takes its D pin from the module,
+  which ORs the count into the released read data.
+* New cells are placed in free sites next to the cells they connect to, with
+  every released cell locked in place. Each new register takes the nearest
+  ungated clock leaf.
+* The setup repair sizes and swaps new cells only, and then swaps the
+  threshold of released cells where needed, which keeps their outline and
+  pins. The hold repair adds buffers. Only nets that were added or changed
+  lose their wires and are routed again.
+
+The ECO has its own sign-off configuration (``precoder_eco``) with the same
+locked limits. Its frozen table holds the ports, pins, pin order, outline,
+placement and clock tree to the released database, except for the sixteen
+new registers on the clock leaves. Its ``rtl`` and ``equiv`` checks compare
+with the patched RTL and its own synthesis, and its bench runs the patched
+bench, with the register's tests.
+
+The ECO's own targets were set from the mapped logic before its first routed
+run. The module maps to 120 cells, 16 of them registers, and repair adds a
+few, so at most 200 cells may be added. Its own nets and the released nets
+that it reads or re-points come to about 165, so at most 300 nets may be
+routed again. No released cell may move or be removed, and the timing limits
+are those of the release. The new registers are plain flip-flops outside the
+scan chains, because stitching them would reopen the chains. The count
+therefore has no scan test.
 
 Verification figures
 --------------------

@@ -562,6 +562,60 @@ SET and the load of ``m_axis_tdata``, all four in the table above.
 
 The gate-level runs were not repeated for this version of the bench.
 
+Stream error count
+------------------
+
+The register ECO of release 1.2 adds STREAM_ERRORS at 0x00B. Its bench
+changes are part of the ECO's patch (``eco/stream_errors.patch``) and run from
+the ECO's sign-off configuration, on the patched RTL and the ECO's netlist.
+The register model keeps the count, so every read of 0x00B in every run is
+compared with it. 0x00B is a listed register in ``test=registers`` and
+``test=random``, so their writes to unlisted addresses leave it out. Every
+write must now be acknowledged with ``reg_rdata`` zero.
+
+The model counts a beat that fails the stream checks at the second edge after
+its handshake and stops at 0xFFFF. A read returns the count as it stood before
+the edge at which ``reg_ack`` rises. A write clears it at that edge, and a beat
+counted at the same edge stays counted.
+
+``test=error_count`` (71,892 cycles, 0.4 s) checks the following.
+
+* The count is zero after reset and after clean vectors, with and without
+  source gaps.
+* A vector with one beat in error adds exactly one, whether that beat fails
+  the beam, set or TLAST check alone, two of them or all three. Each case
+  runs with and without source gaps.
+* Several beats in error in one vector are each counted once. Beam 0 on
+  another set adds 7, eight beats of beam 0 with TLAST add 8, a dropped beat
+  adds 5 and a repeated beat adds 2. Beats dropped after an error or after
+  reset add nothing.
+* Writes of 0, all ones, 0x0000FFFF, 0xFFFF0000, 1, 0x80000000, 0x8 and a
+  random value clear the count. Requests to the ten addresses one bit away
+  and a STATUS write of all ones leave it as it is.
+* A read includes a beat counted at the edge before its ``reg_ack`` rises
+  and leaves out one counted at that edge.
+* A clear meets a beat in error counted one edge before, at and one edge
+  after the edge at which its ``reg_ack`` rises, from counts of 2, 3 and 4.
+  The count must then read 0, 1 and 1. ``reg_ack`` of these writes must rise
+  at the second edge after the first edge that samples ``reg_req`` high.
+* 65,534 beats in error at one a cycle read 0xFFFE. The next reads
+  0x0000FFFF, and the count stays there for 1,001 more beats.
+* ERR_STREAM and ``reg_irq`` are set by a beat in error while the count is at
+  0xFFFF, and a write to STREAM_ERRORS changes neither of them.
+* After a reset with the count above 1,000, whose last beat in error is due
+  to be counted after reset is asserted, a read raised in the first cycle
+  after reset returns zero.
+
+Each of these checks was seen to fail on RTL spoiled for it, for example a
+count that wraps past 0xFFFF, a clear that loses the beat counted at its edge,
+a clear that ignores the write and a count without reset. On the patched RTL,
+``signoff run signoff/precoder_eco.toml --only bench,coverage,mutants`` passed
+with every run of the bench, 100% of lines and branches, and 30 of 30
+mutants killed or proved equivalent. No mutant of that draw falls in the new
+counter lines, so the spoiled copies above are the counter's only test of
+this kind. The design's list now holds twelve runs, the most that the command
+takes.
+
 What the bench does not check
 -----------------------------
 

@@ -129,6 +129,31 @@ class DepolarizationTracker:
                 for element in self.state[beam]]
 
 
+# STREAM ERROR COUNT
+
+class StreamErrorCount:
+    """STREAM_ERRORS (0x00B), added by the register ECO of release 1.2.
+
+    One step is one clock edge: a beat in error counted at it, a clearing
+    write taking effect at it, or both, in which case the beat counts after
+    the clear.
+    """
+
+    LIMIT = 0xFFFF
+
+    def __init__(self):
+        self.count = 0
+
+    def step(self, beat_in_error=False, clear=False):
+        if clear:
+            self.count = 0
+        if beat_in_error:
+            self.count = min(self.count + 1, self.LIMIT)
+
+    def read(self):
+        return self.count
+
+
 # UPDATE ENGINE
 
 @dataclass(frozen=True)

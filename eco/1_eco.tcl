@@ -1,0 +1,437 @@
+source flow/common/setup.tcl
+source flow/precoder/settings.tcl
+source flow/precoder/clock_leaves.tcl
+
+set eco_build $::env(ECO_BUILD)
+set logic_netlist $eco_build/logic.v
+
+read_db [stage_path $design 5_4_vt]
+read_top_corner_libraries {SS FF}
+set ::clock_tree_built 1
+read_top_flow_constraints $design
+set_false_path -from [get_ports scan_en]
+set_parasitics_estimate
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The threshold swap after the release's ECO changed no wire, so that ECO's extraction holds.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner build/$design/5_3_eco.spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc report_eco {title} {
+  puts $title
+  report_corner_timing {SS FF}
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_eco "Released, extracted"
+
+# STATE BEFORE THE ECO
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+
+proc destroy_wires {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# TAPPED NETS
+# Registers of the released netlist by name. The register port's state machine was recoded
+# one-hot by synthesis: state[3] is EXECUTE (set from state[0], IDLE, by a request) and state[4]
+# is PILOT (left on pilot_done), as the released next-state logic shows.
+proc register_output {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no register $name in the released top"
+  }
+  return [[$inst findITerm QN] getNet]
+}
+
+proc register_input {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no register $name in the released top"
+  }
+  return [$inst findITerm D]
+}
+
+# The raw reset pin past its input buffers, where the port's reset logic reads it
+proc buffered_port {name} {
+  global block
+  set net [[$block findBTerm $name] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+set port_nets [dict create \
+  pin_reset_qn [register_output {pin_rst_n$_DFF_P_}] \
+  rst_n [buffered_port rst_n] \
+  stream_error_qn [register_output {u_input/stream_error$_SDFF_PN0_}] \
+  execute_qn [register_output {u_registers/state\[3\]$_DFF_P_}] \
+  pilot_qn [register_output {u_registers/state\[4\]$_DFF_P_}] \
+  pilot_done [$block findNet pilot_done] \
+  write_qn [register_output {u_registers/window_write$_DFF_P_}] \
+  is_channel_qn [register_output {u_registers/is_channel$_SDFFE_PN0P_}] \
+  busy_qn [register_output {u_registers/busy$_SDFFE_PN0P_}]]
+if {[dict get $port_nets pilot_done] eq "NULL"} {
+  error "no net pilot_done in the released top"
+}
+for {set bit 0} {$bit < 10} {incr bit} {
+  dict set port_nets "address_qn\[$bit\]" [register_output "u_registers/address\\\[$bit\\\]\$_DFF_P_"]
+}
+
+# Each reg_rdata[15:0] register's D pin moves to the ECO's output, whose logic reads the old net
+set rdata_pins {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  set pin [register_input "u_registers/reg_rdata\\\[$bit\\\]\$_SDFFE_PP0P_"]
+  dict set rdata_pins $bit $pin
+  dict set port_nets "rdata_next\[$bit\]" [$pin getNet]
+}
+
+# LOGIC
+# The netlist that eco/logic_synth.tcl maps from eco/stream_errors_logic.sv: its ports become
+# the tapped nets, its wires new nets, and its cells new instances in the register port.
+set channel [open $logic_netlist]
+set text [read $channel]
+close $channel
+
+# Registers keep the names that synthesis gives them, bracketed as in the released netlist.
+# Other cells and nets take a plain name with the ECO's prefix.
+proc plain_name {name} {
+  return "u_registers/eco_stream_errors_[string trim [string map {\[ _ \] _ . _} $name] _]"
+}
+
+proc eco_name {name} {
+  set name [string trimleft [string trim $name] \\]
+  if {[string match *DFF* $name]} {
+    return "u_registers/[string map {\[ \\\[ \] \\\]} $name]"
+  }
+  return [plain_name $name]
+}
+
+set new_nets {}
+proc eco_net {name} {
+  global block port_nets new_nets
+  set name [string trimleft [string trim $name] \\]
+  if {[dict exists $port_nets $name]} {
+    return [dict get $port_nets $name]
+  }
+  if {$name eq "clk"} {
+    return clk
+  }
+  if {![dict exists $new_nets $name]} {
+    set net [odb::dbNet_create $block [plain_name $name]]
+    if {$net eq "NULL"} {
+      error "net [plain_name $name] exists already"
+    }
+    dict set new_nets $name $net
+  }
+  return [dict get $new_nets $name]
+}
+
+set new_cells {}
+set flops {}
+foreach {all master name body} [regexp -all -inline {\n\s+(\w+_ASAP7_75t_\w+)\s+(\S+)\s+\(([^;]*)\);} $text] {
+  set lib_master [[ord::get_db] findMaster $master]
+  if {$lib_master eq "NULL"} {
+    error "no master $master"
+  }
+  set inst [odb::dbInst_create $block $lib_master [eco_name $name]]
+  if {$inst eq "NULL"} {
+    error "instance [eco_name $name] exists already"
+  }
+  lappend new_cells $inst
+  foreach {pin_all pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
+    set net [eco_net $net]
+    if {$net eq "clk"} {
+      lappend flops $inst
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$master has no pin $pin"
+    }
+    $iterm connect $net
+  }
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+  set pin [dict get $rdata_pins $bit]
+  $pin disconnect
+  $pin connect [eco_net "rdata_next_eco\[$bit\]"]
+}
+puts "ECO logic: [llength $new_cells] cells, [llength $flops] registers, [dict size $new_nets] new nets"
+
+# PLACEMENT
+# Each new cell starts at the mean place of the pins it connects to, with the tapped registers
+# fixed and the new cells moved ten times. The legaliser then takes them to free sites.
+set tapped {}
+foreach net [dict values $port_nets] {
+  foreach iterm [$net getITerms] {
+    lappend tapped [$iterm getInst]
+  }
+}
+set x_sum 0
+set y_sum 0
+foreach inst $tapped {
+  lassign [$inst getLocation] x y
+  incr x_sum $x
+  incr y_sum $y
+}
+set start_x [expr {$x_sum / [llength $tapped]}]
+set start_y [expr {$y_sum / [llength $tapped]}]
+foreach inst $new_cells {
+  $inst setLocation $start_x $start_y
+  $inst setPlacementStatus PLACED
+}
+
+for {set round 0} {$round < 10} {incr round} {
+  foreach inst $new_cells {
+    set x_sum 0
+    set y_sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [[$other getInst] getLocation] x y
+          incr x_sum $x
+          incr y_sum $y
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    }
+  }
+}
+
+# Released cells are locked in place, a threshold swap included, so that only new cells move.
+proc legalise_new {} {
+  global block cells_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lrange [dict get $cells_before $name] 1 end] eq [lrange [cell_state $inst] 1 end]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+legalise_new
+
+set displacement 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $start_x) + abs($y - $start_y)) / double($dbu)}]
+  set displacement [expr {max($displacement, $distance)}]
+}
+puts [format "ECO cells placed, at most %.1f um from the tapped registers' mean" $displacement]
+
+# CLOCK
+# Each new register takes the clock of the nearest ungated leaf.
+set leaves {}
+foreach inst $flops {
+  set leaf [nearest_ungated_leaf $block $inst]
+  [$inst findITerm CLK] connect $leaf
+  dict incr leaves [$leaf getName]
+}
+dict for {leaf count} $leaves {
+  puts "clock leaf $leaf: $count new registers"
+}
+global_connect
+
+# REPAIR
+# Unchanged nets keep their extracted parasitics, and a new or changed net takes the placement
+# estimate.
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner build/$design/5_3_eco.spef
+}
+report_eco "Logic connected"
+
+# The setup repair first sizes and swaps new cells alone, the released cells marked as not to be
+# touched. Threshold swaps, which keep a cell's outline and pins, then serve released cells too.
+# A marked cell also refuses a buffer before its pins (ODB-0370), so the hold repair runs
+# without the mark.
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set setup_margin 5
+repair_timing -setup -sequence "vt_swap,sizeup,swap" -setup_margin $setup_margin -repair_tns 100 \
+  -max_iterations 2000
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+repair_timing -setup -sequence "vt_swap" -setup_margin $setup_margin -repair_tns 100 -max_iterations 2000
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $setup_margin
+report_eco "After repair"
+legalise_new
+global_connect
+
+# CHANGED NETS
+# A net whose pins changed, or one of whose cells is new, resized or moved, loses its wires and
+# is routed again.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set inst [$iterm getInst]
+    set changed [expr {![dict exists $cells_before [$inst getName]]
+      || [dict get $cells_before [$inst getName]] ne [cell_state $inst]}]
+  }
+  if {$changed} {
+    incr touched
+    destroy_wires $net
+  }
+}
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  set before [dict get $cells_before $name]
+  if {[lindex $before 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {[lrange $before 1 end] ne [lrange [cell_state $inst] 1 end]} {
+    incr moved
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+puts "ECO: $added cells added, $resized resized, $moved moved, $removed removed, $touched nets routed again"
+if {$moved || $removed} {
+  error "the ECO moved $moved and removed $removed released cells"
+}
+global_route -end_incremental -congestion_report_file $eco_build/reports/congestion_eco.rpt
+
+# ECO_UNTIL=global_route stops here with the database written, to judge a change before the
+# detailed route.
+if {[info exists ::env(ECO_UNTIL)] && $::env(ECO_UNTIL) eq "global_route"} {
+  report_eco "Global route, new and changed nets estimated from placement"
+  write_db $eco_build/1_eco_grt.odb
+  exit
+}
+
+# DETAILED ROUTE
+# As in the release's ECO stage: a net that the router stops on with DRT-1231 (a pin without an
+# access point) beside a new cell loses its wires too, and the route is run again.
+proc nets_named_in {block message} {
+  set nets {}
+  foreach word [regexp -all -inline {[^\s(),]+} $message] {
+    set iterm [$block findITerm $word]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\[ [ \\] ]} $word]]
+    }
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+      continue
+    }
+    set net [$block findNet $word]
+    if {$net ne "NULL"} {
+      lappend nets $net
+      continue
+    }
+    set inst [$block findInst $word]
+    if {$inst ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+set route_attempts 3
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $eco_build/reports/eco_drc.rpt \
+      -output_maze $eco_build/reports/eco_maze.log \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  puts "ECO route attempt $attempt stopped: $message"
+  set named [join [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $output]]
+  set nets [nets_named_in $block $named]
+  if {$attempt >= $route_attempts || ![string match *1231* $message] || [llength $nets] == 0} {
+    error "the ECO's detailed route stopped: $message"
+  }
+  foreach net $nets {
+    puts "wires destroyed on [$net getName]"
+    destroy_wires $net
+  }
+}
+
+write_db $eco_build/1_eco.odb
+write_sdc $eco_build/1_eco.sdc
+
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+  error "the ECO's detailed route left $markers violations"
+}
