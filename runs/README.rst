@@ -41,6 +41,8 @@ Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overf
 18     top, scan chain heads      sign-off    +4.4      0        +4.7      0         0     5,258.5
 19     release, partition         sign-off    +50.3     0        +5.4      0         0     2,608.6
 19     release, top               sign-off    +4.4      0        +4.7      0         0     5,258.5
+20     top, scan routes, trim     sign-off    +10.1     0        +5.8      0         0     5,265.7
+21     release 1.1, top           sign-off    +10.2     0        +5.8      0         0     5,265.9
 ====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -65,3 +67,4 @@ The records below say what each deciding run showed and what followed.
 * ``18_scan_heads.rst``, top chains started at a station flop beside each partition (no port outside its budget), the top built with ``make signoff``'s stages and signed off but for ``rtl``, the threshold swap after the ECO, assertions for the mutant survivors, and each stage's wall time
 * ``19_release.rst``, release 1.0: ``make signoff --release`` from a clean clone in 2 h 16 min, the partition signed off, the top failing only ``rtl`` (a fault of the command, shown by probes on the chain heads' scan inputs) and ``record``, the own check ``scan-inert``, flat timing, the port table and the hand-off
 * ``20_scan_routes.rst``, the chains entering the partitions straight from their pins over repeated routes along the spine, the RTL comparison passing from placement on, the partition clock trim of the ECO stage, and the top signed off and recorded on a development build
+* ``21_release.rst``, release 1.1: ``make signoff --release`` from a clean clone of commit ff11b8b in 2 h 13 min, both levels signed off (SIGNOFF PASS, 29 and 30 checks), flat timing, the port table, the own checks and the hand-off

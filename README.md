@@ -11,89 +11,60 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
-Release 1.0 is run 19 (`runs/19_release.rst`), a `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of commit 9bd0b09. It signed off
-the partition, while the top failed `rtl`, the comparison of its final
-netlist with the RTL, and `record`.
+Release 1.1 is run 21 (`runs/21_release.rst`), a `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit ff11b8b. Both levels are
+signed off: **SIGNOFF PASS** for the partition (29 checks) and for the top
+(30 checks, `rtl` among them), every own check passes, and `signoff/pending`
+is empty. The run took 2 h 13 min from the clean clone to the end of the
+hand-off.
 
-Since then each top scan chain enters its partition straight from its
-`scan_in` pin on the south edge, over a route repeated along the spine, as
-the RTL connects it (run 20, `runs/20_scan_routes.rst`). The comparison
-passes again, and on run 20's development build the top gives **SIGNOFF
-PASS** (29 checks, `rtl` among them) with the partition's run 19 sign-off
-beside it, so `signoff/pending` is empty. Release 1.1, the clean-clone
-release run of these commits, has not run yet, so the delivered design of
-record is still release 1.0.
+Release 1.2 adds the STREAM_ERRORS register (0x00B) to the released top as an
+ECO on its routed database (`eco/`, specification, register ECO). It is in
+development and not released: the register's map entry in
+`doc/interface.rst` applies from release 1.2 on.
 
-## Since release 1.0
+## Release 1.1
 
-| Change | Effect, run 20 |
+What changed for integration since release 1.0:
+
+| Change | Effect, run 21 |
 |---|---|
-| The station flops ahead of the partitions are gone. `scan_in[k]` drives `u_beam(k)/scan_in[0]` through its port buffer and one `BUFx16f_ASAP7_75t_L` every 100 um up the spine (24 repeaters, 1 to 5 a chain) | `rtl` passes from the placement stage on (`make rtl-stage`). The partitions' first scan inputs read 343.0 to 671.7 ps outside at SS in the shift mode (budget 740), none of the 185 ports outside its budget |
-| The ECO stage trims each partition's clock on the extracted top, moving its clock driver to a higher threshold when its earliest register would lie more than 94 ps before the top's latest | `u_beam0` and `u_beam1` to RVT. Flat skew 92.0 ps (100), insertion 589.2 ps (595); without the trim the same build read 101.3 ps |
-| The ECO stage's retry after DRT-1231 takes the pin from the router's log line | the ECO routes to 0 violations on its second attempt |
-| Hand-off Liberty views carry `VDD` and `VSS` as pg_pin groups and the die area, checked on read-back (`make handoff-views-fails`); one SPEF per level for the single extraction model (`LEVEL_rc_nominal.spef`) in place of three identical copies; `revision.txt` names the checkout | integration reads supplies and footprint from the views |
-| `make signoff` leaves the checkout clean: the final pictures stay in `build/pictures/` until `make pictures-doc` | the hand-off and the SDC headers name the built commit |
+| The station flops ahead of the partitions are gone. `scan_in[k]` drives `u_beam(k)/scan_in[0]` through its port buffer and one `BUFx16f_ASAP7_75t_L` every 100 um up the spine (24 repeaters, 1 to 5 a chain). Pins, pin edges and chain lengths are those of release 1.0 | `rtl` passes. The partitions' first scan inputs read 343.0 to 671.7 ps outside at SS in the shift mode (budget 740), none of the 185 ports outside its budget |
+| The ECO stage trims each partition's clock on the extracted top, moving its clock driver to a higher threshold when its earliest register would lie more than 94 ps before the top's latest | `u_beam0` and `u_beam1` to RVT. Flat skew 92.0 ps (100), insertion 589.2 ps (595) |
+| Hand-off Liberty views carry `VDD` and `VSS` as pg_pin groups and the die area, checked on read-back (`make handoff-views-fails`); one SPEF per level for the single extraction model (`LEVEL_rc_nominal.spef`) in place of three identical copies | the views name the supplies and the block's footprint; the SPEF serves SS, TT and FF |
+| `make signoff` leaves the checkout clean: the final pictures stay in `build/pictures/` until `make pictures-doc` | the hand-off's `revision.txt` and the SDC headers name the built commit (ff11b8b) |
 
-Run 20's top figures: setup +10.1 ps at SS and hold +5.8 ps at FF in
-sign-off, flat +10.1 / +5.8 ps, cell area 5,265.7 um2, IR drop 1.16% (est.),
-power 274.5 mW (est.). They moved beyond the record's 2%, so the top's row in
-`runs/signoff.csv` comes from run 20's sign-off run (`--record`).
+| Level | Verdict | Checks | Failed |
+|---|---|---|---|
+| `beam_partition` | SIGNOFF PASS (`--release`) | 29 passed; N/A frozen, antenna, rebuilt, levels, faults | none |
+| `precoder` | SIGNOFF PASS (`--release`) | 30 passed; N/A frozen, antenna, rebuilt, faults | none |
+
+Setup at SS is +10.2 ps and hold at FF +5.8 ps in the top's sign-off run,
+with the partitions timed by their views. Flat timing through both levels
+gives +10.2 ps and +5.8 ps, insertion 589.2 ps (595) and skew 92.0 ps (100).
+
+The worst paths of both sign-off runs (run 21, functional mode):
+
+| Level, check | From | To | Slack |
+|---|---|---|---|
+| top, setup at SS | `u_registers/depol_position[0]` | `u_tracker/read_data[21]` | +10.2 ps |
+| top, hold at FF | `u_engine/cw_data[51]` | `u_writes/write_data[51]` | +5.8 ps |
+| partition, setup at SS | `first_stage[5]` | `u_accumulator/accumulator_q[91]` | +50.3 ps |
+| partition, hold at FF | `g_multiplier[1].u_multiplier/imaginary_rows_q[35]` | `scan_out[3]` (output port) | +5.4 ps |
 
 ## Release 1.0
 
-Run 19 took 2 h 16 min from the clean clone to the end of the hand-off,
-against the target of 4 h 30, and ran alone on the machine up to the end of
-the top's route stage. Its own checks all pass, and so does the new check
-`scan-inert`, which came after commit 9bd0b09 and ran by hand on the same
-build.
+Release 1.0 is run 19 (`runs/19_release.rst`), on commit 9bd0b09, in 2 h 16
+min. It signed off the partition, while the top failed `rtl` and `record`.
+The `rtl` failure was traced to the station flops that headed the top's
+chains, whose scan inputs came from the `scan_in` ports, and was listed as
+`tool:` in `signoff/pending` until the chains entered the partitions
+straight from their pins (run 20, `runs/20_scan_routes.rst`).
 
 | Level | Verdict | Checks | Failed |
 |---|---|---|---|
 | `beam_partition` | SIGNOFF PASS (`--release`) | 29 passed; N/A frozen, antenna, rebuilt, levels, faults | none |
 | `precoder` | SIGNOFF FAIL (`--release`) | 28 passed; N/A frozen, antenna, rebuilt, faults | `rtl`, `record` |
-
-Setup at SS is +4.4 ps and hold at FF +4.7 ps in the top's sign-off run,
-with the partitions timed by their views. Flat timing through both levels
-gives +11.3 ps and +6.3 ps, insertion 588.3 ps (595) and skew 95.0 ps (100),
-and every one of the 185 partition ports lies inside its revised budget.
-
-The worst paths of both sign-off runs (run 19, functional mode):
-
-| Level, check | From | To | Slack |
-|---|---|---|---|
-| top, setup at SS | `rst_n` (input port) | `u_registers/reg_rdata[1]` | +4.4 ps |
-| top, hold at FF | `s_axis_tdata[38]` (input port) | `u_input/beat_data[38]` | +4.7 ps |
-| partition, setup at SS | `first_stage[5]` | `u_accumulator/accumulator_q[91]` | +50.3 ps |
-| partition, hold at FF | `g_multiplier[1].u_multiplier/imaginary_rows_q[35]` | `scan_out[3]` (output port) | +5.4 ps |
-
-The data part of the top's worst setup path, from the sign-off run's report:
-
-```
-                              0.4444    0.9911 ^ input external delay
-     1    1.0428    0.0147    0.0024    0.9935 ^ rst_n (in)
-     1    0.5482    0.0106    0.0259    1.0194 ^ hold5268/Y (BUFx2_ASAP7_75t_R)
-     1    1.2400    0.0153    0.0270    1.0464 ^ hold4602/Y (BUFx2_ASAP7_75t_R)
-     2    2.8923    0.0221    0.0277    1.0741 ^ input45/Y (BUFx2_ASAP7_75t_L)
-     2    1.4317    0.0220    0.0357    1.1098 ^ u_registers/_3956_/Y (AND2x2_ASAP7_75t_R)
-    34   21.8387    0.1429    0.0735    1.1833 ^ u_registers/place3435/Y (BUFx2_ASAP7_75t_L)
-     1    0.6718    0.0170    0.0672    1.2505 ^ u_registers/_4465_/Y (AND2x2_ASAP7_75t_R)
-     1    0.8932    0.0201    0.0310    1.2815 ^ u_registers/_4467_/Y (AO21x1_ASAP7_75t_R)
-     1    0.6038    0.0131    0.0251    1.3066 ^ u_registers/_4468_/Y (OA21x2_ASAP7_75t_L)
-                                        1.3066   data arrival time
-                                        1.3110   data required time
-```
-
-The input delay of 444.4 ps counts from the clock at the reference flop
-that sign-off picks near the mean arrival. `rst_n` clears the register
-port's read data directly as well as through its reset register, so this is
-the one input path through logic.
-
-Release 1.0 left one row in `signoff/pending`, removed after run 20:
-
-| Row | Best figure | Cause and what was tried |
-|---|---|---|
-| `precoder:rtl` (`tool:`) | "1639 of 6869 registers' next states differ from the RTL" (run 19); its points list gives `row0_write_valid` as differing and the rest as unmatched, with no counterexample | Each top chain starts at a station flop whose scan input (SI) comes from its `scan_in` port. Moving only those eight SI pins to each head's own output makes the comparison pass, and leaving any one head on its port makes it fail again (1,640 or 1,641). The partition, whose heads also take SI from its ports, passes. SI acts only while `scan_en` is high and the comparison holds `scan_en` low, so the verdict turns on wiring that cannot act in the functional mode. The own check `scan-inert` and the comparison on the moved copy (release 1.0's `make scan-head-probe`, removed with the station flops) stood in. Run 18 also tried the partitions' first scan inputs back on the ports, a buffer before them, open head inputs and a lockup latch before each head, all failing |
 
 The figures that rest on the abstract `fakeram_256x64` model are marked
 (est.) below and listed under Estimates: the slack of paths through the 34
@@ -112,32 +83,33 @@ floorplan scripts and are fixed: the partition die is 71.280 x 135.000 um
 
 ## Targets and results
 
-Every figure below comes from run 19, the release run of commit 9bd0b09, as
-its sign-off reports, flat timing, own checks and bench give it. Figures that
-rest on the typical-only, abstract `fakeram_256x64` model are marked (est.).
+Every figure below comes from run 21, the release 1.1 run of commit ff11b8b,
+as its sign-off reports, flat timing, own checks and bench give it. Figures
+that rest on the typical-only, abstract `fakeram_256x64` model are marked
+(est.).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +50.3 ps; top +4.4 ps (sign-off), flat +11.3 ps, extracted | run 19 |
-| Hold | 8 ps uncertainty, SS and FF | partition +5.4 ps at FF; top +4.7 ps at FF (sign-off), +6.3 ps (flat) | run 19 |
-| Vectors | one per 8 cycles | 8.0 cycles a vector | run 19, bench `test=workload` |
-| Latency | at most 20 cycles | 15 cycles | run 19, bench `test=workload` |
-| Refresh | at most 8,000 cycles | 6,239 cycles | run 19, bench `test=refresh` |
-| Partition size | planned 24,000 cells, corrected to 18,000 | 17,953 synthesized, 19,856 in the final layout (taps, fill and decap aside) | run 19 |
-| Top size, own cells | planned 17,000, corrected to 34,000 | 31,310 synthesized, 33,216 in the final layout (taps, fill and decap aside) | run 19 |
-| Starting utilization | 56% | 56.00% set by the partition's floorplan; 59.1% at the end (cells and macros over the core, fill, decap and taps aside) | run 19 |
-| Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 19 |
-| Channels between partitions | at most 10 um | 3.048 um | run 19, `make figures-top` |
-| SLVT share | at most 35% a level | partition 0.17% of cells (0.13% of cell area), top 0.70% of cells (0.60% of cell area) | run 19 |
-| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 588.3 ps; skew 95.0 ps over registers and the lockup latches (flat, SS); the top's sign-off also gives `clock_skew_ns` 132 ps, a figure without a bar over the top's own sinks that counts the lockup latches at their falling edge (see the integration notes, Clock); the target is judged through the hierarchy by flat timing | run 19 |
-| Static IR drop | 1.0% partition, 2.0% top | partition 0.62% VDD, 0.63% VSS; top 1.16% VDD, 1.16% VSS (all est.) | run 19 |
-| Coverage | 90% lines and branches | partition 100% lines and branches; top 99.6% lines, 99.5% branches (the design's own runs, as a release counts them) | run 19 |
-| Mutants | 26 of 30, 14 of 20 | by the design's own bench, as a release counts them: top 30 of 30 and 17 of 20, partition 27 of 30 and 17 of 20; survivors shown equivalent or caught by the extra bench's assertions in `doc/verification.rst` | run 19 |
-| DRC, LVS | clean | top and partition clean; the deck on 202 of the top's 1,008 windows and 36 of the partition's 112, with 17 and 14 rule classes that stock blocks also break not judged; macros as black boxes, LVS on metal and vias to the cells' pins (ASAP7 has no device deck) | run 19 |
-| Four-state reset | no control output unknown | none unknown over 406 cycles | run 19, `make four-state` |
-| Port table | every partition port, eight contexts | 185 pins, budgets before and after; none outside (`scan_in[0]` in shift at most 141.1 ps against 740), `doc/port_table.rst` | run 19 |
-| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,407 or 2,408 flops, each started at a station flop beside its partition, final netlists | run 19 |
-| `make signoff` time | 4 h 30 | 2 h 16 min from the clean clone to the end of the hand-off | run 19 |
+| Clock, functional mode | 888.8 ps at SS, 5% OCV, 30 ps | partition +50.3 ps; top +10.2 ps (sign-off), flat +10.2 ps, extracted | run 21 |
+| Hold | 8 ps uncertainty, SS and FF | partition +5.4 ps at FF; top +5.8 ps at FF (sign-off), +5.8 ps (flat) | run 21 |
+| Vectors | one per 8 cycles | 8.0 cycles a vector | run 21, bench `test=workload` |
+| Latency | at most 20 cycles | 15 cycles | run 21, bench `test=workload` |
+| Refresh | at most 8,000 cycles | 6,239 cycles | run 21, bench `test=refresh` |
+| Partition size | planned 24,000 cells, corrected to 18,000 | 17,953 synthesized, 19,856 in the final layout (taps, fill and decap aside) | run 21 |
+| Top size, own cells | planned 17,000, corrected to 34,000 | 31,310 synthesized, 33,215 in the final layout (taps, fill and decap aside) | run 21 |
+| Starting utilization | 56% | 56.00% set by the partition's floorplan; 59.5% at the end (cells and macros over the core, fill, decap and taps aside) | run 21 |
+| Partition shape | 1.5:1 to 2:1 | 1.89:1 | run 21 |
+| Channels between partitions | at most 10 um | 3.048 um | run 21, `make figures-top` |
+| SLVT share | at most 35% a level | partition 0.17% of cells (0.13% of cell area), top 0.49% of cells (0.41% of cell area) | run 21 |
+| Insertion delay, skew | 595 ps, 100 ps through the hierarchy | 589.2 ps; skew 92.0 ps over registers and the lockup latches (flat, SS); the top's sign-off also gives `clock_skew_ns` 138.2 ps, a figure without a bar over the top's own sinks that counts the lockup latches at their falling edge (see the integration notes, Clock); the target is judged through the hierarchy by flat timing | run 21 |
+| Static IR drop | 1.0% partition, 2.0% top | partition 0.63%; top 1.16% (both est.) | run 21 |
+| Coverage | 90% lines and branches | partition 100% lines and branches; top 99.6% lines, 99.5% branches (the design's own runs, as a release counts them) | run 21 |
+| Mutants | 26 of 30, 14 of 20 | by the design's own bench, as a release counts them: top 30 of 30 and 17 of 20, partition 27 of 30 and 17 of 20; survivors shown equivalent or caught by the extra bench's assertions in `doc/verification.rst` | run 21 |
+| DRC, LVS | clean | top and partition clean; the deck on 202 of the top's 1,008 windows and 36 of the partition's 112, with 17 and 14 rule classes that stock blocks also break not judged; macros as black boxes, LVS on metal and vias to the cells' pins (ASAP7 has no device deck) | run 21 |
+| Four-state reset | no control output unknown | none unknown over 406 cycles | run 21, `make four-state` |
+| Port table | every partition port, eight contexts | 185 pins, budgets before and after; none outside (`scan_in[0]` in shift at most 671.7 ps outside against 740, at `u_beam1`), `doc/port_table.rst` | run 21 |
+| Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,407 or 2,408 flops, each entering its partition from its `scan_in` pin, final netlists | run 21 |
+| `make signoff` time | 4 h 30 | 2 h 13 min from the clean clone to the end of the hand-off, with other work beside it | run 21 |
 
 ## Estimates
 
@@ -181,6 +153,7 @@ covered by the project's own scripts, each seen to fail on a spoiled input:
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | the project's own checks |
+| `eco/` | the register ECO of release 1.2: its patch to the RTL and bench, the source of its logic, its synthesis and its script on the routed top |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions read by the sign-off tool |
 | `doc/` | specification, interface, arithmetic, verification plan, review, and the port table (`doc/port_table.rst`, generated by `scripts/port_table.py`) |
@@ -198,8 +171,9 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model cases, four-state run, bench, coverage and mutants at both levels, the partition flow through placement with its checks, the early sign-off runs and the top floorplan check |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each and every own check; `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
+| `make ci` | the test command: model cases, four-state run, bench, coverage and mutants at both levels, the register ECO's patched bench, the partition flow through placement with its checks, the early sign-off runs and the top floorplan check |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each and every own check, then the register ECO with its own sign-off, checks and hand-off; `SIGNOFF_FLAGS=--release` makes every sign-off run a release run |
+| `make eco-final`, `make signoff-eco`, `make eco-checks`, `make handoff-eco` | the register ECO of release 1.2 on the released top's routed database (`eco/`): the patched copy, the ECO's logic and script, then the release's own extraction, threshold swap, fill and final stages in the ECO's folder; its sign-off run (`signoff/precoder_eco.toml`), own checks and hand-off; part of `make signoff` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
