@@ -65,8 +65,9 @@ global_route -start_incremental
 
 # TAPPED NETS
 # Registers of the released netlist by name. The register port's state machine was recoded
-# one-hot by synthesis: state[3] is EXECUTE (set from state[0], IDLE, by a request) and state[4]
-# is PILOT (left on pilot_done), as the released next-state logic shows.
+# one-hot by synthesis: state[3] is EXECUTE (set from state[0], IDLE, by a request), state[2]
+# WINDOW (left on window_rvalid) and state[4] PILOT (left on pilot_done), as the released
+# next-state logic shows.
 proc register_output {name} {
   global block
   set inst [$block findInst $name]
@@ -104,6 +105,7 @@ set port_nets [dict create \
   rst_n [buffered_port rst_n] \
   stream_error_qn [register_output {u_input/stream_error$_SDFF_PN0_}] \
   execute_qn [register_output {u_registers/state\[3\]$_DFF_P_}] \
+  window_qn [register_output {u_registers/state\[2\]$_DFF_P_}] \
   pilot_qn [register_output {u_registers/state\[4\]$_DFF_P_}] \
   pilot_done [$block findNet pilot_done] \
   write_qn [register_output {u_registers/window_write$_DFF_P_}] \
@@ -201,6 +203,7 @@ puts "ECO logic: [llength $new_cells] cells, [llength $flops] registers, [dict s
 # Each new cell starts at the mean place of the pins it connects to, with the tapped registers
 # fixed and the new cells moved ten times. The legaliser then takes them to free sites.
 set tapped {}
+set fixed {}
 foreach net [dict values $port_nets] {
   foreach iterm [$net getITerms] {
     lappend tapped [$iterm getInst]
@@ -220,8 +223,20 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# The gate that drives a reg_rdata register's D pin stands beside that register, since the
+# released read data reaches it late.
+for {set bit 0} {$bit < 16} {incr bit} {
+  set pin [dict get $rdata_pins $bit]
+  set driver [[[$pin getNet] getFirstOutput] getInst]
+  $driver setLocation {*}[[$pin getInst] getLocation]
+  lappend fixed $driver
+}
+
 for {set round 0} {$round < 10} {incr round} {
   foreach inst $new_cells {
+    if {$inst in $fixed} {
+      continue
+    }
     set x_sum 0
     set y_sum 0
     set count 0
@@ -428,8 +443,10 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
-write_db $eco_build/1_eco.odb
-write_sdc $eco_build/1_eco.sdc
+# Written under the name of the release's ECO stage, whose place it takes, so that the release's
+# extraction, threshold swap, fill and final stages follow unchanged.
+write_db $eco_build/5_3_eco.odb
+write_sdc $eco_build/5_3_eco.sdc
 
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {

@@ -5,6 +5,7 @@ module stream_errors_logic (
   input  logic        rst_n,            // raw pin, as reg_rdata's reset takes it
   input  logic        stream_error_qn,
   input  logic        execute_qn,       // EXECUTE bit of the port's one-hot state
+  input  logic        window_qn,        // WINDOW bit of the port's one-hot state
   input  logic        pilot_qn,         // PILOT bit of the port's one-hot state
   input  logic        pilot_done,
   input  logic        write_qn,
@@ -49,9 +50,13 @@ module stream_errors_logic (
 
   // The port acknowledges a read of this address in EXECUTE, unless a channel
   // request sends it to WINDOW, or in PILOT once the tracker is done, as it
-  // does for any read. reg_rdata then loads the count with the reset's priority.
+  // does for any read, and reg_rdata then loads the count with the reset's
+  // priority. Synthesis decodes each state from its own bit alone, and the
+  // WINDOW bit selects the channel data over every other read, so the count
+  // takes the same terms for the sign-off's comparison, which also starts from
+  // states with more than one bit set.
   assign acknowledge = (!execute_qn & (is_channel_qn | !busy_qn)) | (!pilot_qn & pilot_done);
-  assign read_early  = reset_n & acknowledge & !write & selected;
+  assign read_early  = reset_n & window_qn & acknowledge & !write & selected;
 
   // The raw reset pin and the released read data arrive late (rst_n has the
   // port's input budget), so each enters one gate before the D pin, in the
