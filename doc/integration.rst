@@ -6,23 +6,18 @@ The precoder is delivered as one hard block, ``precoder``. Inside it, one harden
 band holds the input stage, the register port, the tracker and the update
 engine with its two macros. These notes give what the chip needs to place the
 block, feed it and time it. Each figure names the run that made it, as
-numbered in the runs table. Run 19 is the release run of release 1.0, a
-``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
-9bd0b09, and every figure below is its own unless the row names another run.
+numbered in the runs table.
 
-The block is **not signed off**. The partition gives SIGNOFF PASS under the
-release bars (run 19). The top passes every check but ``rtl`` and
-``record``. The record had no row for the top before the release run, and a
-run of its own on the release build wrote it afterwards. ``rtl`` reports
-1,639 of 6,869 registers whose next states differ from the RTL, so sign-off
-does not show the delivered top equal to its RTL. ``equiv`` (against the
-top's own synthesis), ``gatesim`` and the own check ``scan-inert`` pass, and
-probes on copies of the top in which only the scan inputs of the eight chain
-heads move make ``rtl`` pass. We read this as a fault of the command, which
-is our judgement from those probes (see the README). Since then the chains
-enter the partitions straight from their pins, ``rtl`` passes, and the top
-gives SIGNOFF PASS on run 20's development build. Rows of run 20 describe that
-build, which is not yet a release. Rows whose
+Release 1.1 is run 21, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of commit ff11b8b. Both levels give SIGNOFF PASS under the release bars,
+and every own check passes. Its sign-off and flat timing figures equal those
+of run 20, the development build of the same design, within 0.1 ps. Rows that
+name run 19 were measured on release 1.0, whose top started its scan chains
+at station flops and whose partition clocks were not trimmed. Their
+partition figures hold for release 1.1 (run 21 gave the partition the same
+figures), and their top figures were not measured again row by row. Release
+1.1's top gives +10.2 ps of setup at SS and +5.8 ps of hold at FF over all
+its paths, ports included. Rows whose
 status reads *open* are not signed off. Figures marked (est.) rest on the
 abstract, typical-only ``fakeram_256x64`` model (see Estimates).
 
@@ -156,6 +151,7 @@ port register spread from that mean, SS, TT, FF         25.0, 15.2, 26.1 ps (44.
 insertion, registers and lockup latches, flat, SS       493.3 to 588.3 ps (595)    19     passes
 skew over registers and lockup latches, flat, SS        95.0 ps (100)              19     passes
 insertion, skew, flat, SS, after the partition trim     589.2, 92.0 ps             20     passes
+insertion, skew, flat, SS, release 1.1                   589.2, 92.0 ps             21     signed off
 partitions' registers, flat, SS                         493.3 to 559.2 ps          19     passes
 clock-pin slew, TT                                      42.5 ps (60)               19     passes
 partition, clock pin to registers, SS, TT, FF views     206.0, 154.0, 125.1 ps     19     signed off
@@ -474,10 +470,32 @@ parasitics linked into each of the eight instances, as ``make flat-timing``
 does. Flat timing is the reference, because the views hold the functional
 mode only.
 
+Register ECO
+------------
+
+Release 1.2 adds the STREAM_ERRORS register at 0x00B (interface notes,
+stream error count) to release 1.1's routed top as an ECO. For integration it
+changes the following:
+
+* The outline, pins, pin order, placement of every released cell and the
+  clock tree up to its leaves are those of release 1.1. The ECO's sign-off
+  holds them to the released database in its frozen table.
+* Seventeen registers and about 105 gates are added beside the register port,
+  and 16 of the ``reg_rdata`` registers take their D input through one new
+  gate each. The timing models, netlists and parasitics of the top change
+  accordingly, and ``make handoff-eco`` writes them into
+  ``build/handoff_eco/``. The partition's views are those of release 1.1.
+* The scan chains are unchanged. The seventeen new registers are plain
+  flip-flops outside them, so a scan test does not reach the count.
+* The register port's timing at the pins is that of the release: the new
+  logic ends at the ``reg_rdata`` registers, which keep their places at the
+  pins.
+
 Open items
 ----------
 
-The pending list is empty from run 20 on. Its last item and what closed it:
+The pending list was empty from run 20 to release 1.1 (run 21). Its last item
+before that and what closed it:
 
 =========================== ======================================================= ======
 Item                        Figure                                                  Run
@@ -488,8 +506,8 @@ rtl comparison              passes with the chains entering the partitions      
                             straight from their pins, from the placement stage on
 =========================== ======================================================= ======
 
-Release 1.1, a release run of these commits from a clean clone, is still to
-run.
+The register ECO of release 1.2 adds one row, ``precoder_eco:rtl``
+(``tool:``), for its own configuration (see Register ECO).
 
 The release run closed ``make signoff`` time (2 h 16 min against 4 h 30),
 and a recording run after it wrote the top's figures.

@@ -413,7 +413,9 @@ fill:
   state registers. Synthesis recoded the port's state machine one-hot, and
   its next-state logic shows ``state[3]`` as EXECUTE and ``state[4]`` as PILOT.
 * Each of the ``reg_rdata[15:0]`` registers takes its D pin from the module,
-  which ORs the count into the released read data.
+  which ORs the count into the released read data. The address decode of
+  0x00B is a register of its own, loaded in IDLE as the port loads its other
+  decodes.
 * New cells are placed in free sites next to the cells they connect to, with
   every released cell locked in place. Each new register takes the nearest
   ungated clock leaf.
@@ -424,19 +426,24 @@ fill:
 
 The ECO has its own sign-off configuration (``precoder_eco``) with the same
 locked limits. Its frozen table holds the ports, pins, pin order, outline,
-placement and clock tree to the released database, except for the sixteen
+placement and clock tree to the released database, except for the seventeen
 new registers on the clock leaves. Its ``rtl`` and ``equiv`` checks compare
 with the patched RTL and its own synthesis, and its bench runs the patched
 bench, with the register's tests.
 
 The ECO's own targets were set from the mapped logic before its first routed
-run. The module maps to 120 cells, 16 of them registers, and repair adds a
-few, so at most 200 cells may be added. Its own nets and the released nets
+run. The module maps to about 120 cells, 17 of them registers, and repair adds
+a few, so at most 200 cells may be added. Its own nets and the released nets
 that it reads or re-points come to about 165, so at most 300 nets may be
 routed again. No released cell may move or be removed, and the timing limits
 are those of the release. The new registers are plain flip-flops outside the
 scan chains, because stitching them would reopen the chains. The count
 therefore has no scan test.
+
+The ECO's ``rtl`` check fails for a fault of the command, as release 1.0's
+did, and stands in ``signoff/pending``. In its place, ``make eco-rtl-synth``
+runs that comparison on the patched RTL's own synthesis, and the ECO's
+``equiv`` compares the ECO's netlist with that synthesis.
 
 Verification figures
 --------------------

@@ -65,7 +65,7 @@ global_route -start_incremental
 
 # TAPPED NETS
 # Registers of the released netlist by name. The register port's state machine was recoded
-# one-hot by synthesis: state[3] is EXECUTE (set from state[0], IDLE, by a request), state[2]
+# one-hot by synthesis: state[0] is IDLE, state[3] EXECUTE (set from IDLE by a request), state[2]
 # WINDOW (left on window_rvalid) and state[4] PILOT (left on pilot_done), as the released
 # next-state logic shows.
 proc register_output {name} {
@@ -104,6 +104,7 @@ set port_nets [dict create \
   pin_reset_qn [register_output {pin_rst_n$_DFF_P_}] \
   rst_n [buffered_port rst_n] \
   stream_error_qn [register_output {u_input/stream_error$_SDFF_PN0_}] \
+  idle_qn [register_output {u_registers/state\[0\]$_DFF_P_}] \
   execute_qn [register_output {u_registers/state\[3\]$_DFF_P_}] \
   window_qn [register_output {u_registers/state\[2\]$_DFF_P_}] \
   pilot_qn [register_output {u_registers/state\[4\]$_DFF_P_}] \

@@ -1,17 +1,40 @@
 diff --git a/rtl/reg_port.sv b/rtl/reg_port.sv
-index 3c99af4..5bb5509 100644
+index 3c99af4..fa169fd 100644
 --- a/rtl/reg_port.sv
 +++ b/rtl/reg_port.sv
-@@ -238,6 +238,8 @@ module reg_port (
+@@ -105,6 +105,7 @@ module reg_port (
+   logic is_depol_valid;
+   logic is_depol;
+   logic is_channel;
++  logic is_stream_errors;
+ 
+   always_ff @(posedge clk) begin
+     if (!reset_n) begin
+@@ -123,6 +124,7 @@ module reg_port (
+       is_depol_valid <= 1'b0;
+       is_depol       <= 1'b0;
+       is_channel     <= 1'b0;
++      is_stream_errors <= 1'b0;
+     end else if (state == IDLE) begin
+       is_id          <= (address == 10'h000);
+       is_control     <= (address == 10'h001);
+@@ -139,6 +141,7 @@ module reg_port (
+       is_depol_valid <= (address == 10'h010);
+       is_depol       <= (address[9:5] == 5'h01);
+       is_channel     <= (address[9:8] == 2'b01);
++      is_stream_errors <= (address == 10'h00b);
+     end
+   end
+ 
+@@ -238,6 +241,7 @@ module reg_port (
    logic [31:0] report_element;
    logic [31:0] read_value;
    logic [31:0] response;
-+  logic        is_stream_errors;
 +  logic [15:0] stream_errors;
  
    always_comb begin
      case (address[1:0])
-@@ -259,7 +261,8 @@ module reg_port (
+@@ -259,7 +263,8 @@ module reg_port (
                      | ({32{is_valid}}       & valid_sets)
                      | ({32{is_report}}      & report_element)
                      | ({32{is_depol_valid}} & {24'd0, depol_valid})
@@ -21,18 +44,15 @@ index 3c99af4..5bb5509 100644
  
    always_comb begin
      if (state == WINDOW) begin
-@@ -407,6 +410,26 @@ module reg_port (
+@@ -407,6 +412,23 @@ module reg_port (
  
    assign loaded = &written;
  
 +  // STREAM ERRORS
 +
-+  // Decoded from the address register itself, so that the counter adds no
-+  // decode register. A failing beat in the cycle of a clearing write is
-+  // counted after the clear.
++  // A failing beat in the cycle of a clearing write is counted after the clear
 +  logic clear_stream_errors;
 +
-+  assign is_stream_errors    = (address == 10'h00b);
 +  assign clear_stream_errors = register_write & is_stream_errors;
 +
 +  always_ff @(posedge clk) begin

@@ -4,6 +4,7 @@ module stream_errors_logic (
   input  logic        pin_reset_qn,     // pin reset register, inverted: high in reset
   input  logic        rst_n,            // raw pin, as reg_rdata's reset takes it
   input  logic        stream_error_qn,
+  input  logic        idle_qn,          // IDLE bit of the port's one-hot state
   input  logic        execute_qn,       // EXECUTE bit of the port's one-hot state
   input  logic        window_qn,        // WINDOW bit of the port's one-hot state
   input  logic        pilot_qn,         // PILOT bit of the port's one-hot state
@@ -20,7 +21,7 @@ module stream_errors_logic (
   logic reset_n;
   logic stream_error;
   logic write;
-  logic selected;
+  logic is_stream_errors;
   logic clear;
   logic acknowledge;
   logic read_early;
@@ -29,8 +30,18 @@ module stream_errors_logic (
   assign reset_n      = !pin_reset_qn;
   assign stream_error = !stream_error_qn;
   assign write        = !write_qn;
-  assign selected     = (~address_qn == 10'h00b);
-  assign clear        = !execute_qn & write & selected;
+  assign clear        = !execute_qn & write & is_stream_errors;
+
+  // DECODE
+
+  // Registered in IDLE, as the port decodes its other registers
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      is_stream_errors <= 1'b0;
+    end else if (!idle_qn) begin
+      is_stream_errors <= (~address_qn == 10'h00b);
+    end
+  end
 
   // COUNTER
 
@@ -56,7 +67,7 @@ module stream_errors_logic (
   // takes the same terms for the sign-off's comparison, which also starts from
   // states with more than one bit set.
   assign acknowledge = (!execute_qn & (is_channel_qn | !busy_qn)) | (!pilot_qn & pilot_done);
-  assign read_early  = reset_n & window_qn & acknowledge & !write & selected;
+  assign read_early  = reset_n & window_qn & acknowledge & !write & is_stream_errors;
 
   // The raw reset pin and the released read data arrive late (rst_n has the
   // port's input budget), so each enters one gate before the D pin, in the

@@ -14,8 +14,8 @@ gds = "build/precoder_eco/6_final.gds"
 [frozen]
 start = "build/precoder/5_4_vt.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_registers/stream_errors*"]
-reason = "the sixteen registers of the STREAM_ERRORS count are the ECO's own, and each joins the ungated clock leaf nearest to it"
+except = ["u_registers/stream_errors*", "u_registers/is_stream_errors*"]
+reason = "the seventeen registers of the STREAM_ERRORS count and its decode are the ECO's own, and each joins the ungated clock leaf nearest to it"
 
 # ECO TARGETS
 # Chosen before the ECO's first run, as the specification gives them
