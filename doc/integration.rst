@@ -485,8 +485,9 @@ changes the following:
   gate each. The timing models, netlists and parasitics of the top change
   accordingly, and ``make handoff-eco`` writes them into
   ``build/handoff_eco/``. The partition's views are those of release 1.1.
-* The scan chains are unchanged. The seventeen new registers are plain
-  flip-flops outside them, so a scan test does not reach the count.
+* The seventeen new registers are scan flops in one segment of one top chain,
+  which grows by 17 flops. The hand-off's scan chain lengths and scan order
+  give the new chain.
 * The register port's timing at the pins is that of the release: the new
   logic ends at the ``reg_rdata`` registers, which keep their places at the
   pins.

@@ -419,6 +419,11 @@ fill:
 * New cells are placed in free sites next to the cells they connect to, with
   every released cell locked in place. Each new register takes the nearest
   ungated clock leaf.
+* The new registers are scan flops (``SDFHx1``), as every register of the
+  block. They join the top chain of the released flop nearest to them whose
+  scan input comes straight from another flop, as one segment just before
+  it, and take its scan enable. The ECO writes the flow's scan report again
+  with that chain 17 flops longer.
 * The setup repair sizes and swaps new cells only, and then swaps the
   threshold of released cells where needed, which keeps their outline and
   pins. The hold repair adds buffers. Only nets that were added or changed
@@ -436,9 +441,7 @@ run. The module maps to about 120 cells, 17 of them registers, and repair adds
 a few, so at most 200 cells may be added. Its own nets and the released nets
 that it reads or re-points come to about 165, so at most 300 nets may be
 routed again. No released cell may move or be removed, and the timing limits
-are those of the release. The new registers are plain flip-flops outside the
-scan chains, because stitching them would reopen the chains. The count
-therefore has no scan test.
+are those of the release. One top chain grows by 17 flops.
 
 The ECO's ``rtl`` check fails for a fault of the command, as release 1.0's
 did, and stands in ``signoff/pending``. In its place, ``make eco-rtl-synth``

@@ -168,9 +168,14 @@ proc eco_net {name} {
   return [dict get $new_nets $name]
 }
 
+# Every register of the block is a scan flop, so the mapped flip-flops become SDFHx1, which has
+# the same D, CLK and QN pins.
 set new_cells {}
 set flops {}
 foreach {all master name body} [regexp -all -inline {\n\s+(\w+_ASAP7_75t_\w+)\s+(\S+)\s+\(([^;]*)\);} $text] {
+  if {[string match DFFHQNx1_* $master]} {
+    set master SDFHx1_ASAP7_75t_L
+  }
   set lib_master [[ord::get_db] findMaster $master]
   if {$lib_master eq "NULL"} {
     error "no master $master"
@@ -290,16 +295,160 @@ foreach inst $new_cells {
 puts [format "ECO cells placed, at most %.1f um from the tapped registers' mean" $displacement]
 
 # CLOCK
-# Each new register takes the clock of the nearest ungated leaf.
+# Each new register takes the clock net of the nearest released scan flop that no clock gate
+# drives, as the release's lockup latches do (nearest_ungated_leaf would also meet the new flops,
+# which have no clock yet).
+proc nearest_released_leaf {block inst} {
+  global cells_before
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other [$block getInsts] {
+    if {![string match SDFH* [[$other getMaster] getName]] || ![dict exists $cells_before [$other getName]]} {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    set net [[$other findITerm CLK] getNet]
+    if {![under_clock_gate $net]} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no ungated clock leaf for [$inst getName]"
+  }
+  return $best
+}
+
 set leaves {}
 foreach inst $flops {
-  set leaf [nearest_ungated_leaf $block $inst]
+  set leaf [nearest_released_leaf $block $inst]
   [$inst findITerm CLK] connect $leaf
   dict incr leaves [$leaf getName]
 }
 dict for {leaf count} $leaves {
   puts "clock leaf $leaf: $count new registers"
 }
+
+# SCAN
+# The chains are traced from their scan_in pins as the hand-off's scan order traces them. The new
+# registers join the chain of the released flop nearest to them whose SI comes straight from
+# another flop's QN, as a segment just before it, in nearest-neighbour order from that other
+# flop. They take that flop's scan enable.
+proc trace_chain {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set limit [llength [$block getInsts]]
+  set flops {}
+  while {1} {
+    set found ""
+    set pending [list $net]
+    while {[llength $pending] && $found eq ""} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          return $flops
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [$inst getMaster]
+        if {$pin eq "SI"} {
+          set found [list $inst QN]
+          lappend flops $inst
+        } elseif {$pin eq "D" && [string match DLL* [$master getName]]} {
+          set found [list $inst Q]
+        } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+          set found [list $inst "scan_out\[$index\]"]
+        } elseif {$pin eq "A" && [string match BUF* [$master getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$found eq "" || [llength $flops] > $limit} {
+      error "chain $chain does not reach scan_out\[$chain\]"
+    }
+    set net [[[lindex $found 0] findITerm [lindex $found 1]] getNet]
+  }
+}
+
+set x_sum 0
+set y_sum 0
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  incr x_sum $x
+  incr y_sum $y
+}
+set centre_x [expr {$x_sum / [llength $flops]}]
+set centre_y [expr {$y_sum / [llength $flops]}]
+set best ""
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  foreach inst [trace_chain $block $chain] {
+    set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_chain $chain
+      set best_distance $distance
+    }
+  }
+}
+if {$best eq ""} {
+  error "no released flop takes SI straight from another flop"
+}
+set previous [[[$best findITerm SI] getNet] getFirstOutput]
+set order {}
+set remaining $flops
+lassign [[$previous getInst] getLocation] x y
+while {[llength $remaining]} {
+  set nearest ""
+  foreach inst $remaining {
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  lappend order $nearest
+  set remaining [lsearch -all -inline -not -exact $remaining $nearest]
+  lassign [$nearest getLocation] x y
+}
+set scan_net [$previous getNet]
+set enable [[$best findITerm SE] getNet]
+foreach inst $order {
+  [$inst findITerm SI] connect $scan_net
+  [$inst findITerm SE] connect $enable
+  set scan_net [[$inst findITerm QN] getNet]
+}
+set last_si [$best findITerm SI]
+$last_si disconnect
+$last_si connect $scan_net
+puts "scan: [llength $order] registers join chain $best_chain between [[$previous getInst] getName] and [$best getName]"
+
+# The chain's length in the flow's scan report grows by the new registers
+set channel [open build/$design/reports/scan_chains.txt]
+set report [read $channel]
+close $channel
+set pattern "(scan_in\\\[$best_chain\\\] to scan_out\\\[$best_chain\\\]: \[^\n\]* then )(\\d+)( flops)"
+if {![regexp $pattern $report -> head own tail]} {
+  error "the scan report gives no length for chain $best_chain"
+}
+regsub $pattern $report "\\1[expr {$own + [llength $order]}]\\3" report
+file mkdir $eco_build/reports
+set channel [open $eco_build/reports/scan_chains.txt w]
+puts -nonewline $channel $report
+close $channel
 global_connect
 
 # REPAIR

@@ -419,13 +419,21 @@ if {[llength $unannotated] > $unannotated_limit} {
 # CONSTRAINTS
 # The top's sign-off constraints for the mode, in the order that its sign-off configuration
 # lists them, on a built tree: port delays count from the mean clock arrival, which in a flat
-# session is the mean over the partitions' registers too.
+# session is the mean over the partitions' registers too. The modes may stand in a file that the
+# configuration includes.
 set channel [open signoff/$top.toml]
 set configuration [read $channel]
 close $channel
+if {[regexp {include\s*=\s*\[([^\]]*)\]} $configuration -> included]} {
+  foreach file [regexp -all -inline {[^\s",]+} $included] {
+    set channel [open $file]
+    append configuration \n [read $channel]
+    close $channel
+  }
+}
 set pattern "\\\[\\\[mode\\\]\\\]\\s*name\\s*=\\s*\"$mode\"\\s*sdc\\s*=\\s*\\\[(\[^\\\]\]*)\\\]"
 if {![regexp $pattern $configuration -> files]} {
-  error "signoff/$top.toml lists no constraints for the $mode mode"
+  error "signoff/$top.toml and the files it includes list no constraints for the $mode mode"
 }
 set ::clock_tree_built 1
 foreach file [regexp -all -inline {[^\s",]+} $files] {
