@@ -267,17 +267,23 @@ for {set round 0} {$round < 10} {incr round} {
 }
 
 # Released cells are locked in place, a threshold swap included, so that only new cells move.
+# A new cell keeps a site free on each side, so that its pins are reached without taking the
+# neighbours' tracks: the router then rips up fewer released nets around it.
 proc legalise_new {} {
   global block cells_before
   set locked {}
+  set added {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+    if {![dict exists $cells_before $name]} {
+      lappend added $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"
         && [lrange [dict get $cells_before $name] 1 end] eq [lrange [cell_state $inst] 1 end]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  set_placement_padding -instances [lmap name $added {get_cells $name}] -left 1 -right 1
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
