@@ -608,13 +608,15 @@ counted at the same edge stays counted.
 
 Each of these checks was seen to fail on RTL spoiled for it, for example a
 count that wraps past 0xFFFF, a clear that loses the beat counted at its edge,
-a clear that ignores the write and a count without reset. On the patched RTL,
-``signoff run signoff/precoder_eco.toml --only bench,coverage,mutants`` passed
-with every run of the bench, 100% of lines and branches, and 30 of 30
-mutants killed or proved equivalent. No mutant of that draw falls in the new
-counter lines, so the spoiled copies above are the counter's only test of
-this kind. The design's list now holds twelve runs, the most that the command
-takes.
+a clear that ignores the write and a count without reset. In the ECO's
+sign-off run of run 22, on the patched RTL and the ECO's netlist, the bench
+passed all 15 runs, ``gatesim`` all 24, coverage passed, and the mutants
+check passed with 93.3% of all mutants and 80.0% of control mutants killed by
+the design's own bench; its two survivors (102 and 106) are those of the
+release's draw (see Mutants). No mutant of the draws so far falls in the
+new counter lines, so the spoiled copies above are the counter's only test
+of this kind. The design's list now holds twelve runs, the most that the
+command takes.
 
 What the bench does not check
 -----------------------------

@@ -43,6 +43,7 @@ Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overf
 19     release, top               sign-off    +4.4      0        +4.7      0         0     5,258.5
 20     top, scan routes, trim     sign-off    +10.1     0        +5.8      0         0     5,265.7
 21     release 1.1, top           sign-off    +10.2     0        +5.8      0         0     5,265.9
+22     register ECO, top          sign-off    +10.4     0        +5.9      0         0     5,281.6
 ====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -68,3 +69,4 @@ The records below say what each deciding run showed and what followed.
 * ``19_release.rst``, release 1.0: ``make signoff --release`` from a clean clone in 2 h 16 min, the partition signed off, the top failing only ``rtl`` (a fault of the command, shown by probes on the chain heads' scan inputs) and ``record``, the own check ``scan-inert``, flat timing, the port table and the hand-off
 * ``20_scan_routes.rst``, the chains entering the partitions straight from their pins over repeated routes along the spine, the RTL comparison passing from placement on, the partition clock trim of the ECO stage, and the top signed off and recorded on a development build
 * ``21_release.rst``, release 1.1: ``make signoff --release`` from a clean clone of commit ff11b8b in 2 h 13 min, both levels signed off (SIGNOFF PASS, 29 and 30 checks), flat timing, the port table, the own checks and the hand-off
+* ``22_register_eco.rst``, the register ECO of release 1.2 on the routed top (STREAM_ERRORS at 0x00B): 126 cells added, frozen table passing, the read term fixed for one-hot states, the new registers stitched into a chain, the rtl comparison's fault traced by probes, and the target of 300 nets routed again missed at 304

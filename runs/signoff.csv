@@ -32,15 +32,15 @@ precoder,wire_length_um,299414
 precoder_eco,bench_cycles_per_vector,8
 precoder_eco,bench_latency_cycles,15
 precoder_eco,bench_refresh_cycles,6239
-precoder_eco,cell_area_um2,5279.84
+precoder_eco,cell_area_um2,5281.56
 precoder_eco,core_area_um2,97153.2
 precoder_eco,die_area_um2,98504.4
-precoder_eco,excepted_endpoints,6941
+precoder_eco,excepted_endpoints,6958
 precoder_eco,exceptions,4
-precoder_eco,hold_slack_ns,0.005878
+precoder_eco,hold_slack_ns,0.00591
 precoder_eco,period_ns,0.8888
-precoder_eco,power_mw,274.532
-precoder_eco,setup_slack_ns,0.010236
-precoder_eco,synth_cells,31303
-precoder_eco,timed_endpoints,23489
-precoder_eco,wire_length_um,300913
+precoder_eco,power_mw,274.536
+precoder_eco,setup_slack_ns,0.010405
+precoder_eco,synth_cells,31244
+precoder_eco,timed_endpoints,23508
+precoder_eco,wire_length_um,300928

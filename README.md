@@ -21,7 +21,21 @@ hand-off.
 Release 1.2 adds the STREAM_ERRORS register (0x00B) to the released top as an
 ECO on its routed database (`eco/`, specification, register ECO). It is in
 development and not released: the register's map entry in
-`doc/interface.rst` applies from release 1.2 on.
+`doc/interface.rst` applies from release 1.2 on. Its development build (run
+22, `runs/22_register_eco.rst`) adds 126 cells to the routed top with no
+released cell moved or removed, and its frozen table (ports, pins, pin order,
+outline, placement, clock tree) passes with no change. Setup is +10.4 ps at
+SS and hold +5.9 ps at FF, flat timing and every own check pass, and one top
+chain grows by the 17 new scan flops. Its sign-off run is **not** signed off
+(SIGNOFF FAIL): the ECO's own target of at most 300 nets routed again reads
+304, and `rtl` fails for a fault of the command while `equiv` passes against
+the patched RTL's synthesis, which `rtl` passes in turn. Both stand in
+`signoff/pending`:
+
+| Row | Best figure | Cause and what was tried |
+|---|---|---|
+| `precoder_eco:goals` | `nets_rerouted` 304 against 300 (run 22) | The ECO changes 172 nets itself, and the detailed route rips up about 130 released nets around the new cells. 311 with the new cells packed against their neighbours, 304 with a free site on each side |
+| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (run 22), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). `make eco-rtl-synth` stands in |
 
 ## Release 1.1
 
@@ -173,7 +187,7 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 |---|---|
 | `make ci` | the test command: model cases, four-state run, bench, coverage and mutants at both levels, the register ECO's patched bench, the partition flow through placement with its checks, the early sign-off runs and the top floorplan check |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each and every own check, then the register ECO with its own sign-off, checks and hand-off; `SIGNOFF_FLAGS=--release` makes every sign-off run a release run |
-| `make eco-final`, `make signoff-eco`, `make eco-checks`, `make handoff-eco` | the register ECO of release 1.2 on the released top's routed database (`eco/`): the patched copy, the ECO's logic and script, then the release's own extraction, threshold swap, fill and final stages in the ECO's folder; its sign-off run (`signoff/precoder_eco.toml`), own checks and hand-off; part of `make signoff` |
+| `make eco-final`, `make signoff-eco`, `make eco-checks`, `make handoff-eco` | the register ECO of release 1.2 on the released top's routed database (`eco/`): the patched copy, the ECO's logic and script, then the release's own extraction, threshold swap, fill and final stages in the ECO's folder; its sign-off run (`signoff/precoder_eco.toml`), own checks (`make eco-rtl-synth` among them, the RTL comparison on the patched RTL's synthesis) and hand-off into `build/handoff_eco/`; part of `make signoff` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
