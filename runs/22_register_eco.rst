@@ -167,6 +167,10 @@ the patched RTL (406 cycles, no output unknown), ``scan-shift-eco`` (8
 chains, 19,278 flops), ``scan-inert-eco`` (6,926 scan flops), and
 ``eco-rtl-synth`` with its seen-to-fail twin.
 
+``make handoff-eco`` wrote 26 files into ``build/handoff_eco`` from the ECO's
+database and the partition's. Its ``revision.txt`` reads ``8892be3-dirty``,
+since the checkout held this record's edits while it ran.
+
 What was not run
 ----------------
 
