@@ -75,7 +75,7 @@ Level                     Verdict                        Checks
                                                          rebuilt, faults
 ========================= ============================== ====================================
 
-No check failed and ``signoff/pending`` is empty. The N/A lines give their
+No check failed and ``signoff/pending`` was empty at ff11b8b. The N/A lines give their
 reasons: "the configuration freezes nothing", "the kit has no antenna
 rules", "no [[rebuilt]] view is listed", "no [[fault]] is listed for this
 run", and for the partition's ``levels`` "no macro is a hardened block with a

@@ -15,7 +15,7 @@ Release 1.1 is run 21 (`runs/21_release.rst`), a `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit ff11b8b. Both levels are
 signed off: **SIGNOFF PASS** for the partition (29 checks) and for the top
 (30 checks, `rtl` among them), every own check passes, and `signoff/pending`
-is empty. The run took 2 h 13 min from the clean clone to the end of the
+was empty at that commit. The run took 2 h 13 min from the clean clone to the end of the
 hand-off.
 
 Release 1.2 adds the STREAM_ERRORS register (0x00B) to the released top as an
