@@ -482,15 +482,35 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 repair_timing -setup -sequence "vt_swap" -setup_margin $setup_margin -repair_tns 100 -max_iterations 2000
+
+# The hold repair buffers only nets that the ECO made or whose pins it changed. A released net
+# keeps its pins: released endpoints between zero and the margin passed the release's sign-off
+# as they stand, and a buffer there would route two more released nets again.
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [dict exists $nets_before [$net getName]]
+      && [dict get $nets_before [$net getName]] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $setup_margin
+foreach net $held {
+  $net setDoNotTouch 0
+}
 report_eco "After repair"
 legalise_new
 global_connect
 
 # CHANGED NETS
 # A net whose pins changed, or one of whose cells is new, resized or moved, loses its wires and
-# is routed again.
+# is routed again. A threshold swap keeps the cell's outline and pins, as the release's own swap
+# after routing does, so it keeps the wires.
+proc wire_state {state} {
+  return [lreplace $state 0 0 [regsub {_(R|L|SL)$} [lindex $state 0] {}]]
+}
 set touched 0
+set touched_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -502,11 +522,13 @@ foreach net [$block getNets] {
       break
     }
     set inst [$iterm getInst]
-    set changed [expr {![dict exists $cells_before [$inst getName]]
-      || [dict get $cells_before [$inst getName]] ne [cell_state $inst]}]
+    set name [$inst getName]
+    set changed [expr {![dict exists $cells_before $name]
+      || [wire_state [dict get $cells_before $name]] ne [wire_state [cell_state $inst]]}]
   }
   if {$changed} {
     incr touched
+    lappend touched_nets $net
     destroy_wires $net
   }
 }
@@ -573,6 +595,101 @@ proc nets_named_in {block message} {
   return [lsort -unique $nets]
 }
 
+# DOUBLE-SPACED CLOCK NETS
+# The router reads the released wires of the clock tree's double-spaced nets as spacing
+# violations at their pins, where their own route tapered them to the default rule, and routes
+# them again with their neighbours even where nothing changed: a detailed route of the released
+# database, unchanged, routed 19 released nets again, the tree's 14 double-spaced nets among
+# them. A double-spaced net whose pins lie more than a margin from every pin of the nets that
+# the ECO routes again keeps its wires: its rule is lifted for the route and given back after
+# it. One that comes nearer keeps its rule through the route, so that new wires keep double
+# spacing from it.
+proc pin_box {net margin} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      lappend boxes {*}[$pin getBoxes]
+    }
+  }
+  set box {}
+  foreach rect $boxes {
+    set corners [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    if {$box eq ""} {
+      set box $corners
+    } else {
+      lassign $box x0 y0 x1 y1
+      lassign $corners a0 b0 a1 b1
+      set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+    }
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+proc boxes_meet {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+set rule_margin [expr {10 * $dbu}]
+set touched_boxes [lmap net $touched_nets {pin_box $net $rule_margin}]
+set lifted_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || $net in $touched_nets} {
+    continue
+  }
+  set box [pin_box $net 0]
+  set near 0
+  foreach other $touched_boxes {
+    if {[boxes_meet $box $other]} {
+      set near 1
+      break
+    }
+  }
+  if {$near} {
+    puts "double spacing kept through the route on [$net getName]"
+  } else {
+    set saved [odb::dbWire_create $block 0]
+    $saved append [$net getWire]
+    lappend lifted_rules $net $rule $saved
+    $net setNonDefaultRule NULL
+  }
+}
+puts "double spacing lifted for the route on [expr {[llength $lifted_rules] / 3}] nets clear of the ECO"
+
+# The shapes of a wire, to tell whether the route changed one
+proc wire_shapes {wire} {
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  set shapes {}
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return [lsort $shapes]
+}
+
 set route_attempts 3
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -598,6 +715,23 @@ for {set attempt 1} {1} {incr attempt} {
     destroy_wires $net
   }
 }
+
+# The route writes every wire again, and those of a net without its rule as if of the default
+# rule throughout. A lifted net whose shapes the route left as they were takes its released
+# wire back, with its rule's tapers, so that its released route stands unchanged.
+set restored 0
+foreach {net rule saved} $lifted_rules {
+  $net setNonDefaultRule $rule
+  if {[wire_shapes [$net getWire]] eq [wire_shapes $saved]} {
+    odb::dbWire_destroy [$net getWire]
+    $saved attach $net
+    incr restored
+  } else {
+    puts "the route changed the wires of [$net getName]"
+    odb::dbWire_destroy $saved
+  }
+}
+puts "released wires given back to $restored of [expr {[llength $lifted_rules] / 3}] nets whose rule was lifted"
 
 # Written under the name of the release's ECO stage, whose place it takes, so that the release's
 # extraction, threshold swap, fill and final stages follow unchanged.
