@@ -473,3 +473,101 @@ the south edge. Run 20 holds the tests.
      - minor
      - None needed while the pins stay on the south edge. The check runs in
        CI unchanged.
+
+Register ECO review
+-------------------
+
+The plan of the register ECO (interface notes, stream error count;
+specification, register ECO; integration notes, register ECO; the model) was
+read by a reviewer with no part in it, after runs 22 and 23. The reviewer
+worked the cases through a small model of the stream checks and timed the
+read path and the new registers on run 22's final database with OpenROAD,
+and ran no bench, gate-level simulation or sign-off. The cases that held are
+the count of one per beat, the clear one edge before, at and after a counted
+beat, saturation, reset, a read racing a count, and ``ERR_STREAM`` and
+``reg_irq`` as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+   * - E1
+     - The frozen table holds the ECO to its start, the rebuilt database,
+       and nothing holds that start to release 1.1. Run 20, from which runs
+       22 and 23 started, differs from release 1.1 (run 21) by a hold buffer
+       and a repair buffer of the top's own ECO stage.
+     - high
+     - ``make eco-start-check`` lists the start's cells, nets and wires and
+       compares their digests with those of run 21's database
+       (``eco/release_1.1.digest``). It fails on run 20 and on the ECO's own
+       database, and ``make signoff`` runs it with the ECO's checks.
+   * - E2
+     - The target of 300 nets routed again rests on the ECO's own nets
+       alone. The released nets that the route rips up were not derived,
+       and the figure was not defined.
+     - medium
+     - The specification defines the figure and gives the measured share of
+       the route (19 nets on an unchanged route, 136 and 117 released nets
+       in runs 22 and 23). The target stands as set.
+   * - E3
+     - Software cannot tell release 1.2 from 1.1, since ID is unchanged and
+       0x00B reads zero on both until a beat fails.
+     - medium
+     - None in the design: the change keeps ID and every other register as
+       released. The interface notes say so.
+   * - E4
+     - "Dropped" named both a beat missing from the source and the block's
+       own discarding, and the count that one source fault adds was not
+       given (a missing beam 3 adds 5).
+     - medium
+     - The interface notes say "discarded" for the block's own and give the
+       count for each single fault. The model's stream checks reproduce the
+       table in ``make cases-check``.
+   * - E5
+     - Beats counted between a read and the clearing write that follows it
+       are lost (edges A to A + 4 after the read's ``reg_ack``).
+     - low
+     - The interface notes state it.
+   * - E6
+     - The model's ``StreamErrorCount`` had no caller, and the model had no
+       stream checks.
+     - low
+     - The model now runs the stream checks into the count, and
+       ``make cases-check`` holds its counts to the interface's table.
+   * - E7
+     - The notes said the register port's timing was the release's, but the
+       new gates sit on the path from ``rst_n`` into ``reg_rdata``. The
+       logic's comment gave ``rst_n`` the port's budget of 490 ps, where it
+       has 444.4 ps.
+     - low
+     - The integration notes name the path and its slack with the ECO, and
+       the comment gives 444.4 ps.
+   * - E8
+     - Chain 6 grows to 2,425 flops and now inverts, while the notes gave
+       every chain as 2,407 or 2,408 flops.
+     - low
+     - The integration notes give chain 6's length and polarity after the
+       ECO.
+   * - E9
+     - A beat in error meeting a clear of ``ERR_STREAM`` can now be timed
+       from the ports, yet the verification plan still lists that rule as
+       untested.
+     - low
+     - Open. The test is not written, and the plan's list keeps the rule.
+   * - E10
+     - A double-spaced clock net whose rule was lifted for the route would
+       keep default spacing if the route changed it, with only a line in the
+       log.
+     - low
+     - The ECO now stops in that case. In run 23 all 11 lifted nets came
+       back unchanged.
+   * - E11
+     - The ECO's reason for leaving released endpoints out of the hold
+       repair was that they passed the release's sign-off as they stand, yet
+       the new registers on their clock leaves move their clocks.
+     - low
+     - The script's reason now says that sign-off's hold check judges them.

@@ -479,18 +479,23 @@ changes the following:
 
 * The outline, pins, pin order, placement of every released cell and the
   clock tree up to its leaves are those of release 1.1. The ECO's sign-off
-  holds them to the released database in its frozen table.
+  holds them to its start in its frozen table, and ``make eco-start-check``
+  holds that start to release 1.1's database by digest.
 * Seventeen registers and about 105 gates are added beside the register port,
   and 16 of the ``reg_rdata`` registers take their D input through one new
   gate each. The timing models, netlists and parasitics of the top change
   accordingly, and ``make handoff-eco`` writes them into
   ``build/handoff_eco/``. The partition's views are those of release 1.1.
-* The seventeen new registers are scan flops in one segment of one top chain,
-  which grows by 17 flops. The hand-off's scan chain lengths and scan order
-  give the new chain.
-* The register port's timing at the pins is that of the release: the new
-  logic ends at the ``reg_rdata`` registers, which keep their places at the
-  pins.
+* The seventeen new registers are scan flops in one segment of chain 6,
+  which grows from 2,408 to 2,425 flops (881 in the top). Each flop inverts,
+  so chain 6 now inverts, as the chains of 2,407 do. The hand-off's scan chain
+  lengths and scan order give the new chain.
+* The register port's budgets and pins are those of the release. The new
+  logic ends at the ``reg_rdata`` registers, and its last gates sit on the
+  path from ``rst_n`` (444.4 ps outside the block) into them, the release's
+  worst path in run 19. That path had +46.8 ps at SS into ``reg_rdata[5]``
+  in run 22, and the ``rst_n`` row of the port timing table above does not
+  include the ECO.
 
 Open items
 ----------

@@ -111,12 +111,12 @@ from the set of the vector's first beat, or when TLAST is high on any beam but
 7 or low on beam 7. A beat in error sets ``ERR_STREAM`` and is still used, in
 the counter's place and with the first beat's set, so the vector is always
 finished on the counter and always gives eight output beats. After a vector
-that held an error, beats are taken (TREADY stays high) and dropped without
+that held an error, beats are taken (TREADY stays high) and discarded without
 effect until one carries beam 0, which starts the next vector. After reset,
-beats are dropped in the same way until one carries beam 0.
+beats are discarded in the same way until one carries beam 0.
 
-A dropped beat in the source therefore ends the vector one beat late, with an
-error, and costs the following vector, whose beam 0 was used inside the
+A beat missing from the source therefore ends the vector one beat late, with
+an error, and costs the following vector, whose beam 0 was used inside the
 broken one. A repeated beat does the same.
 
 Page selection
@@ -202,12 +202,33 @@ STREAM_ERRORS is added to the released top by the register ECO of release
 1.2. In release 1.1 and before, 0x00B is unlisted.
 
 The register counts the beats in error, as the stream checks define them, one
-for each such beat however many of its checks fail. Dropped beats are not
-counted, since they are not checked. The count is zero after reset, stops at
-0xFFFF, and is read in bits 15:0 with zero in bits 31:16. A write of any value
-is acknowledged, reads back zero in ``reg_rdata`` as every write does, and
-clears the count. ``ERR_STREAM`` and ``reg_irq`` behave as before, whatever
-the count or its clear.
+for each such beat however many of its checks fail. Beats that the block
+discards are not counted, since they are not checked. The count is zero
+after reset, stops at 0xFFFF, and is read in bits 15:0 with zero in bits
+31:16. A write of any value is acknowledged, reads back zero in ``reg_rdata``
+as every write does, and clears the count. ``ERR_STREAM`` and ``reg_irq``
+behave as before, whatever the count or its clear.
+
+The count is of beats that the checks flag, not of faults in the source. One
+fault between good vectors adds the following:
+
+========================================= ============
+Fault in the source                       Count added
+========================================= ============
+beam k missing                            8 - k
+beam k repeated, k below 7                7 - k
+beam 7 repeated                           8
+beam 0 on another set than beams 1 to 7   7
+========================================= ============
+
+A read and the write that clears the count are two requests, so beats counted
+between them are lost. With the read's ``reg_ack`` at edge A, the clear comes
+at edge A + 5 at the earliest, and beats counted at edges A to A + 4 are in
+neither the value read nor the new count.
+
+The change keeps ID and every other register as released, so software cannot
+tell release 1.2 from 1.1 by its registers. A read of 0x00B returns zero on
+release 1.1, and on release 1.2 until a beat fails its checks.
 
 Both events fall on rising edges that can be named at the ports:
 

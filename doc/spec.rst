@@ -397,6 +397,11 @@ count) to the routed top of release 1.1 as an ECO. The partition build and the
 top's floorplan, pins, placement, clock tree and routes are not reopened for
 it.
 
+The ECO starts from the top's rebuilt routed database before fill, which must
+be release 1.1's. ``make eco-start-check`` holds its cells, nets and wires by
+digest to those of the release 1.1 run (``eco/release_1.1.digest``), and
+``make signoff`` runs it with the ECO's own checks.
+
 We keep the released RTL, bench and flow scripts as they are, so that make
 still rebuilds the released database. The change to ``reg_port`` and the bench
 is a patch (``eco/stream_errors.patch``) that make applies to a copy of the RTL
@@ -426,8 +431,11 @@ fill:
   with that chain 17 flops longer.
 * The setup repair sizes and swaps new cells only, and then swaps the
   threshold of released cells where needed, which keeps their outline and
-  pins. The hold repair adds buffers. Only nets that were added or changed
-  lose their wires and are routed again.
+  pins. The hold repair adds buffers on nets that the ECO made or changed.
+  Only those nets lose their wires before the route.
+* The clock tree's double-spaced nets that lie clear of the ECO keep their
+  released wires through the route, since the router would otherwise route
+  them again where nothing changed (run 23).
 
 The ECO has its own sign-off configuration (``precoder_eco``) with the same
 locked limits. Its frozen table holds the ports, pins, pin order, outline,
@@ -442,6 +450,15 @@ a few, so at most 200 cells may be added. Its own nets and the released nets
 that it reads or re-points come to about 165, so at most 300 nets may be
 routed again. No released cell may move or be removed, and the timing limits
 are those of the release. One top chain grows by 17 flops.
+
+A net routed again is one whose pins or wires differ from the released
+database's. Besides the ECO's own nets, this counts the released nets that
+the detailed route rips up around the new cells to clear its violations. The
+margin of about 135 nets for those was not derived when the target was set.
+The runs measured them afterwards: a route of the released database with
+nothing changed alters the wires of 19 nets, and the ECO's route altered the
+wires of 136 released nets that kept their pins in run 22, and of 117 in run
+23.
 
 The ECO's ``rtl`` check fails for a fault of the command, as release 1.0's
 did, and stands in ``signoff/pending``. In its place, ``make eco-rtl-synth``

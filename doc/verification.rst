@@ -586,9 +586,9 @@ counted at the same edge stays counted.
   the beam, set or TLAST check alone, two of them or all three. Each case
   runs with and without source gaps.
 * Several beats in error in one vector are each counted once. Beam 0 on
-  another set adds 7, eight beats of beam 0 with TLAST add 8, a dropped beat
-  adds 5 and a repeated beat adds 2. Beats dropped after an error or after
-  reset add nothing.
+  another set adds 7, eight beats of beam 0 with TLAST add 8, a source
+  that misses beam 3 adds 5 and one that repeats beam 5 adds 2. Beats
+  discarded after an error or after reset add nothing.
 * Writes of 0, all ones, 0x0000FFFF, 0xFFFF0000, 1, 0x80000000, 0x8 and a
   random value clear the count. Requests to the ten addresses one bit away
   and a STATUS write of all ones leave it as it is.
@@ -617,6 +617,12 @@ release's draw (see Mutants). No mutant of the draws so far falls in the
 new counter lines, so the spoiled copies above are the counter's only test
 of this kind. The design's list now holds twelve runs, the most that the
 command takes.
+
+The reference model runs the stream checks beat by beat into its count, and
+``make cases-check`` (in CI) holds the count that it gives for each single
+fault of the interface's table, every missing and repeated beam and beam 0 on
+another set, to that table. It fails, as it must, on a copy of the model that
+no longer discards beats after a broken vector.
 
 What the bench does not check
 -----------------------------

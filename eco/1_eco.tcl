@@ -483,9 +483,10 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -sequence "vt_swap" -setup_margin $setup_margin -repair_tns 100 -max_iterations 2000
 
-# The hold repair buffers only nets that the ECO made or whose pins it changed. A released net
-# keeps its pins: released endpoints between zero and the margin passed the release's sign-off
-# as they stand, and a buffer there would route two more released nets again.
+# The hold repair buffers only nets that the ECO made or whose pins it changed, since a buffer on
+# a released net routes two more nets again. Released endpoints keep their nets, though the new
+# registers on their clock leaves and the route around the new cells can move their slack:
+# sign-off's hold check judges them.
 set held {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [dict exists $nets_before [$net getName]]
@@ -718,18 +719,17 @@ for {set attempt 1} {1} {incr attempt} {
 
 # The route writes every wire again, and those of a net without its rule as if of the default
 # rule throughout. A lifted net whose shapes the route left as they were takes its released
-# wire back, with its rule's tapers, so that its released route stands unchanged.
+# wire back, with its rule's tapers, so that its released route stands unchanged. One that the
+# route changed would keep only default spacing, so the ECO stops.
 set restored 0
 foreach {net rule saved} $lifted_rules {
   $net setNonDefaultRule $rule
-  if {[wire_shapes [$net getWire]] eq [wire_shapes $saved]} {
-    odb::dbWire_destroy [$net getWire]
-    $saved attach $net
-    incr restored
-  } else {
-    puts "the route changed the wires of [$net getName]"
-    odb::dbWire_destroy $saved
+  if {[wire_shapes [$net getWire]] ne [wire_shapes $saved]} {
+    error "the route changed the wires of [$net getName], whose double spacing was lifted"
   }
+  odb::dbWire_destroy [$net getWire]
+  $saved attach $net
+  incr restored
 }
 puts "released wires given back to $restored of [expr {[llength $lifted_rules] / 3}] nets whose rule was lifted"
 

@@ -69,9 +69,9 @@ module stream_errors_logic (
   assign acknowledge = (!execute_qn & (is_channel_qn | !busy_qn)) | (!pilot_qn & pilot_done);
   assign read_early  = reset_n & window_qn & acknowledge & !write & is_stream_errors;
 
-  // The raw reset pin and the released read data arrive late (rst_n has the
-  // port's input budget), so each enters one gate before the D pin, in the
-  // fastest threshold.
+  // The raw reset pin and the released read data arrive late (rst_n takes
+  // 444.4 ps of the period outside the block), so they enter the last two
+  // gates before the D pin, in the fastest threshold.
   AND2x2_ASAP7_75t_SL u_read (
     .A (read_early),
     .B (rst_n),

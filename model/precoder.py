@@ -129,6 +129,47 @@ class DepolarizationTracker:
                 for element in self.state[beam]]
 
 
+# STREAM CHECKS
+
+class StreamChecks:
+    """The input stage's checks, one beat at a time.
+
+    beat() gives True for a beat in error, False for a good one and None for
+    one that is discarded, after reset or after a vector that held an error,
+    until a beat carries beam 0.
+    """
+
+    def __init__(self):
+        self.position = 0
+        self.set_number = None
+        self.broken = False
+        self.waiting = True
+
+    def beat(self, beam, set_number, last):
+        if self.waiting:
+            if beam != 0:
+                return None
+            self.waiting = False
+        if self.position == 0:
+            self.set_number = set_number
+            self.broken = False
+        error = beam != self.position or set_number != self.set_number or last != (self.position == 7)
+        self.broken |= error
+        self.position = (self.position + 1) % 8
+        if self.position == 0 and self.broken:
+            self.waiting = True
+        return error
+
+
+def stream_errors_of(beats):
+    """STREAM_ERRORS after a stream of (beam, set, last) beats from reset."""
+    checks = StreamChecks()
+    count = StreamErrorCount()
+    for beam, set_number, last in beats:
+        count.step(beat_in_error=bool(checks.beat(beam, set_number, last)))
+    return count.read()
+
+
 # STREAM ERROR COUNT
 
 class StreamErrorCount:

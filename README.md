@@ -187,7 +187,7 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 |---|---|
 | `make ci` | the test command: model cases, four-state run, bench, coverage and mutants at both levels, the register ECO's patched bench, the partition flow through placement with its checks, the early sign-off runs and the top floorplan check |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each and every own check, then the register ECO with its own sign-off, checks and hand-off; `SIGNOFF_FLAGS=--release` makes every sign-off run a release run |
-| `make eco-final`, `make signoff-eco`, `make eco-checks`, `make handoff-eco` | the register ECO of release 1.2 on the released top's routed database (`eco/`): the patched copy, the ECO's logic and script, then the release's own extraction, threshold swap, fill and final stages in the ECO's folder; its sign-off run (`signoff/precoder_eco.toml`), own checks (`make eco-rtl-synth` among them, the RTL comparison on the patched RTL's synthesis) and hand-off into `build/handoff_eco/`; part of `make signoff` |
+| `make eco-final`, `make signoff-eco`, `make eco-checks`, `make handoff-eco` | the register ECO of release 1.2 on the released top's routed database (`eco/`): the patched copy, the ECO's logic and script, then the release's own extraction, threshold swap, fill and final stages in the ECO's folder; its sign-off run (`signoff/precoder_eco.toml`), own checks (`make eco-rtl-synth` among them, the RTL comparison on the patched RTL's synthesis, and `make eco-start-check`, which holds the ECO's start to release 1.1's database by digest) and hand-off into `build/handoff_eco/`; part of `make signoff` |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
