@@ -557,7 +557,9 @@ beat, saturation, reset, a read racing a count, and ``ERR_STREAM`` and
        from the ports, yet the verification plan still lists that rule as
        untested.
      - low
-     - Open. The test is not written, and the plan's list keeps the rule.
+     - ``test=error_count`` times a STATUS clear of ``ERR_STREAM`` against a
+       beat in error one edge before, at and after its ``reg_ack`` edge, and
+       the interface gives the edge at which a STATUS write clears.
    * - E10
      - A double-spaced clock net whose rule was lifted for the route would
        keep default spacing if the route changed it, with only a line in the

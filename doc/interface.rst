@@ -192,8 +192,9 @@ Bit Name           Meaning
 7   ERR_UNLOADED   START with LOADED low (sticky)
 === ============== ======================================================
 
-Writing 1 to a sticky bit clears it. When an event sets a bit in the same
-cycle as a write clears it, the bit stays set.
+Writing 1 to a sticky bit clears it, at the rising edge at which the write's
+``reg_ack`` rises. When an event sets a bit in the same cycle as a write
+clears it, the bit stays set.
 
 Stream error count
 ~~~~~~~~~~~~~~~~~~

@@ -578,7 +578,7 @@ its handshake and stops at 0xFFFF. A read returns the count as it stood before
 the edge at which ``reg_ack`` rises. A write clears it at that edge, and a beat
 counted at the same edge stays counted.
 
-``test=error_count`` (71,892 cycles, 0.4 s) checks the following.
+``test=error_count`` (72,133 cycles, 0.4 s) checks the following.
 
 * The count is zero after reset and after clean vectors, with and without
   source gaps.
@@ -598,6 +598,9 @@ counted at the same edge stays counted.
   after the edge at which its ``reg_ack`` rises, from counts of 2, 3 and 4.
   The count must then read 0, 1 and 1. ``reg_ack`` of these writes must rise
   at the second edge after the first edge that samples ``reg_req`` high.
+* A STATUS write of ``ERR_STREAM`` alone meets a beat in error that sets the
+  bit one edge before, at and one edge after the edge at which its
+  ``reg_ack`` rises. ``ERR_STREAM`` must then read 0, 1 and 1.
 * 65,534 beats in error at one a cycle read 0xFFFE. The next reads
   0x0000FFFF, and the count stays there for 1,001 more beats.
 * ERR_STREAM and ``reg_irq`` are set by a beat in error while the count is at
@@ -608,7 +611,8 @@ counted at the same edge stays counted.
 
 Each of these checks was seen to fail on RTL spoiled for it, for example a
 count that wraps past 0xFFFF, a clear that loses the beat counted at its edge,
-a clear that ignores the write and a count without reset. In the ECO's
+a clear that ignores the write, a count without reset, and a STATUS clear
+that wins over a beat in error at its edge. In the ECO's
 sign-off run of run 22, on the patched RTL and the ECO's netlist, the bench
 passed all 15 runs, ``gatesim`` all 24, coverage passed, and the mutants
 check passed with 93.3% of all mutants and 80.0% of control mutants killed by
@@ -630,8 +634,9 @@ What the bench does not check
 * A report acknowledged between START and DONE may or may not reach the
   refresh, so the reports sent during a refresh repeat the current readback
   and cannot change D(k). Which value a refresh takes is not tested.
-* A stream error or refresh outcome in the same cycle as a clear of its STATUS
-  bit cannot be timed from the ports, so that rule is not tested.
+* A refresh outcome in the same cycle as a clear of its STATUS bit cannot be
+  timed from the ports, so that rule is not tested for DONE and the refresh
+  errors. For ``ERR_STREAM`` it is, in ``test=error_count``.
 * ``scan_out`` is tied low in the RTL but carries the chains in the netlist,
   so the bench does not check it.
 * The power_up runs stand as an extra bench in the sign-off configurations.

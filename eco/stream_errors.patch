@@ -176,10 +176,10 @@ index c8b8956..4070afd 100644
      end
      if (tag != vector_tag) vector_tag = -1;
 diff --git a/tb/bench_tests.svh b/tb/bench_tests.svh
-index 4584a21..6a9b4c9 100644
+index 4584a21..ad997e0 100644
 --- a/tb/bench_tests.svh
 +++ b/tb/bench_tests.svh
-@@ -730,6 +730,320 @@
+@@ -730,6 +730,366 @@
      read_status(status);
    endtask
  
@@ -285,6 +285,30 @@ index 4584a21..6a9b4c9 100644
 +                     host_ack_cycle - host_raise_cycle - 1));
 +    end
 +    else if (meeting != offset) fail($sformatf("bench fault: the beat is counted %0d edges after reg_ack rises, %0d planned", meeting, offset));
++  endtask
++
++  // A STATUS write of ERR_STREAM alone and a beat in error at beam number position, placed
++  // so that the beat sets ERR_STREAM offset edges after the edge at which reg_ack rises
++  task automatic timed_status_clear(input int set, input int position, input int offset);
++    logic [31:0] value;
++    longint meeting;
++    while (queue_data.size() != 0 || source_holding) @(posedge clk);
++    if (offset < 0) begin
++      push_beat(random_symbols(), set, (position + 5) % 8, 0, -1);
++      wait_cycles(-offset);
++      register_access(1, ADDRESS_STATUS, 32'h0000_0008, value);
++    end
++    else begin
++      fork
++        register_access(1, ADDRESS_STATUS, 32'h0000_0008, value);
++        begin
++          wait_cycles(offset);
++          push_beat(random_symbols(), set, (position + 5) % 8, 0, -1);
++        end
++      join
++    end
++    meeting = last_stream_error + 3 - host_ack_cycle;
++    if (meeting != offset) fail($sformatf("bench fault: ERR_STREAM is set %0d edges after reg_ack rises, %0d planned", meeting, offset));
 +  endtask
 +
 +  task automatic test_error_count();
@@ -420,6 +444,28 @@ index 4584a21..6a9b4c9 100644
 +      wait_cycles(40);
 +      read_status(status);
 +      if (!status[ERR_STREAM]) fail("ERR_STREAM clear after a beat in error that met a clear of STREAM_ERRORS");
++      clear_status();
++    end
++
++    note("a STATUS clear of ERR_STREAM at the edge before, at and after the one at which a beat in error sets it");
++    /*verilator unroll_disable*/
++    for (int offset = -1; offset <= 1; offset++) begin
++      /*verilator unroll_disable*/
++      for (int beam = 0; beam < 3; beam++) push_beat(random_symbols(), 4, beam, 0, -1);
++      wait_drained();
++      clear_status();
++      wait_cycles(40);
++      read_status(status);
++      if (status[ERR_STREAM]) fail("ERR_STREAM set before the timed beat in error");
++      timed_status_clear(4, 3, offset);
++      push_vector_end(4, 4);
++      wait_drained();
++      wait_cycles(40);
++      read_status(status);
++      if (status[ERR_STREAM] != (offset >= 0)) begin
++        fail($sformatf("ERR_STREAM reads %0d after a beat in error that sets it %s the edge at which a STATUS clear's reg_ack rose, expected %0d",
++                       status[ERR_STREAM], edge_phrase(offset), offset >= 0));
++      end
 +      clear_status();
 +    end
 +
