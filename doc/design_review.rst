@@ -504,7 +504,9 @@ beat, saturation, reset, a read racing a count, and ``ERR_STREAM`` and
      - ``make eco-start-check`` lists the start's cells, nets and wires and
        compares their digests with those of run 21's database
        (``eco/release_1.1.digest``). It fails on run 20 and on the ECO's own
-       database, and ``make signoff`` runs it with the ECO's checks.
+       database, and ``make signoff`` runs it with the ECO's checks. It also
+       fails on release 1.2's start (run 24), which stands in
+       ``signoff/pending``.
    * - E2
      - The target of 300 nets routed again rests on the ECO's own nets
        alone. The released nets that the route rips up were not derived,

@@ -8,6 +8,13 @@ engine with its two macros. These notes give what the chip needs to place the
 block, feed it and time it. Each figure names the run that made it, as
 numbered in the runs table.
 
+Release 1.2 is run 24, a ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit 41bd007, which rebuilt both levels and added the
+register ECO to the top (see Register ECO). Both levels give SIGNOFF PASS
+again, while the ECO's sign-off does not, so release 1.2 is not signed off.
+The port timing table gives its figures. The other rows are those of release
+1.1 and earlier, as they name them.
+
 Release 1.1 is run 21, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 clone of commit ff11b8b. Both levels give SIGNOFF PASS under the release bars,
 and every own check passes. Its sign-off and flat timing figures equal those
@@ -234,19 +241,22 @@ TT and FF from the plain SDC can differ slightly from this table.
 ================= =============================== ==================================== === ======
 Interface         Setup at SS                     Hold, worst corner                   Run Status
 ================= =============================== ==================================== === ======
-symbols in        +235.4 ps, ``s_axis_tvalid``    +4.7 ps at FF, ``s_axis_tdata[38]``  19  passes
-``s_axis_tready`` +377.2 ps                       +39.1 ps at FF                       19  passes
-results out       +252.9 ps, ``m_axis_tdata[33]`` +77.5 ps at FF, ``m_axis_tuser[1]``  19  passes
-register in       +60.6 ps, ``reg_addr[2]``       +6.3 ps at FF, ``reg_addr[9]``       19  passes
-register out      +205.4 ps, ``reg_irq``          +38.5 ps at FF, ``reg_rdata[13]``    19  passes
-``rst_n``         +4.4 ps                         +15.2 ps at FF                       19  passes
-scan in           not timed (false in this mode)  +14.7 ps at FF, ``scan_in[6]``       19  passes
-scan out          +330.8 ps, ``scan_out[0]``      +53.9 ps at FF, ``scan_out[6]``      19  passes
+symbols in        +222.4 ps, ``s_axis_tvalid``    +8.2 ps at FF, ``s_axis_tdata[29]``  24  passes
+``s_axis_tready`` +381.9 ps                       +37.6 ps at FF                       24  passes
+results out       +267.9 ps, ``m_axis_tdata[33]`` +72.9 ps at FF, ``m_axis_tuser[1]``  24  passes
+register in       +53.5 ps, ``reg_addr[2]``       +6.6 ps at FF, ``reg_wdata[1]``      24  passes
+register out      +208.9 ps, ``reg_irq``          +39.3 ps at FF, ``reg_rdata[9]``     24  passes
+``rst_n``         +25.8 ps                        +11.6 ps at FF                       24  passes
+scan in           not timed (false in this mode)  +80.9 ps at FF, ``scan_in[7]``       24  passes
+scan out          +310.7 ps, ``scan_out[0]``      +55.4 ps at FF, ``scan_out[6]``      24  passes
 ================= =============================== ==================================== === ======
 
-The top's worst setup path runs from ``rst_n`` to the register port's read
-data (``u_registers/reg_rdata[1]``), with 4.4 ps against the project's 444.4
-ps budget. ``rst_n`` is the one input that is not only registered at the
+The table's figures come from the sign-off run of release 1.2's top, with
+the register ECO (run 24). The path from ``rst_n`` to the register port's read
+data passes the ECO's new gates and keeps 25.8 ps (``u_registers/reg_rdata[5]``)
+against the project's 444.4 ps budget. It was the top's worst setup path in
+release 1.0 (4.4 ps, run 19), and 8.8 ps on release 1.2's rebuild before the
+ECO. ``rst_n`` is the one input that is not only registered at the
 pin, since it also clears ``reg_ack`` and ``reg_rdata`` directly. The functional constraints make the
 setup checks at the scan inputs false, since they feed only scan inputs
 there. Both modes hold ``scan_en`` constant by case analysis, so no path
@@ -477,10 +487,14 @@ Release 1.2 adds the STREAM_ERRORS register at 0x00B (interface notes,
 stream error count) to release 1.1's routed top as an ECO. For integration it
 changes the following:
 
-* The outline, pins, pin order, placement of every released cell and the
-  clock tree up to its leaves are those of release 1.1. The ECO's sign-off
-  holds them to its start in its frozen table, and ``make eco-start-check``
-  holds that start to release 1.1's database by digest.
+* The outline, pins, pin order, placement of every cell of its start and
+  the clock tree up to its leaves are kept. The ECO's sign-off holds them to
+  its start in its frozen table, and ``make eco-start-check`` holds that
+  start to release 1.1's database by digest. In release 1.2 (run 24) the
+  start was the run's own rebuild, which differs from release 1.1's database
+  in about 130 cells (buffers and thresholds) and in most wires, so that
+  check fails and stands in ``signoff/pending``. Outline, pins and macro
+  places are those of release 1.1.
 * Seventeen registers and about 105 gates are added beside the register port,
   and 16 of the ``reg_rdata`` registers take their D input through one new
   gate each. The timing models, netlists and parasitics of the top change
@@ -493,9 +507,8 @@ changes the following:
 * The register port's budgets and pins are those of the release. The new
   logic ends at the ``reg_rdata`` registers, and its last gates sit on the
   path from ``rst_n`` (444.4 ps outside the block) into them, the release's
-  worst path in run 19. That path had +46.8 ps at SS into ``reg_rdata[5]``
-  in run 22, and the ``rst_n`` row of the port timing table above does not
-  include the ECO.
+  worst path in run 19. That path has +25.8 ps at SS into ``reg_rdata[5]``
+  in release 1.2 (run 24), as the port timing table gives it.
 
 Open items
 ----------
@@ -512,8 +525,10 @@ rtl comparison              passes with the chains entering the partitions      
                             straight from their pins, from the placement stage on
 =========================== ======================================================= ======
 
-The register ECO of release 1.2 adds one row, ``precoder_eco:rtl``
-(``tool:``), for its own configuration (see Register ECO).
+The register ECO of release 1.2 adds two rows (see Register ECO):
+``precoder_eco:rtl`` (``tool:``), for its own configuration, and
+``eco-start-check``, since release 1.2's rebuild of the top before the ECO is
+not release 1.1's database.
 
 The release run closed ``make signoff`` time (2 h 16 min against 4 h 30),
 and a recording run after it wrote the top's figures.

@@ -617,7 +617,10 @@ sign-off run of run 22, on the patched RTL and the ECO's netlist, the bench
 passed all 15 runs, ``gatesim`` all 24, coverage passed, and the mutants
 check passed with 93.3% of all mutants and 80.0% of control mutants killed by
 the design's own bench; its two survivors (102 and 106) are those of the
-release's draw (see Mutants). No mutant of the draws so far falls in the
+release's draw (see Mutants). In release 1.2's ECO sign-off (run 24, at
+commit 41bd007, before the STATUS case above was added) the bench passed 15
+of 15 runs, ``gatesim`` 24 of 24, coverage passed, and the mutants check
+killed 30 of 30 and 17 of 20 of control. No mutant of the draws so far falls in the
 new counter lines, so the spoiled copies above are the counter's only test
 of this kind. The design's list now holds twelve runs, the most that the
 command takes.

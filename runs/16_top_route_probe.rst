@@ -104,17 +104,17 @@ route-usage``; gcells over partitions and macros read as full; the band's
 split at x 37 and 123 um, between the macros' halos, was read from the same
 heatmaps):
 
-====================================== ====== ====== =========
-Region and layer                       Mean   p90    At 100%
-====================================== ====== ====== =========
-south band, x 37 to 123 um, M2         77.0%  100%   3,578
-south band, x 37 to 123 um, M3         65.5%  94%    1,108
-south band beside it, M2               45.3%  71%    247
-south band beside it, M3               35.0%  56%    35
-south band under the spine, M2         79.5%  100%   432
-spine beside rows 1 to 3, M3           76%    94%    183-373
+====================================== ====== ======= =========
+Region and layer                       Mean   p90     At 100%
+====================================== ====== ======= =========
+south band, x 37 to 123 um, M2         77.0%  100%    3,578
+south band, x 37 to 123 um, M3         65.5%  94%     1,108
+south band beside it, M2               45.3%  71%     247
+south band beside it, M3               35.0%  56%     35
+south band under the spine, M2         79.5%  100%    432
+spine beside rows 1 to 3, M3           76%    94%     183-373
 spine beside rows 1 to 3, M5           64-71% 83-100% 103-418
-====================================== ====== ====== =========
+====================================== ====== ======= =========
 
 Placement is as uneven: the band's cells stand packed between x 37 and 123 um
 of the die's 158 um, at 70 to 88% in 10 um bins and about 19 pins a square

@@ -11,6 +11,24 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
+Release 1.2 is run 24 (`runs/24_release.rst`), a `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit 41bd007. It adds the
+STREAM_ERRORS register (0x00B) to the routed top as an ECO (`eco/`,
+specification, register ECO). Both levels are signed off again (**SIGNOFF
+PASS**, 29 and 30 checks), but release 1.2 is **not** signed off: the ECO's
+sign-off run gives SIGNOFF FAIL, with `rtl` failing for a fault of the
+command and `goals` failing only on a pending row that the release commit
+still held. The ECO met every one of its own targets (125 cells added, 271
+nets routed again, none moved or removed), and every own check of the release commit passes on
+its database. Its start was the run's rebuild of the top, which differs from
+release 1.1's database in about 130 of its 46,582 cells (buffers and
+thresholds) and in most wires. The open rows stand in `signoff/pending`:
+
+| Row | Best figure | Cause and what was tried |
+|---|---|---|
+| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22 and 24), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, unchanged. `make eco-rtl-synth` stands in |
+| `eco-start-check` | the ECO's start in run 24 differs from release 1.1's database (46,583 cells against 46,582, other wires on 19,632 nets) | the top's hold stage mirrored four cells otherwise (orientations that score alike), and the route and the top's ECO stage followed. The same ECO on run 21's own database, taken as far as its route, passes its frozen table with 274 nets routed again (run 24) |
+
 Release 1.1 is run 21 (`runs/21_release.rst`), a `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit ff11b8b. Both levels are
 signed off: **SIGNOFF PASS** for the partition (29 checks) and for the top
@@ -18,24 +36,33 @@ signed off: **SIGNOFF PASS** for the partition (29 checks) and for the top
 was empty at that commit. The run took 2 h 13 min from the clean clone to the end of the
 hand-off.
 
-Release 1.2 adds the STREAM_ERRORS register (0x00B) to the released top as an
-ECO on its routed database (`eco/`, specification, register ECO). It is in
-development and not released: the register's map entry in
-`doc/interface.rst` applies from release 1.2 on. Its development build (run
-22, `runs/22_register_eco.rst`) adds 126 cells to the routed top with no
-released cell moved or removed, and its frozen table (ports, pins, pin order,
-outline, placement, clock tree) passes with no change. Setup is +10.4 ps at
-SS and hold +5.9 ps at FF, flat timing and every own check pass, and one top
-chain grows by the 17 new scan flops. Its sign-off run is **not** signed off
-(SIGNOFF FAIL): the ECO's own target of at most 300 nets routed again reads
-304, and `rtl` fails for a fault of the command while `equiv` passes against
-the patched RTL's synthesis, which `rtl` passes in turn. Both stand in
-`signoff/pending`:
+## Release 1.2
 
-| Row | Best figure | Cause and what was tried |
-|---|---|---|
-| `precoder_eco:goals` | `nets_rerouted` 304 against 300 (run 22) | The ECO changes 172 nets itself, and the detailed route rips up about 130 released nets around the new cells. 311 with the new cells packed against their neighbours, 304 with a free site on each side |
-| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (run 22), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). `make eco-rtl-synth` stands in |
+<img src="doc/images/precoder_eco_final.png" alt="top level with the register ECO, final layout" height="480">
+
+What changed for integration since release 1.1 (integration notes, register
+ECO):
+
+| Change | Effect, run 24 |
+|---|---|
+| STREAM_ERRORS at 0x00B: a saturating 16-bit count of beats in error, cleared by a write (interface notes, stream error count) | 17 registers and 108 gates and buffers added beside the register port, 16 `reg_rdata` registers fed through one new gate each |
+| The new registers are scan flops in chain 6 | chain 6 grows from 2,408 to 2,425 flops and now inverts |
+| `rst_n` reaches `reg_rdata` through the new gates | +25.8 ps at SS into `reg_rdata[5]`, against +8.8 ps on the rebuilt top without the ECO |
+| The ECO's views in `build/handoff_eco/` (`make handoff-eco`) | the partition's views are release 1.1's |
+
+| Configuration | Verdict | Checks | Failed |
+|---|---|---|---|
+| `beam_partition` | SIGNOFF PASS (`--release`) | 29 passed; N/A frozen, antenna, rebuilt, levels, faults | none |
+| `precoder` | SIGNOFF PASS (`--release`) | 30 passed; N/A frozen, antenna, rebuilt, faults | none |
+| `precoder_eco` | SIGNOFF FAIL (`--release`) | 29 passed; N/A antenna, rebuilt, faults | `rtl` (`tool:` row), `goals` (a stale pending row; every goal met) |
+
+The ECO's frozen table passed on all seven items against its start (ports,
+pins, pin order, outline, placement, clock tree, with 17 clock-tree changes
+allowed for the new registers). Setup is +10.1 ps at SS and hold +6.3 ps at
+FF in the ECO's sign-off run, and flat timing gives the same, with insertion
+590.9 ps (595) and skew 93.5 ps (100). The worst paths are release 1.1's:
+`u_registers/depol_position[0]` to `u_tracker/read_data[21]` at SS, and
+`u_engine/cw_data[50]` to `u_writes/write_data[50]` at FF.
 
 ## Release 1.1
 
@@ -98,7 +125,8 @@ floorplan scripts and are fixed: the partition die is 71.280 x 135.000 um
 ## Targets and results
 
 Every figure below comes from run 21, the release 1.1 run of commit ff11b8b,
-as its sign-off reports, flat timing, own checks and bench give it. Figures
+as its sign-off reports, flat timing, own checks and bench give it. Release
+1.2's ECO changes the top's figures that its section above gives. Figures
 that rest on the typical-only, abstract `fakeram_256x64` model are marked
 (est.).
 
@@ -123,7 +151,7 @@ that rest on the typical-only, abstract `fakeram_256x64` model are marked
 | Four-state reset | no control output unknown | none unknown over 406 cycles | run 21, `make four-state` |
 | Port table | every partition port, eight contexts | 185 pins, budgets before and after; none outside (`scan_in[0]` in shift at most 671.7 ps outside against 740, at `u_beam1`), `doc/port_table.rst` | run 21 |
 | Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,407 or 2,408 flops, each entering its partition from its `scan_in` pin, final netlists | run 21 |
-| `make signoff` time | 4 h 30 | 2 h 13 min from the clean clone to the end of the hand-off, with other work beside it | run 21 |
+| `make signoff` time | 4 h 30 | 2 h 13 min from the clean clone to the end of the hand-off, with other work beside it (run 21); 2 h 50 min with the register ECO, its sign-off, own checks and hand-off (run 24) | runs 21, 24 |
 
 ## Estimates
 
@@ -154,6 +182,7 @@ covered by the project's own scripts, each seen to fail on a spoiled input:
 | Scan wiring inert with `scan_en` low: every scan flop's SE from `scan_en` through buffers alone, and the scan inputs, lockup latches and partition scan outputs reaching scan inputs alone | `scripts/scan_inert.tcl` | `make scan-inert-fails` |
 | Flat timing, insertion and skew through the hierarchy, port table | `scripts/flat_timing.tcl`, `scripts/port_table.py` | `make flat-timing-fails` |
 | Power sources are the stated bumps | `scripts/bumps.tcl` | `make bumps-fails` |
+| The register ECO's start is release 1.1's routed top (cells, nets and wires by digest) | `eco/start_listing.tcl` | `make eco-start-check-fails` |
 | Floorplan and scan targets at placement | `scripts/check_floorplan*.tcl`, `flow/beam_partition/3_check.tcl` | `make -f Makefile.flow flow-ci-fails top-floorplan-fails` |
 
 ## Layout of the repository
