@@ -66,6 +66,13 @@ against 263,879.8 um. Its mirroring turned four cells otherwise
 between two orientations that the placer scores alike, and everything after
 it followed.
 
+The stage does not repeat itself. Run twice in a row on this run's
+``4_2_repair.odb``, on 6 threads each and with nothing else heavy on the
+machine, it gave an HPWL of 263,879.8 um and then 263,880.9 um, the four
+cells turned as in run 21 and then as in this run, with 730 hold buffers
+both times. The rebuild of release 1.1's database therefore depends on
+chance at this step, and a rebuild cannot be relied on to reproduce it.
+
 The ECO starts from the rebuilt top before fill (``5_4_vt``), so it ran on a
 database that is not release 1.1's. Against run 21's, this start has 46,583
 cells against 46,582: 69 cells with another master (threshold or size), 25
