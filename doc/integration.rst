@@ -494,7 +494,9 @@ changes the following:
   start was the run's own rebuild, which differs from release 1.1's database
   in about 130 cells (buffers and thresholds) and in most wires, so that
   check fails and stands in ``signoff/pending``. Outline, pins and macro
-  places are those of release 1.1.
+  places are those of release 1.1. The same ECO on release 1.1's own
+  database, taken through the final stages by hand, passes its frozen table
+  and every check of its sign-off but ``rtl`` (run 24).
 * Seventeen registers and about 105 gates are added beside the register port,
   and 16 of the ``reg_rdata`` registers take their D input through one new
   gate each. The timing models, netlists and parasitics of the top change

@@ -201,17 +201,31 @@ The ECO on release 1.1's own database
 
 To show the ECO on the database that release 1.1 delivered, commit 8e0faa0's
 ``eco/1_eco.tcl`` ran on a copy of run 21's ``5_4_vt.odb`` with its
-extraction and scan report, on 6 threads, as far as its routed database. It
-added 125 cells, resized 1 and changed 168 nets itself, the route's markers
-fell 845, 190, 176, 25, 0, and the lifted rules came back on 11 of 11 nets.
-``signoff run --only frozen,goals`` on that database, against run 21's:
+extraction and scan report, on 6 threads. It added 125 cells, resized 1 and
+changed 168 nets itself, the route's markers fell 845, 190, 176, 25, 0, and
+the lifted rules came back on 11 of 11 nets. ``signoff run --only
+frozen,goals`` on its routed database, against run 21's, passed the frozen
+table with 274 nets routed again.
+
+Its start passes ``make eco-start-check``, since it is run 21's database. The
+release's extraction, threshold swap (7 cells), fill and final stages then
+ran by hand in that build, with run 21's partition and the patched RTL's
+synthesis of this run, and the ECO's sign-off ran on the result without
+``--release`` (commit 05efd59, 11 threads, 21 minutes):
 
 ::
 
-  PASS  frozen       7 of 7 items passed, 56 s
-  figures: cells_added 125, cells_removed 0, cells_resized 1, cells_moved 0, nets_rerouted 274
+  OPEN  rtl          5 of 6 items passed, 612 s
+          fail registers: 1637 of 6886 registers' next states differ from the RTL
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF OPEN precoder_eco (not signed off): 30 passed; open: rtl; not applicable: antenna, rebuilt, faults
 
-Its extraction, fill, final stage, full sign-off and hand-off were not run.
+Every check but ``rtl`` passed, frozen and goals among them (125 cells
+added, 8 resized, 0 moved or removed, 274 nets routed again). Setup is
++10.1 ps at SS (``u_registers/depol_position[0]`` to
+``u_tracker/read_data[21]``), hold +5.9 ps at FF, ``rst_n`` to ``reg_rdata``
++28.7 ps, cell area 5,281.6 um2, mutants 30 of 30 and 18 of 20 of control.
+The ECO's own checks and hand-off were not run on this build.
 
 What was not run
 ----------------
@@ -220,5 +234,6 @@ What was not run
   with the targets of commit 78066bb, on this run's start (it fails) and on
   run 21's (it passes).
 - The ECO's sign-off is not SIGNOFF PASS, so release 1.2 is not signed off.
-  The two levels are.
+  The two levels are. On release 1.1's own database the ECO's sign-off is
+  open on the ``rtl`` row alone.
 - The stage times carry the other work named above.

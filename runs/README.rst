@@ -48,7 +48,7 @@ Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overf
 24     release 1.2, partition     sign-off    +50.3     0        +5.4      0         0     2,608.6
 24     release 1.2, top           sign-off    +8.8      0        +5.6      0         0     5,265.7
 24     release 1.2, register ECO  sign-off    +10.1     0        +6.3      0         0     5,281.5
-24     ECO on run 21's top        ECO route   --        --       --        --        0     --
+24     ECO on run 21's top        sign-off    +10.1     0        +5.9      0         0     5,281.6
 ====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -76,4 +76,4 @@ The records below say what each deciding run showed and what followed.
 * ``21_release.rst``, release 1.1: ``make signoff --release`` from a clean clone of commit ff11b8b in 2 h 13 min, both levels signed off (SIGNOFF PASS, 29 and 30 checks), flat timing, the port table, the own checks and the hand-off
 * ``22_register_eco.rst``, the register ECO of release 1.2 on the routed top (STREAM_ERRORS at 0x00B): 126 cells added, frozen table passing, the read term fixed for one-hot states, the new registers stitched into a chain, the rtl comparison's fault traced by probes, and the target of 300 nets routed again missed at 304
 * ``23_eco_route_collateral.rst``, where the released nets that the register ECO routes again come from (a route of the unchanged release alters 19, the clock tree's double-spaced nets among them), and the ECO's third attempt at 283 nets routed again
-* ``24_release.rst``, release 1.2: ``make signoff --release`` from a clean clone of commit 41bd007 in 2 h 50 min, both levels signed off, the register ECO on the rebuilt top (125 cells added, 271 nets routed again, frozen table passing) failing its sign-off on the ``rtl`` tool row and a stale pending row, the rebuild differing from release 1.1 after the hold stage's mirroring, and the ECO on run 21's own database as far as its route
+* ``24_release.rst``, release 1.2: ``make signoff --release`` from a clean clone of commit 41bd007 in 2 h 50 min, both levels signed off, the register ECO on the rebuilt top (125 cells added, 271 nets routed again, frozen table passing) failing its sign-off on the ``rtl`` tool row and a stale pending row, the rebuild differing from release 1.1 after the hold stage's mirroring, and the ECO on run 21's own database, open in its sign-off on ``rtl`` alone
