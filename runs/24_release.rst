@@ -225,7 +225,13 @@ added, 8 resized, 0 moved or removed, 274 nets routed again). Setup is
 +10.1 ps at SS (``u_registers/depol_position[0]`` to
 ``u_tracker/read_data[21]``), hold +5.9 ps at FF, ``rst_n`` to ``reg_rdata``
 +28.7 ps, cell area 5,281.6 um2, mutants 30 of 30 and 18 of 20 of control.
-The ECO's own checks and hand-off were not run on this build.
+The ECO's own checks then ran there by make and passed: ``eco-start-check``
+(the start has release 1.1's cells, nets and wires), flat timing (+10.1 /
++5.9 ps in func, insertion 589.5 ps, skew 92.4 ps, 0 of 185 partition pins
+outside their budgets), figures clean, four-state, scan shift (8 chains,
+19,278 flops), scan-inert (6,926 scan flops) and ``eco-rtl-synth``. Its
+seen-to-fail twin, which needs the release's synthesis, was not run there.
+``make handoff-eco`` wrote 26 files, with ``revision 05efd59``.
 
 What was not run
 ----------------

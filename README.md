@@ -27,7 +27,7 @@ thresholds) and in most wires. The open rows stand in `signoff/pending`:
 | Row | Best figure | Cause and what was tried |
 |---|---|---|
 | `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22 and 24), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, unchanged. `make eco-rtl-synth` stands in |
-| `eco-start-check` | the ECO's start in run 24 differs from release 1.1's database (46,583 cells against 46,582, other wires on 19,632 nets) | the top's hold stage mirrored four cells otherwise (orientations that score alike), and the route and the top's ECO stage followed. That step gives either result on one input, so no rebuild can be relied on to reproduce release 1.1's database. The same ECO on run 21's own database, taken through the release's final stages by hand, gives SIGNOFF OPEN in its sign-off (30 passed, `rtl` open on the `tool:` row, frozen table and goals passing with 274 nets routed again, run 24) |
+| `eco-start-check` | the ECO's start in run 24 differs from release 1.1's database (46,583 cells against 46,582, other wires on 19,632 nets) | the top's hold stage mirrored four cells otherwise (orientations that score alike), and the route and the top's ECO stage followed. That step gives either result on one input, so no rebuild can be relied on to reproduce release 1.1's database. The same ECO on run 21's own database, taken through the release's final stages by hand, gives SIGNOFF OPEN in its sign-off (30 passed, `rtl` open on the `tool:` row, frozen table and goals passing with 274 nets routed again), passes every own check and `eco-start-check`, and writes the 26-file hand-off (run 24) |
 
 Release 1.1 is run 21 (`runs/21_release.rst`), a `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit ff11b8b. Both levels are
