@@ -12,6 +12,7 @@ include Makefile.flow
 include Makefile.checks
 include Makefile.handoff
 include Makefile.eco
+include Makefile.repeat
 
 # REFERENCE MODEL
 cases:

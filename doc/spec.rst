@@ -389,6 +389,52 @@ registered one-hot copies of the beam, one for each element position of that
 multiplexer, and the tracker reads them directly. The bench figures are
 unchanged (8, 15 and 6,239 cycles).
 
+Build flow
+----------
+
+Each level is built in stages. A stage is an OpenROAD session of its own
+that reads the database saved by the stage before it and saves its own under
+``build/LEVEL/``, so that any stage can be run again alone. The Makefile
+pins each stage's thread count:
+
+=============================================== ========= ===================
+Stages                                          Partition Top
+=============================================== ========= ===================
+floorplan to placement (``2_1`` to ``3_4``)     8         8
+clock tree to final (``4_1`` to ``6_final``)    4         6, detailed route 12
+=============================================== ========= ===================
+
+The build must repeat itself. Two builds of one commit must save the same
+cells, nets and wires at every stage, because the register ECO starts from a
+rebuilt database that is held by digest to the released one, and because
+chip integration must be able to regenerate the GDS that it was handed.
+``make repeat-stages`` runs every stage once more from the input that a build
+saved for it, on its own thread count, and compares the two results
+stage by stage (``scripts/repeat_stage.sh``). The comparison uses the sorted
+listings that the ECO's start check uses: each cell with its master, location
+and orientation, each net with its pins, and each net's wire shapes, plus the
+netlists, DEF, SPEF and views as text. ``make repeat-digests`` lists a whole
+build in the same way, to compare two builds.
+
+Only one step failed to repeat (run 25): the mirroring (``optimize_mirroring``)
+after the top's hold repair. Run in the session that had just legalized the
+hold buffers, it turned up to six cells one way or the other from run to
+run. These were three scan route repeaters, an engine gate and a station's
+gate and flop, each between two orientations of equal wirelength. Running the
+hold repair, or the legalization and mirroring, on one thread did not make it
+repeat, and neither did a fixed address layout. On the saved, legalized
+database, in a session of its own, it gave one result in every run. The
+mirroring therefore has a stage of its own (``4_4_mirror``) after the hold
+stage. It keeps its gain, which at that stage is 3,494 um of wirelength
+(1.3%) and 1.5 ps of setup slack at SS.
+
+Note that every detailed placement sets each standard cell back to its row's
+orientation, so a stage's mirroring lasts only until the next stage's
+legalization, and the final databases of both levels hold no mirrored
+standard cell (only taps and blocks). We have left this as it is, since
+moving the mirroring after the last legalization would change the released
+placement.
+
 Register ECO
 ------------
 

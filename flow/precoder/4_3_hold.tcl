@@ -28,8 +28,8 @@ set hold_margin 6
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # LEGALISATION
+# The mirroring follows in a session of its own (4_4_mirror).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # New buffers join the supply nets

@@ -3,7 +3,7 @@ source flow/precoder/settings.tcl
 
 # One corner per session (REPORT_CORNER is SS, TT or FF)
 set corner $::env(REPORT_CORNER)
-set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "4_3_hold"}]
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "4_4_mirror"}]
 
 read_db [stage_path $design $stage]
 read_top_libraries $corner

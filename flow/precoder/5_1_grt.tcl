@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/precoder/settings.tcl
 
-read_db [stage_path $design 4_3_hold]
+read_db [stage_path $design 4_4_mirror]
 read_top_libraries SS
 set ::clock_tree_built 1
 read_top_flow_constraints $design
