@@ -490,13 +490,14 @@ changes the following:
 * The outline, pins, pin order, placement of every cell of its start and
   the clock tree up to its leaves are kept. The ECO's sign-off holds them to
   its start in its frozen table, and ``make eco-start-check`` holds that
-  start to release 1.1's database by digest. In release 1.2 (run 24) the
-  start was the run's own rebuild, which differs from release 1.1's database
-  in about 130 cells (buffers and thresholds) and in most wires, so that
-  check fails and stands in ``signoff/pending``. Outline, pins and macro
-  places are those of release 1.1. The same ECO on release 1.1's own
-  database, taken through the final stages by hand, passes its frozen table
-  and every check of its sign-off but ``rtl`` (run 24).
+  start to the released base by digest. In release 1.2 (run 24) the start
+  was the run's own rebuild, which differs from release 1.1's database in
+  about 130 cells (buffers and thresholds) and in most wires, because the
+  top's mirroring did not repeat. Outline, pins and macro places were those
+  of release 1.1. With the mirroring in a stage of its own, the build
+  repeats, and its base before the ECO is release 1.1's database in every
+  cell, net and wire (run 25), and so are the top's final DEF, netlist and
+  parasitics without the ECO.
 * Seventeen registers and about 105 gates are added beside the register port,
   and 16 of the ``reg_rdata`` registers take their D input through one new
   gate each. The timing models, netlists and parasitics of the top change
@@ -530,7 +531,9 @@ rtl comparison              passes with the chains entering the partitions      
 The register ECO of release 1.2 adds two rows (see Register ECO):
 ``precoder_eco:rtl`` (``tool:``), for its own configuration, and
 ``eco-start-check``, since release 1.2's rebuild of the top before the ECO is
-not release 1.1's database.
+not release 1.1's database. The second is closed by the repeatable build of
+run 25, whose development build rebuilds release 1.1's database. A release
+run on a clean clone has yet to show it.
 
 The release run closed ``make signoff`` time (2 h 16 min against 4 h 30),
 and a recording run after it wrote the top's figures.

@@ -444,12 +444,17 @@ top's floorplan, pins, placement, clock tree and routes are not reopened for
 it.
 
 The ECO starts from the top's rebuilt routed database before fill, which must
-be release 1.1's. ``make eco-start-check`` holds its cells, nets and wires by
-digest to those of the release 1.1 run (``eco/release_1.1.digest``), and
-``make signoff`` runs it with the ECO's own checks.
+be the released one. ``make eco-start-check`` holds its cells, nets and wires
+by digest to those of the release 1.3 base (``eco/release_1.3.digest``), and
+``make signoff`` runs it with the ECO's own checks. Release 1.2 rebuilt a
+database other than release 1.1's, because the top's mirroring did not
+repeat. With the mirroring in a stage of its own (build flow), the build
+repeats, and the release 1.3 base is release 1.1's database cell for cell and
+wire for wire (run 25).
 
-We keep the released RTL, bench and flow scripts as they are, so that make
-still rebuilds the released database. The change to ``reg_port`` and the bench
+We keep the released RTL and bench as they are, and the flow scripts as
+released but for the mirroring's own stage, so that make rebuilds the
+released database. The change to ``reg_port`` and the bench
 is a patch (``eco/stream_errors.patch``) that make applies to a copy of the RTL
 and bench under ``build/precoder_eco/source``. The logic that the ECO adds is
 written as a module of its own (``eco/stream_errors_logic.sv``) against the

@@ -49,6 +49,10 @@ Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overf
 24     release 1.2, top           sign-off    +8.8      0        +5.6      0         0     5,265.7
 24     release 1.2, register ECO  sign-off    +10.1     0        +6.3      0         0     5,281.5
 24     ECO on run 21's top        sign-off    +10.1     0        +5.9      0         0     5,281.6
+25     stages of run 24 again     all stages  --        --       --        --        --    --
+25     development, partition     sign-off    +50.3     0        +5.4      0         0     2,608.6
+25     development, top           sign-off    +10.2     0        +5.8      0         0     5,265.9
+25     development, register ECO  sign-off    +10.1     0        +5.9      0         0     5,281.6
 ====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -77,3 +81,4 @@ The records below say what each deciding run showed and what followed.
 * ``22_register_eco.rst``, the register ECO of release 1.2 on the routed top (STREAM_ERRORS at 0x00B): 126 cells added, frozen table passing, the read term fixed for one-hot states, the new registers stitched into a chain, the rtl comparison's fault traced by probes, and the target of 300 nets routed again missed at 304
 * ``23_eco_route_collateral.rst``, where the released nets that the register ECO routes again come from (a route of the unchanged release alters 19, the clock tree's double-spaced nets among them), and the ECO's third attempt at 283 nets routed again
 * ``24_release.rst``, release 1.2: ``make signoff --release`` from a clean clone of commit 41bd007 in 2 h 50 min, both levels signed off, the register ECO on the rebuilt top (125 cells added, 271 nets routed again, frozen table passing) failing its sign-off on the ``rtl`` tool row and a stale pending row, the rebuild differing from release 1.1 after the hold stage's mirroring, and the ECO on run 21's own database, open in its sign-off on ``rtl`` alone
+* ``25_repeatable_build.rst``, every stage of both levels run again from release 1.2's saved inputs (only the top's mirroring after hold repair differs), the mirroring moved to a stage of its own, two builds of the fixed flow equal at every stage and equal to release 1.1's database, and the development build signed off at both levels with the register ECO open on ``rtl`` alone

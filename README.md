@@ -22,12 +22,30 @@ still held. The ECO met every one of its own targets (125 cells added, 271
 nets routed again, none moved or removed), and every own check of the release commit passes on
 its database. Its start was the run's rebuild of the top, which differs from
 release 1.1's database in about 130 of its 46,582 cells (buffers and
-thresholds) and in most wires. The open rows stand in `signoff/pending`:
+thresholds) and in most wires. The row that stays open stands in
+`signoff/pending`:
 
 | Row | Best figure | Cause and what was tried |
 |---|---|---|
-| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22 and 24), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, unchanged. `make eco-rtl-synth` stands in |
-| `eco-start-check` | the ECO's start in run 24 differs from release 1.1's database (46,583 cells against 46,582, other wires on 19,632 nets) | the top's hold stage mirrored four cells otherwise (orientations that score alike), and the route and the top's ECO stage followed. That step gives either result on one input, so no rebuild can be relied on to reproduce release 1.1's database. The same ECO on run 21's own database, taken through the release's final stages by hand, gives SIGNOFF OPEN in its sign-off (30 passed, `rtl` open on the `tool:` row, frozen table and goals passing with 274 nets routed again), passes every own check and `eco-start-check`, and writes the 26-file hand-off (run 24) |
+| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24 and 25, unchanged. `make eco-rtl-synth` stands in |
+
+Since release 1.2 the build repeats itself (run 25,
+`runs/25_repeatable_build.rst`). Every stage of both levels was run again
+from release 1.2's saved inputs, and only one step gave another result: the
+top's mirroring after hold repair, which turned up to six cells between
+orientations of equal wirelength. It now runs in a stage of its own on the
+saved, legalized database, where it gives one result and keeps its gain
+(3,494 um of wirelength and 1.5 ps of setup at that stage). Two builds of
+the fixed flow, run side by side, agree at every saved stage of both levels,
+and both are release 1.1's database, so the register ECO starts from release
+1.1's routed top again (`eco/release_1.3.digest`), and the
+`eco-start-check` row that release 1.2 left in `signoff/pending` is closed.
+`make repeat-stages` and `make repeat-digests` make the comparison. On the
+development build both levels give SIGNOFF PASS with run 21's figures, and
+the ECO's sign-off gives SIGNOFF OPEN with only `precoder_eco:rtl` open (125
+cells added, 274 nets routed again, frozen table passing, setup +10.1 ps at
+SS, hold +5.9 ps at FF). Release 1.3 is to be the release run of this flow
+on a clean clone.
 
 Release 1.1 is run 21 (`runs/21_release.rst`), a `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit ff11b8b. Both levels are
@@ -182,7 +200,7 @@ covered by the project's own scripts, each seen to fail on a spoiled input:
 | Scan wiring inert with `scan_en` low: every scan flop's SE from `scan_en` through buffers alone, and the scan inputs, lockup latches and partition scan outputs reaching scan inputs alone | `scripts/scan_inert.tcl` | `make scan-inert-fails` |
 | Flat timing, insertion and skew through the hierarchy, port table | `scripts/flat_timing.tcl`, `scripts/port_table.py` | `make flat-timing-fails` |
 | Power sources are the stated bumps | `scripts/bumps.tcl` | `make bumps-fails` |
-| The register ECO's start is release 1.1's routed top (cells, nets and wires by digest) | `eco/start_listing.tcl` | `make eco-start-check-fails` |
+| The register ECO's start is the release 1.3 base's routed top (cells, nets and wires by digest, `eco/release_1.3.digest`) | `eco/start_listing.tcl` | `make eco-start-check-fails` |
 | Floorplan and scan targets at placement | `scripts/check_floorplan*.tcl`, `flow/beam_partition/3_check.tcl` | `make -f Makefile.flow flow-ci-fails top-floorplan-fails` |
 
 ## Layout of the repository
@@ -216,7 +234,8 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 |---|---|
 | `make ci` | the test command: model cases, four-state run, bench, coverage and mutants at both levels, the register ECO's patched bench, the partition flow through placement with its checks, the early sign-off runs and the top floorplan check |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff` on each and every own check, then the register ECO with its own sign-off, checks and hand-off; `SIGNOFF_FLAGS=--release` makes every sign-off run a release run |
-| `make eco-final`, `make signoff-eco`, `make eco-checks`, `make handoff-eco` | the register ECO of release 1.2 on the released top's routed database (`eco/`): the patched copy, the ECO's logic and script, then the release's own extraction, threshold swap, fill and final stages in the ECO's folder; its sign-off run (`signoff/precoder_eco.toml`), own checks (`make eco-rtl-synth` among them, the RTL comparison on the patched RTL's synthesis, and `make eco-start-check`, which holds the ECO's start to release 1.1's database by digest) and hand-off into `build/handoff_eco/`; part of `make signoff` |
+| `make eco-final`, `make signoff-eco`, `make eco-checks`, `make handoff-eco` | the register ECO of release 1.2 on the released top's routed database (`eco/`): the patched copy, the ECO's logic and script, then the release's own extraction, threshold swap, fill and final stages in the ECO's folder; its sign-off run (`signoff/precoder_eco.toml`), own checks (`make eco-rtl-synth` among them, the RTL comparison on the patched RTL's synthesis, and `make eco-start-check`, which holds the ECO's start to the release 1.3 base by digest) and hand-off into `build/handoff_eco/`; part of `make signoff` |
+| `make repeat-stages` | every stage of both levels run once more from the input that a build (`REPEAT_FROM`, `build` by default) saved for it, each on its own thread count and in its own folder under `REPEAT_WORK`, and compared with the build's result by the digests of its cells, nets and wires (`scripts/repeat_stage.sh`); `make repeat-digests` lists a whole build's digests, to compare two builds |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
