@@ -37,7 +37,8 @@ bits. A beam without a report reads as the identity.
 With ``s = 6`` a report that sits a few LSB above D still moves it, because
 the difference keeps its 7 extra bits. The ``tracker`` case shows this: a
 steady offset of 40 LSB moves D by 8 LSB in 15 reports. We computed with the
-model that 219 reports in all bring every field within 1 LSB of the report.
+model that 219 reports after the first bring every field within 1 LSB of the
+report.
 
 Update engine
 -------------
@@ -135,9 +136,9 @@ The refresh stops at the first error in the order above: passes 0 to 7, then
 the beams 0 to 7. A value that does not fit its field before it is truncated
 (det, 1/det times scale, a pivot inverse, a pivot row element, T(k) or a matrix
 write) is an overflow. A floor check that fails is singular. The pivot
-``diag(1, 0.01)`` has the same ``|det|^2`` as ``diag(0.1, 0.1)`` but an
-inverse element of 100, which only the range check catches. Either error
-leaves the set's pages unchanged.
+``diag(1, 0.07)`` passes the floor (``|det|^2`` = 0.0049) but has an inverse
+element of 14.3, outside [-8, 8), which only the range check catches. Either
+error leaves the set's pages unchanged.
 
 Measured accuracy
 -----------------

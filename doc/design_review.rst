@@ -148,9 +148,9 @@ Second review
        vector that has taken beam 0 but not beam 7.
      - bench ``test=paused_vector``
    * - R4
-     - The determinant floor does not catch overflow. Pivot diag(1, 0.01) has
-       the same ``|det|^2`` as diag(0.1, 0.1) but an inverse entry ten times
-       larger, which wraps, and a wrong matrix is committed.
+     - The determinant floor does not catch overflow. Pivot diag(1, 0.07)
+       passes the floor (``|det|^2`` = 0.0049) but has an inverse entry of
+       14.3, outside [-8, 8), which wraps, and a wrong matrix is committed.
      - high
      - The range of every pivot inverse element, scaled-row element and
        matrix write is checked before truncation. On overflow the refresh

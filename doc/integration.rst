@@ -208,8 +208,9 @@ Port timing
 Each mode's constraints are the mode file followed by the common file, and
 ``make handoff`` writes them as plain SDC. Every input is driven from a
 ``BUFx4_ASAP7_75t_R``, every output drives 4.0 fF, and every port is
-registered at the pin, except that ``rst_n`` also reaches the register port's
-outputs through logic (see below). A delay is the time spent outside the block, from the
+registered at the pin, except that ``rst_n`` also reaches the D inputs of the
+``reg_ack`` and ``reg_rdata`` registers through logic, so that no path runs
+from ``rst_n`` to an output pin. A delay is the time spent outside the block, from the
 mean arrival above, given as max / min.
 
 ============= ======================================================== ========== =========== =============
@@ -257,7 +258,8 @@ data passes the ECO's new gates and keeps 25.8 ps (``u_registers/reg_rdata[5]``)
 against the project's 444.4 ps budget. It was the top's worst setup path in
 release 1.0 (4.4 ps, run 19), and 8.8 ps on release 1.2's rebuild before the
 ECO. ``rst_n`` is the one input that is not only registered at the
-pin, since it also clears ``reg_ack`` and ``reg_rdata`` directly. The functional constraints make the
+pin, since it also reaches the D inputs of ``reg_ack`` and ``reg_rdata``
+through logic. The functional constraints make the
 setup checks at the scan inputs false, since they feed only scan inputs
 there. Both modes hold ``scan_en`` constant by case analysis, so no path
 from it is timed, and the timing of its change between modes is left to the

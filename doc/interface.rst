@@ -6,9 +6,10 @@ multiplies each 16-symbol vector by a 16x16 complex matrix and sends the
 result out as a second stream in beam order. A host loads the channel matrix
 and the polarization reports through a 32-bit register port, and the block
 computes the matrix itself. Everything below is seen at the ports of
-``precoder``. All ports are synchronous to ``clk`` and registered at the pin,
-except that ``rst_n`` also clears ``reg_ack`` and ``reg_rdata`` directly
-(see Reset).
+``precoder``. All ports are synchronous to ``clk`` and registered at the pin.
+The ``reg_ack`` and ``reg_rdata`` registers also take the ``rst_n`` pin
+itself, so both are low from the first edge that samples ``rst_n`` low and
+keep their value until then (see Reset).
 
 Ports
 -----
@@ -132,7 +133,7 @@ vector never mixes the coefficients of two refreshes.
 
 Seen from outside: a vector whose beam 7 was handshaken before the START
 write that began a refresh uses the old coefficients, a vector whose beam 0 is
-handshaken after ``STATUS.DONE`` has been read as 1 uses the new ones, and a
+handshaken after a STATUS read that shows BUSY low uses the new ones, and a
 vector in between uses one of the two entirely. Which one is free.
 
 Register port
@@ -151,7 +152,9 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. Reads of an unlisted address return zero and
-writes to it are acknowledged and ignored.
+writes to it are acknowledged and ignored. Bits outside a register's fields
+read as zero, and a write to a read-only register or bit is acknowledged and
+ignored.
 
 =============== ============= ===== =====================================================
 Address         Name          Acc.  Content
@@ -163,7 +166,7 @@ Address         Name          Acc.  Content
 0x004           ALPHA         RW    bits 15:0, regularization, unsigned, 14 fraction bits
 0x005           SCALE         RW    bits 15:0, power scale, unsigned, 14 fraction bits
 0x006           SHIFT         RW    bits 2:0, the tracker's smoothing shift s
-0x007           CYCLES        R     cycles taken by the last refresh that committed
+0x007           CYCLES        R     bits 15:0, cycles taken by the last refresh that committed, stops at 0xFFFF
 0x008           ACTIVE        R     active page of each set, bit n for set n
 0x009           VALID         R     bit n is 1 once set n has been refreshed
 0x00A           PILOT         W     bits 2:0, beam k: applies the held report to D(k). Reads 0.
@@ -237,7 +240,8 @@ Both events fall on rising edges that can be named at the ports:
   it is handshaken, the edge at which it sets ``ERR_STREAM``.
 * A write to STREAM_ERRORS clears the count at the rising edge at which
   ``reg_ack`` rises, the second after the first edge that samples
-  ``reg_req`` high.
+  ``reg_req`` high (the third when that edge is the first that samples
+  ``rst_n`` high).
 * A read returns the count as it stood just before the edge at which
   ``reg_ack`` rises.
 
@@ -273,8 +277,8 @@ The sequence is:
 
 CYCLES counts the clock edges from the one at which the START write takes
 effect to the one at which the page swap is applied. The bench measures from
-the rising edge of ``reg_req`` to the first read of DONE, which adds the
-register port's few cycles at each end.
+the rising edge of ``reg_req`` to the first cycle with ``reg_irq`` high,
+3 cycles more than CYCLES.
 
 A coefficient write waits while a vector paused in mid-stream uses the
 set's shadow page (see Page selection), so a refresh that meets such a pause
@@ -354,8 +358,11 @@ During reset and after it:
   until the register port leaves reset, and is then taken once.
 * ``m_axis_tvalid`` and ``reg_irq`` are low within 8 cycles of the first edge
   at which ``rst_n`` is sampled low, and stay low until new results arrive.
+  In those cycles the beats of a vector in flight may still come out, so its
+  output can end at any beam without ``m_axis_tlast``.
 * Every register reads its reset value, every set reads as not refreshed, and
-  every beam of the tracker reads as the identity. A running refresh is
+  every beam of the tracker reads as the identity. The content of the CHANNEL
+  window is unspecified after reset, and LOADED is low. A running refresh is
   abandoned without a commit. The first vector after reset starts at the first
   beat that carries beam 0.
 * A beat handshaken before reset but not yet sent out is lost. The source

@@ -174,9 +174,26 @@ serves every step.
 
 A ``|det|^2`` below the floor at any pivot or any D(k), or any checked value
 out of its range, stops the refresh without a commit and sets a sticky error
-bit. The expected time is ``8 x (256 x 2 + 60)`` plus about 1,000 cycles,
-under 6,000 of the 8,000 allowed. The field widths, the floor and the checked
-ranges come from the model's accuracy analysis, given in the arithmetic notes.
+bit. The field widths, the floor and the checked ranges come from the model's
+accuracy analysis, given in the arithmetic notes.
+
+A refresh that meets neither a paused vector nor a report for the beam being
+copied takes 6,236 cycles (CYCLES) of the 8,000 allowed:
+
+============================================= ========== ======
+Step                                          Each of 8  Total
+============================================= ========== ======
+start pulse from the register port                       1
+pass, pivot block, det, 1/det, pivot inverse  75         600
+pass, scaled pivot row                        68         544
+pass, other fourteen rows                     460        3,680
+beam, request and copy of D(k)                2          16
+beam, D(k) det, scale/det and T(k)            76         608
+final pass                                               522
+128 words to the spine, one every two cycles             257
+commit through the stations to the page swap             8
+total                                                    6,236
+============================================= ========== ======
 
 Spine writes and page commit
 ----------------------------
@@ -284,7 +301,7 @@ is inverted, so each chain inverts at every stage). The partition has four
 chains, ``scan_in[j]`` to ``scan_out[j]``, stitched by placement. The top has
 eight: chain ``k`` enters ``u_beam(k)`` at its ``scan_in[0]`` straight from
 ``scan_in[k]`` on the south edge, with no flop between them, over a route
-that runs up the spine with a repeater every 60 um. It runs through the
+that runs up the spine with a ``BUFx16f`` every 100 um. It runs through the
 partition's four chains in turn (the top wires ``scan_out[j]`` of the
 partition to its ``scan_in[j+1]``), leaves through a lockup latch, and runs
 through an eighth of the top's own flops, stitched by placement, to
