@@ -58,6 +58,7 @@
       "+test=tracker",
       "+test=stream_errors",
       "+test=reset",
+      "+test=held_request",
       "+test=paused_vector",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -356,6 +356,10 @@ During reset and after it:
   ``rst_n`` is sampled high, and stays high from then on.
 * A request raised in the first cycle after reset waits with ``reg_ack`` low
   until the register port leaves reset, and is then taken once.
+* A request whose ``reg_ack`` rose before reset is not taken again: the port
+  waits with ``reg_ack`` low until its ``reg_req`` has been seen low. After
+  power-up the port may ignore a request until ``reg_req`` has been seen low
+  once.
 * ``m_axis_tvalid`` and ``reg_irq`` are low within 8 cycles of the first edge
   at which ``rst_n`` is sampled low, and stay low until new results arrive.
   In those cycles the beats of a vector in flight may still come out, so its

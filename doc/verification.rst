@@ -203,6 +203,18 @@ Run                        What it does and checks                        Covers
                            Reset 1,500 cycles into a refresh (no commit,
                            all sets invalid, no late DONE), then a new
                            refresh.
+``test=held_request``      A SHIFT write whose ``reg_req`` stays high     reset of the register
+                           after its ``reg_ack`` into a reset of 8        port with a request
+                           cycles, twelve times. ``reg_req`` is first     held through it
+                           sampled low at a different edge each time,
+                           from the third before the first edge that
+                           samples ``rst_n`` high to the eighth after
+                           it, and a SET write follows as soon as
+                           ``reg_ack`` is low, but not before the first
+                           cycle after reset. ``reg_ack`` must stay low
+                           from the reset until the SET write is
+                           raised, SHIFT must then read 0 and SET the
+                           value written.
 ``test=paused_vector``     Beams 0 to 3 on set 5, pause, a refresh of set page selection (second
                            5 commits, a second refresh of set 5 starts    review)
                            and must not finish, the vector resumes and
@@ -243,6 +255,13 @@ run if no PILOT in any of them is acknowledged later than the others. The
 PILOT writes carry random bits above the beam number, which the block must
 ignore.
 
+``test=held_request`` fails on a register port that takes the held request
+again after reset. When ``reg_req`` is sampled high at the first two edges
+that sample ``rst_n`` high and low at the third, ``reg_ack`` rises at the
+edge that first samples the SET write, SHIFT reads 5 and SET reads 0. When
+``reg_req`` is held longer, ``reg_ack`` rises for the SHIFT write and SHIFT
+reads 5.
+
 The ``test=power_up`` runs need the simulator to fill every register and
 memory with random values before the first edge. They are listed as an extra
 bench in the sign-off configurations of both levels, with the plusargs
@@ -280,6 +299,7 @@ Run                                       Cycles   Result beats Register reads I
 ``test=tracker``                          16,180   128          241            16,044
 ``test=stream_errors``                    11,578   944          103            10,617
 ``test=reset``                            31,659   22,368       374            9,193
+``test=held_request``                     1,256    0            88             1,140
 ``test=paused_vector``                    27,968   136          147            27,824
 ``test=random +seed=1``                   13,454   2,826        307            10,611
 ``test=random +seed=2``                   13,814   2,961        312            10,836
@@ -393,7 +413,7 @@ the design, and a ``bind`` counts. It reported
 first included the checks in ``precoder_tb``. The assertions are therefore
 kept in ``tb/bench_internal_checks.sv``, which is compiled only into the extra
 benches of both sign-off configurations. These are the power_up runs and a
-second extra bench that repeats the eleven runs of the design's list. The
+second extra bench that repeats the twelve runs of the design's list. The
 file binds small checkers to ``ICGx1_ASAP7_75t_R``, to ``fakeram_256x64`` and
 to the ports of ``precoder``, and reads only their pins. The instance path
 (``%m``) tells a partition gate or a coefficient macro from the others, in the
@@ -622,8 +642,9 @@ commit 41bd007, before the STATUS case above was added) the bench passed 15
 of 15 runs, ``gatesim`` 24 of 24, coverage passed, and the mutants check
 killed 30 of 30 and 17 of 20 of control. No mutant of the draws so far falls in the
 new counter lines, so the spoiled copies above are the counter's only test
-of this kind. The design's list now holds twelve runs, the most that the
-command takes.
+of this kind. The ECO's design list holds twelve runs, the most that the
+command takes, so ``test=held_request`` stands only in the ECO's extra bench.
+The coverage and mutants checks run it there, but ``make bench-eco`` does not.
 
 The reference model runs the stream checks beat by beat into its count, and
 ``make cases-check`` (in CI) holds the count that it gives for each single

@@ -1,8 +1,8 @@
 diff --git a/rtl/reg_port.sv b/rtl/reg_port.sv
-index 3c99af4..fa169fd 100644
+index 6ef524f..78834ce 100644
 --- a/rtl/reg_port.sv
 +++ b/rtl/reg_port.sv
-@@ -105,6 +105,7 @@ module reg_port (
+@@ -121,6 +121,7 @@ module reg_port (
    logic is_depol_valid;
    logic is_depol;
    logic is_channel;
@@ -10,7 +10,7 @@ index 3c99af4..fa169fd 100644
  
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-@@ -123,6 +124,7 @@ module reg_port (
+@@ -139,6 +140,7 @@ module reg_port (
        is_depol_valid <= 1'b0;
        is_depol       <= 1'b0;
        is_channel     <= 1'b0;
@@ -18,7 +18,7 @@ index 3c99af4..fa169fd 100644
      end else if (state == IDLE) begin
        is_id          <= (address == 10'h000);
        is_control     <= (address == 10'h001);
-@@ -139,6 +141,7 @@ module reg_port (
+@@ -155,6 +157,7 @@ module reg_port (
        is_depol_valid <= (address == 10'h010);
        is_depol       <= (address[9:5] == 5'h01);
        is_channel     <= (address[9:8] == 2'b01);
@@ -26,7 +26,7 @@ index 3c99af4..fa169fd 100644
      end
    end
  
-@@ -238,6 +241,7 @@ module reg_port (
+@@ -254,6 +257,7 @@ module reg_port (
    logic [31:0] report_element;
    logic [31:0] read_value;
    logic [31:0] response;
@@ -34,7 +34,7 @@ index 3c99af4..fa169fd 100644
  
    always_comb begin
      case (address[1:0])
-@@ -259,7 +263,8 @@ module reg_port (
+@@ -275,7 +279,8 @@ module reg_port (
                      | ({32{is_valid}}       & valid_sets)
                      | ({32{is_report}}      & report_element)
                      | ({32{is_depol_valid}} & {24'd0, depol_valid})
@@ -44,7 +44,7 @@ index 3c99af4..fa169fd 100644
  
    always_comb begin
      if (state == WINDOW) begin
-@@ -407,6 +412,23 @@ module reg_port (
+@@ -423,6 +428,23 @@ module reg_port (
  
    assign loaded = &written;
  
@@ -69,10 +69,10 @@ index 3c99af4..fa169fd 100644
  
    logic [15:0] elapsed;
 diff --git a/tb/bench_host.svh b/tb/bench_host.svh
-index 40f3e95..7f41b21 100644
+index 8cb18f7..67e6aa0 100644
 --- a/tb/bench_host.svh
 +++ b/tb/bench_host.svh
-@@ -56,6 +56,7 @@
+@@ -64,6 +64,7 @@
    function automatic void host_acknowledged();
      host_ack_cycle = cycle;
      host_rdata = reg_rdata;
@@ -80,7 +80,7 @@ index 40f3e95..7f41b21 100644
      if (host_we) model_write(host_address, host_wdata, host_raise_cycle);
      else model_read(host_address, reg_rdata, cycle);
      if (host_event) begin
-@@ -106,7 +107,7 @@
+@@ -152,7 +153,7 @@
        end
        HOST_HOLD: begin
          host_scramble();
@@ -89,7 +89,7 @@ index 40f3e95..7f41b21 100644
          host_counter--;
          if (host_counter == 0) begin
            reg_req = 0;
-@@ -116,7 +117,7 @@
+@@ -162,7 +163,7 @@
        end
        HOST_WAIT_DROP: begin
          if (reg_ack) begin
@@ -176,10 +176,10 @@ index c8b8956..4070afd 100644
      end
      if (tag != vector_tag) vector_tag = -1;
 diff --git a/tb/bench_tests.svh b/tb/bench_tests.svh
-index 4584a21..ad997e0 100644
+index ca4f1da..19e0ab7 100644
 --- a/tb/bench_tests.svh
 +++ b/tb/bench_tests.svh
-@@ -730,6 +730,366 @@
+@@ -734,6 +734,366 @@
      read_status(status);
    endtask
  
@@ -547,7 +547,7 @@ index 4584a21..ad997e0 100644
    // A request raised in the first cycle after reset. Call it while rst_n is low.
    task automatic first_request(input int kind);
 diff --git a/tb/precoder_tb.sv b/tb/precoder_tb.sv
-index efdd4cc..08f0c54 100644
+index 654f149..4f0e789 100644
 --- a/tb/precoder_tb.sv
 +++ b/tb/precoder_tb.sv
 @@ -25,6 +25,7 @@ module precoder_tb;
@@ -562,10 +562,10 @@ index efdd4cc..08f0c54 100644
    bit started = 0;
  
    initial begin
--    string tests [11] = '{"workload", "refresh", "errors", "registers", "during_refresh", "tracker",
--                          "stream_errors", "reset", "paused_vector", "random", "power_up"};
-+    string tests [12] = '{"workload", "refresh", "errors", "registers", "during_refresh", "tracker",
-+                          "stream_errors", "error_count", "reset", "paused_vector", "random", "power_up"};
+-    string tests [12] = '{"workload", "refresh", "errors", "registers", "during_refresh", "tracker",
+-                          "stream_errors", "reset", "held_request", "paused_vector", "random", "power_up"};
++    string tests [13] = '{"workload", "refresh", "errors", "registers", "during_refresh", "tracker",
++                          "stream_errors", "error_count", "reset", "held_request", "paused_vector", "random", "power_up"};
      bit known;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("cases=%s", case_directory)) case_directory = "tests/cases";

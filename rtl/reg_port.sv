@@ -64,6 +64,22 @@ module reg_port (
     end
   end
 
+  // A request acknowledged before a reset is not taken again after it. The
+  // flag outlives the reset: it is set while reg_ack is high and cleared once
+  // reg_req has been sampled low, by a pin register that no reset clears. At
+  // power-up it is unknown until reg_req has been sampled low.
+  logic request_pin;
+  logic answered;
+
+  always_ff @(posedge clk) begin
+    request_pin <= reg_req;
+    if (reg_ack) begin
+      answered <= 1'b1;
+    end else if (!request_pin) begin
+      answered <= 1'b0;
+    end
+  end
+
   // The host holds these until reg_ack rises
   always_ff @(posedge clk) begin
     write   <= reg_we;
@@ -175,7 +191,7 @@ module reg_port (
 
     case (state)
       IDLE: begin
-        if (request) begin
+        if (request & !answered) begin
           next_state = EXECUTE;
         end
       end

@@ -46,6 +46,7 @@ plusargs = [
   "+test=tracker",
   "+test=stream_errors",
   "+test=reset",
+  "+test=held_request",
   "+test=paused_vector",
   "+test=random +seed=1",
   "+test=random +seed=2",

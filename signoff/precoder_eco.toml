@@ -71,6 +71,7 @@ plusargs = [
   "+test=stream_errors",
   "+test=error_count",
   "+test=reset",
+  "+test=held_request",
   "+test=paused_vector",
   "+test=random +seed=1",
   "+test=random +seed=2",

@@ -21,6 +21,14 @@
   // request timing
   int hold_mode;
 
+  // an acknowledged request kept high into a reset
+  typedef enum int {STALE_NONE, STALE_ARMED, STALE_HIGH, STALE_DROPPED} stale_state_t;
+
+  stale_state_t stale_state;
+  longint stale_drop_cycle;
+  bit stale_reset_seen;
+  bit stale_failed;
+
   function automatic void host_scramble();
     reg_addr = random_word() & 10'h3ff;
     reg_wdata = random_word();
@@ -77,7 +85,39 @@
     return 8 + random_below(40);
   endfunction
 
+  // The stale request keeps its pins as they were at its reg_ack until stale_drop_cycle.
+  // Any reg_ack from the first edge of the reset until one is seen low after the drop
+  // would be its own, so it fails.
+  function automatic bit stale_step();
+    if (!rst_n) stale_reset_seen = 1;
+    if (stale_reset_seen && cycle > reset_low_edge && reg_ack && !stale_failed) begin
+      fail($sformatf("reg_ack high at edge %0d from the release for the request to 0x%03x acknowledged before reset",
+                     cycle - reset_high_edge - 1, reg_addr));
+      stale_failed = 1;
+    end
+    if (stale_state == STALE_HIGH) begin
+      if (cycle >= stale_drop_cycle) begin
+        reg_req = 0;
+        stale_state = STALE_DROPPED;
+      end
+      else reg_req = 1;
+      return 1;
+    end
+    if (reg_ack) begin
+      if (cycle - stale_drop_cycle > 6) begin
+        fail("reg_ack still high 6 cycles after the stale reg_req fell");
+        finish_run();
+      end
+      return 1;
+    end
+    stale_state = STALE_NONE;
+    return 0;
+  endfunction
+
   function automatic void host_step();
+    if (stale_state == STALE_HIGH || stale_state == STALE_DROPPED) begin
+      if (stale_step()) return;
+    end
     if (!rst_n) begin
       reg_req = 0;
       host_scramble();
@@ -89,6 +129,12 @@
         if (reg_ack) begin
           if (cycle - host_raise_cycle < 2) fail($sformatf("reg_ack rose %0d cycle after reg_req", cycle - host_raise_cycle));
           host_acknowledged();
+          if (stale_state == STALE_ARMED) begin
+            stale_state = STALE_HIGH;
+            host_state = HOST_IDLE;
+            host_complete = 1;
+            return;
+          end
           host_counter = pick_hold();
           // address and data need to be held only until reg_ack rises
           host_scramble();
@@ -158,6 +204,14 @@
   task automatic register_read(input int address, output logic [31:0] data);
     register_access(0, address, 0, data);
   endtask
+
+  // The next request is kept high after its reg_ack until stale_drop_cycle
+  function automatic void stale_arm();
+    stale_state = STALE_ARMED;
+    stale_drop_cycle = cycle + ACK_TIMEOUT;
+    stale_reset_seen = 0;
+    stale_failed = 0;
+  endfunction
 
   // a read whose value is checked by the model and returned
   task automatic read_status(output logic [31:0] status);

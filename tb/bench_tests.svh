@@ -69,6 +69,10 @@
     stream_reset();
     host_state = HOST_IDLE;
     hold_mode = -1;
+    stale_state = STALE_NONE;
+    stale_drop_cycle = 0;
+    stale_reset_seen = 0;
+    stale_failed = 0;
     reset_at_beam = -1;
     reset_low_edge = 0;
     reset_high_edge = 0;
@@ -803,6 +807,41 @@
     stop_source();
     send_case_stream(CASE_IDENTITY, 0);
     wait_drained();
+  endtask
+
+  // HELD REQUEST
+  // A SHIFT write stays requested after its reg_ack into a reset of the minimum length,
+  // and reg_req is first sampled low at a different edge each time, from 3 before the
+  // first edge that samples rst_n high to 8 after it. A SET write follows as soon as
+  // reg_ack is low, and no earlier than the first cycle after reset.
+  task automatic test_held_request();
+    logic [31:0] value;
+    longint release_edge;
+    longint raise_planned;
+    wait_ready();
+    /*verilator unroll_disable*/
+    for (int position = -3; position <= 8; position++) begin
+      // SHIFT acknowledged, then reset
+      stale_arm();
+      register_write(ADDRESS_SHIFT, 5);
+      wait_cycles(random_below(4));
+      start_reset(MINIMUM_RESET);
+      while (rst_n) @(posedge clk);
+
+      // SHIFT lowered, SET raised
+      release_edge = reset_low_edge + MINIMUM_RESET + 1;
+      stale_drop_cycle = release_edge + position - 1;
+      raise_planned = release_edge + (position > -1 ? position : -1);
+      register_write(ADDRESS_SET, 7);
+      if (!stale_failed && host_raise_cycle != raise_planned) fail("bench fault: the SET request was not raised as soon as allowed");
+      note($sformatf("edges from the release: SHIFT request first sampled low at %0d, SET request first sampled high at %0d, acknowledged at %0d",
+                     position, host_raise_cycle + 1 - release_edge, host_ack_cycle - release_edge));
+
+      // SHIFT back at its reset value, SET written
+      register_read(ADDRESS_SHIFT, value);
+      register_read(ADDRESS_SET, value);
+    end
+    read_all_registers();
   endtask
 
   // PAUSED VECTOR

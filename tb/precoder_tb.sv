@@ -237,8 +237,8 @@ module precoder_tb;
   bit started = 0;
 
   initial begin
-    string tests [11] = '{"workload", "refresh", "errors", "registers", "during_refresh", "tracker",
-                          "stream_errors", "reset", "paused_vector", "random", "power_up"};
+    string tests [12] = '{"workload", "refresh", "errors", "registers", "during_refresh", "tracker",
+                          "stream_errors", "reset", "held_request", "paused_vector", "random", "power_up"};
     bit known;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_directory)) case_directory = "tests/cases";
@@ -342,6 +342,14 @@ module precoder_tb;
     wait (started);
     if (test_name == "reset") begin
       test_reset();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "held_request") begin
+      test_held_request();
       end_test();
     end
   end
