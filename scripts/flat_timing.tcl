@@ -440,36 +440,50 @@ foreach file [regexp -all -inline {[^\s",]+} $files] {
   puts "constraints: $file"
   read_sdc $file
 }
+
+# Constraints of a seen-to-fail case, read after the mode's own
+set extra_sdc [setting FLAT_EXTRA_SDC ""]
+if {$extra_sdc ne ""} {
+  puts "extra constraints: $extra_sdc"
+  read_sdc $extra_sdc
+}
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so in the shift
-# mode every gated register would go unclocked (17,046 of 19,118 in a trial). The case analysis
-# therefore moves from the scan_en port to the scan flops' SE pins, the only place where it
-# selects anything, and the port's paths to the clock gates, which never switch in the mode,
-# are false.
+# SCAN ENABLE
+# In the shift mode scan_en is timed as the input that it is, at its port budget, to the SE pin
+# of every scan flop and the test enable of every clock gate. Case analysis on the port would
+# leave those paths untimed and, since OpenSTA passes no clock edge through an ICG whose test
+# enable is held at 1, every gated register unclocked.
+set enables {}
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  set scan_flops {}
+  set scan_flops 0
+  set clock_gates 0
   set others {}
   foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
     set cell [get_property [$pin instance] ref_name]
     set port [get_property [$pin port] name]
     if {[string match SDF* $cell] && $port eq "SE"} {
-      lappend scan_flops $pin
-    } elseif {![string match ICG* $cell] || $port ne "SE"} {
+      incr scan_flops
+    } elseif {[string match ICG* $cell] && $port eq "SE"} {
+      incr clock_gates
+    } else {
       lappend others "[get_full_name $pin] ($cell)"
+      continue
     }
+    lappend enables $pin
   }
   if {[llength $others]} {
     error "scan_en reaches pins other than scan flop and clock gate test enables: [join [lrange $others 0 4] {, }]"
   }
-  set_case_analysis 1 $scan_flops
-  set_false_path -from [get_ports scan_en]
-  puts "shift mode: scan_en held at the SE pins of [llength $scan_flops] scan flops"
+  if {!$scan_flops || !$clock_gates} {
+    error "scan_en reaches $scan_flops scan flops and $clock_gates clock gates"
+  }
+  puts "shift mode: scan_en timed to the SE pins of $scan_flops scan flops and $clock_gates clock gates"
 }
 
 # SLACK
-# Setup is judged at SS and hold at FF. The other check is printed for reference.
+# Setup is judged at SS and hold at both corners. Setup at FF is printed for reference.
 proc slack_summary {min_max} {
   set check [dict get {max setup min hold} $min_max]
   return [format "%s WNS %.1f ps, TNS %.1f ps, %d violating endpoints" $check \
@@ -477,16 +491,89 @@ proc slack_summary {min_max} {
     [sta::endpoint_violation_count $min_max]]
 }
 
-set judged [dict get {SS max FF min} $corner]
-set other [dict get {SS min FF max} $corner]
-set summary [slack_summary $judged]
-puts "$mode $corner: $summary"
-puts "$mode $corner, for reference: [slack_summary $other]"
-set check [dict get {max setup min hold} $judged]
-report_checks -path_delay $judged -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap input_pins fanout} -digits 1 > $out/worst_$check.txt
-if {[sta::worst_slack -$judged] < 0} {
-  lappend failures "$check fails in the $mode mode at $corner: $summary"
+set judged [dict get {SS {max min} FF min} $corner]
+foreach min_max $judged {
+  set check [dict get {max setup min hold} $min_max]
+  set summary [slack_summary $min_max]
+  puts "$mode $corner: $summary"
+  report_checks -path_delay $min_max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -digits 1 > $out/worst_$check.txt
+  if {[sta::worst_slack -$min_max] < 0} {
+    lappend failures "$check fails in the $mode mode at $corner: $summary"
+  }
+}
+if {$corner eq "FF"} {
+  puts "$mode $corner, for reference: [slack_summary max]"
+}
+
+# Delay from the scan_en pin to each enable, late at SS and early at FF, and the worst slack of
+# the paths from the pin for each judged check
+proc pin_arrival {pin min_max} {
+  set pick [dict get {max max min min} $min_max]
+  set arrivals {}
+  foreach transition {rise fall} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition $min_max]
+    if {$path ne "NULL"} {
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  return [tcl::mathfunc::$pick {*}$arrivals]
+}
+
+if {$mode eq "shift"} {
+  set delay_side [dict get {SS max FF min} $corner]
+  set port_arrival ""
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $delay_side -group_path_count 1] {
+    set port_arrival [get_property [lindex [get_property $path points] 0] arrival]
+  }
+  set delays {}
+  set untimed 0
+  foreach pin $enables {
+    set arrival [pin_arrival $pin $delay_side]
+    if {$arrival eq "" || $port_arrival eq ""} {
+      incr untimed
+      continue
+    }
+    lappend delays [expr {$arrival - $port_arrival}]
+  }
+  if {$untimed || ![llength $delays]} {
+    error "$untimed of [llength $enables] scan_en enables have no arrival from the pin"
+  }
+  file delete $out/scan_enable.txt
+  set text [format "scan_en to %d enables at %s, %s: from the pin %.1f to %.1f ps" [llength $delays] $corner \
+    [dict get {max late min early} $delay_side] [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+  foreach min_max $judged {
+    set check [dict get {max setup min hold} $min_max]
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $min_max -group_path_count 100000 \
+      -endpoint_path_count 1]
+    set constrained 0
+    set worst ""
+    foreach path $paths {
+      if {[$path is_unconstrained]} {
+        continue
+      }
+      incr constrained
+      if {$worst eq "" || [get_property $path slack] < $worst} {
+        set worst [get_property $path slack]
+      }
+    }
+    append text [format "\nscan_en %s in the shift mode at %s: worst slack %s ps over %d of %d enables" $check $corner \
+      [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $constrained [llength $enables]]
+    if {$constrained != [llength $enables]} {
+      lappend failures "scan_en $check is timed to $constrained of [llength $enables] enables at $corner"
+    } elseif {$worst < 0} {
+      lappend failures [format "scan_en %s fails in the shift mode at %s: %.1f ps" $check $corner $worst]
+    }
+    report_checks -from [get_ports scan_en] -path_delay $min_max -group_path_count 3 -endpoint_path_count 1 \
+      -fields {slew cap input_pins fanout} -digits 1 >> $out/scan_enable.txt
+  }
+  puts $text
+  set channel [open $out/scan_enable_summary.txt w]
+  puts $channel $text
+  close $channel
 }
 
 # CLOCK ARRIVALS
@@ -638,16 +725,19 @@ if {$port_paths} {
         continue
       }
       set direction [get_property $pin direction]
-      incr queries
-      set end [worst_end $pin $judged]
-      if {$end eq ""} {
-        puts $channel "$mode,$corner,$check,$name,$direction,$instance,,,,"
-        continue
+      foreach min_max $judged {
+        set check [dict get {max setup min hold} $min_max]
+        incr queries
+        set end [worst_end $pin $min_max]
+        if {$end eq ""} {
+          puts $channel "$mode,$corner,$check,$name,$direction,$instance,,,,"
+          continue
+        }
+        set outside [outside_time $end $instance $direction $min_max [dict get $partition_mean $instance]]
+        puts $channel [format "%s,%s,%s,%s,%s,%s,%.1f,%s,%s,%s" $mode $corner $check $name $direction $instance \
+          [get_property $end slack] [expr {$outside eq "" ? "" : [format %.1f $outside]}] \
+          [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
       }
-      set outside [outside_time $end $instance $direction $judged [dict get $partition_mean $instance]]
-      puts $channel [format "%s,%s,%s,%s,%s,%s,%.1f,%s,%s,%s" $mode $corner $check $name $direction $instance \
-        [get_property $end slack] [expr {$outside eq "" ? "" : [format %.1f $outside]}] \
-        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     }
   }
   close $channel

@@ -10,9 +10,9 @@ read_top_libraries SS
 set ::clock_tree_built 1
 read_top_flow_constraints $design
 
-# Sign-off holds scan_en at 0 or 1 in every mode, so no path starts there. Left free in the flow
-# only to buffer its fanout and expose the shift paths, it would otherwise send repair after
-# the clock gates' test enables at the functional period.
+# No setup path from scan_en counts at the functional period. Left free in the flow only to
+# buffer its fanout and expose the shift paths, it would otherwise send repair after the clock
+# gates' test enables. Its hold is repaired in the hold stages.
 set_false_path -from [get_ports scan_en]
 
 set_parasitics_estimate

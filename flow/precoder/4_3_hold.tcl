@@ -8,7 +8,6 @@ read_top_corner_libraries {SS FF}
 # As in the setup repair, with the SDC read once the tree is built
 set ::clock_tree_built 1
 read_top_flow_constraints $design
-set_false_path -from [get_ports scan_en]
 
 set_parasitics_estimate
 set_clock_wire_estimate

@@ -5,7 +5,6 @@ read_db [stage_path $design 4_3_hold]
 read_top_corner_libraries {SS FF}
 set ::clock_tree_built 1
 read_top_flow_constraints $design
-set_false_path -from [get_ports scan_en]
 
 set_parasitics_estimate
 set_clock_wire_estimate

@@ -6,7 +6,7 @@ read_top_libraries SS
 set ::clock_tree_built 1
 read_top_flow_constraints $design
 
-# Sign-off holds scan_en in every mode (see the repair stage)
+# No path from scan_en counts in the setup repair (see the repair stage)
 set_false_path -from [get_ports scan_en]
 
 set_parasitics_estimate

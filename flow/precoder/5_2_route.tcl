@@ -10,7 +10,6 @@ puts "Tree root rules taken off [clear_tree_root_rules] nets"
 read_top_corner_libraries {SS FF}
 set ::clock_tree_built 1
 read_top_flow_constraints $design
-set_false_path -from [get_ports scan_en]
 set_parasitics_estimate
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -6,7 +6,6 @@ read_db [stage_path $design 5_2_route]
 read_top_corner_libraries {SS FF}
 set ::clock_tree_built 1
 read_top_flow_constraints $design
-set_false_path -from [get_ports scan_en]
 set_parasitics_estimate
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

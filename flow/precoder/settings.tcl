@@ -12,8 +12,9 @@ proc read_top_libraries {corner} {
 
 # CONSTRAINTS
 # The flow leaves scan_en free so that repair buffers its fanout and sees hold on the shift
-# paths. Sign-off never times its setup at the functional period, because the functional mode
-# holds it low and the shift mode runs at 10 ns.
+# paths. Its setup at the functional period is false, because the functional mode holds it low
+# and the shift mode runs at 10 ns. Its hold to the scan flops and clock gates is repaired from
+# the hold stage on, since flat timing judges it in the shift mode.
 # TREE ROOT RULES
 # The tree builder gives each tree's root net a rule of double spacing (CTS_NDR_*). Of its 166
 # roots, 72 lie behind the tracker's clock gates in the band's most crowded block, where 44% of
