@@ -328,7 +328,10 @@ instances in both orientations. After the first flat timing with extracted
 parasitics on both levels (the release run, run 12), the budgets were revised
 once from the worst of the eight contexts, and the partition is closed again
 under them. Flat timing reads the final netlists of both levels and each
-instance's parasitics, at SS and FF, in both modes.
+instance's parasitics, at SS and FF, in both modes. It judges setup at SS and
+hold at both corners. In the shift mode it also times ``scan_en`` from its
+pin, at its 444.4 / 0 ps budget, to the SE pin of every scan flop and the test
+enable of every clock gate.
 
 The revised budget of a port group is the worst outside delay over the eight
 instances, widened by a margin for the top's clock work that was still to
