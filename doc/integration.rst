@@ -15,6 +15,13 @@ again, while the ECO's sign-off does not, so release 1.2 is not signed off.
 The port timing table gives its figures. The other rows are those of release
 1.1 and earlier, as they name them.
 
+Rows that name run 26 were measured on the development build of commit
+5d22870, whose register port no longer takes a request held through a reset
+a second time and whose top repairs hold from ``scan_en``. Its partition is
+signed off, and its top is not (``clocks`` fails on one clock pin at TT, and
+``rtl`` on a fault of the command). The port table (``doc/port_table.rst``)
+comes from its flat timing.
+
 Release 1.1 is run 21, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 clone of commit ff11b8b. Both levels give SIGNOFF PASS under the release bars,
 and every own check passes. Its sign-off and flat timing figures equal those
@@ -250,6 +257,7 @@ register out      +208.9 ps, ``reg_irq``          +39.3 ps at FF, ``reg_rdata[9]
 ``rst_n``         +25.8 ps                        +11.6 ps at FF                       24  passes
 scan in           not timed (false in this mode)  +80.9 ps at FF, ``scan_in[7]``       24  passes
 scan out          +310.7 ps, ``scan_out[0]``      +55.4 ps at FF, ``scan_out[6]``      24  passes
+``scan_en``       +3,889.5 ps, shift mode, flat   +51.3 ps at FF, flat                 26  passes
 ================= =============================== ==================================== === ======
 
 The table's figures come from the sign-off run of release 1.2's top, with
@@ -261,15 +269,34 @@ ECO. ``rst_n`` is the one input that is not only registered at the
 pin, since it also reaches the D inputs of ``reg_ack`` and ``reg_rdata``
 through logic. The functional constraints make the
 setup checks at the scan inputs false, since they feed only scan inputs
-there. Both modes hold ``scan_en`` constant by case analysis, so no path
-from it is timed, and the timing of its change between modes is left to the
-test program.
+there.
+
+Sign-off holds ``scan_en`` constant by case analysis in both modes, so flat
+timing times it. In the shift mode it takes ``scan_en`` as an input at its
+budget and times it to the ``SE`` pin of every scan flop and the test enable
+of every clock gate, 19,263 and 137 pins through both levels (run 26):
+
+========================= ========================== ==========================
+Item                      SS                         FF
+========================= ========================== ==========================
+delay from the pin        198.8 to 5,360.2 ps (late) 80.8 to 2,478.4 ps (early)
+setup, 444.4 ps outside   +3,889.5 ps                not judged
+hold, 0 ps outside        +81.6 ps                   +51.3 ps
+========================= ========================== ==========================
+
+The enable is distributed by a chain of about 40 buffers from the south band
+up the spine, so a change of ``scan_en`` needs most of a shift period to
+reach the north partitions. It cannot change between shift and capture at
+the functional period.
 
 The port table (``doc/port_table.rst``, and ``beam_partition_port_table.rst``
 in the hand-off) gives each partition scan pin in the shift mode and every
-other pin in the functional mode, the mode whose budget binds it. Its first
-budgets are half the functional period (444.4 ps) in both modes.
-``scan_en`` is held by case analysis in both modes, so it has no path.
+other pin in the functional mode, the mode whose budget binds it, with
+setup at SS and the worse hold of SS and FF. Its first
+budgets are half the functional period (444.4 ps) in both modes. The
+partition's ``scan_en`` pin has no path in the functional mode, which holds
+it by case analysis, and is timed through both levels in the shift mode as
+above.
 
 The common constraint files source the sign-off tool's SDC library
 (``/opt/signoff/sdc.tcl``). Its ``at_mean_arrival`` names, once the tree is
@@ -473,8 +500,9 @@ OpenSTA, in the version that the flow installs, does not time the shift mode
 of either level as sign-off does. With ``scan_en`` held high by case analysis
 it disables the rising ``CLK`` to ``GCLK`` arc of the ASAP7 clock gate, so
 every register behind a clock gate loses its clock. ``make flat-timing``
-therefore moves the case analysis from ``scan_en`` to the scan flops' ``SE``
-pins, and an integrator's timer must do the same with the shift constraints.
+therefore takes the case analysis off ``scan_en`` in the shift mode and times
+it as an input at its budget, and an integrator's timer must do the same with
+the shift constraints. Flat timing judges setup at SS and hold at SS and FF.
 
 The chip can time the block from the top's abstract and views, or flat from
 both netlists and both extractions, with the partition's netlist and

@@ -11,6 +11,34 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
+The head is run 26 (`runs/26_register_port_reset.rst`), the development
+build of commit 5d22870. Since run 25 the register port no longer takes a
+request a second time when a reset falls between its acknowledge and the
+fall of its `reg_req` (interface specification, Reset), the top's hold stages
+repair hold from `scan_en`, and flat timing times `scan_en` to every scan
+enable in the shift mode and judges hold at SS as well as at FF. The
+partition gives SIGNOFF PASS (29 checks) with run 21's figures. The top is
+**not** signed off: its sign-off run fails `clocks` on one clock pin
+(63.9 ps of clock slew at TT against 60 ps), which needs an ECO on the routed
+top, and `rtl` for the command's fault that the register ECO's row
+describes, which the register port's change now brings out on the top
+itself. Its `record` check also fails, since the
+two new registers add two excepted endpoints to the figures that
+`runs/signoff.csv` holds from run 21. The other 27 checks pass, with setup
++8.8 ps at SS and hold +6.1 ps at FF. The rows that stay open stand in
+`signoff/pending`:
+
+| Row | Best figure | Cause and what was tried |
+|---|---|---|
+| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24 and 25, unchanged. `make eco-rtl-synth` stands in |
+| `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the top of run 26, with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
+| `precoder:clocks` | 63.9 ps of clock slew at TT against 60 ps, at `u_station3/hold_set[2]$_DFF_P_/CLK`, 1 of 6,923 clock pins, in both modes (run 26) | the tree stage's leaf buffer `clkbuf_delay_379` drives seven of its registers beside it and this one 120 um away; an ECO on the routed top that gives it a leaf of its own, and sign-off again, are still to come |
+| `precoder:record` | `excepted_endpoints` 6,943 against 6,941 recorded (run 26) | the SI setup checks of the two new registers, false as every SI's is; to be renewed by a `--record` run once the top passes |
+
+Release 1.1 (run 21) is the last release that is signed off. Release 1.3 is
+to be the release run of the head's design once the top passes, and
+`eco/release_1.3.digest` holds run 26's top as the register ECO's start.
+
 Release 1.2 is run 24 (`runs/24_release.rst`), a `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit 41bd007. It adds the
 STREAM_ERRORS register (0x00B) to the routed top as an ECO (`eco/`,
@@ -22,12 +50,7 @@ still held. The ECO met every one of its own targets (125 cells added, 271
 nets routed again, none moved or removed), and every own check of the release commit passes on
 its database. Its start was the run's rebuild of the top, which differs from
 release 1.1's database in about 130 of its 46,582 cells (buffers and
-thresholds) and in most wires. The row that stays open stands in
-`signoff/pending`:
-
-| Row | Best figure | Cause and what was tried |
-|---|---|---|
-| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24 and 25, unchanged. `make eco-rtl-synth` stands in |
+thresholds) and in most wires.
 
 Since release 1.2 the build repeats itself (run 25,
 `runs/25_repeatable_build.rst`). Every stage of both levels was run again
@@ -37,15 +60,14 @@ orientations of equal wirelength. It now runs in a stage of its own on the
 saved, legalized database, where it gives one result and keeps its gain
 (3,494 um of wirelength and 1.5 ps of setup at that stage). Two builds of
 the fixed flow, run side by side, agree at every saved stage of both levels,
-and both are release 1.1's database, so the register ECO starts from release
-1.1's routed top again (`eco/release_1.3.digest`), and the
-`eco-start-check` row that release 1.2 left in `signoff/pending` is closed.
+and both were release 1.1's database, so the register ECO started from
+release 1.1's routed top again, and the `eco-start-check` row that release
+1.2 left in `signoff/pending` was closed.
 `make repeat-stages` and `make repeat-digests` make the comparison. On the
 development build both levels give SIGNOFF PASS with run 21's figures, and
 the ECO's sign-off gives SIGNOFF OPEN with only `precoder_eco:rtl` open (125
 cells added, 274 nets routed again, frozen table passing, setup +10.1 ps at
-SS, hold +5.9 ps at FF). Release 1.3 is to be the release run of this flow
-on a clean clone.
+SS, hold +5.9 ps at FF).
 
 Release 1.1 is run 21 (`runs/21_release.rst`), a `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit ff11b8b. Both levels are
@@ -144,7 +166,13 @@ floorplan scripts and are fixed: the partition die is 71.280 x 135.000 um
 
 Every figure below comes from run 21, the release 1.1 run of commit ff11b8b,
 as its sign-off reports, flat timing, own checks and bench give it. Release
-1.2's ECO changes the top's figures that its section above gives. Figures
+1.2's ECO changes the top's figures that its section above gives. Run 26,
+on the head's design, gives the partition's figures again, and for the top
+setup +8.8 ps at SS and hold +6.1 ps at FF in sign-off, flat timing +12.1 ps
+of setup and +13.0 ps and +6.1 ps of hold at SS and FF, insertion 588.9 ps,
+skew 92.1 ps, 31,256 cells synthesized, 5,276.2 um2 of cell area and
+`scan_in[0]` at most 679.1 ps outside against 740 in the port table. The
+bench figures are unchanged, and the top is not signed off (see above). Figures
 that rest on the typical-only, abstract `fakeram_256x64` model are marked
 (est.).
 
@@ -198,7 +226,7 @@ covered by the project's own scripts, each seen to fail on a spoiled input:
 | Four-state reset in Icarus | `tb/four_state/`, `scripts/four_state.sh` | `make four-state-fails` |
 | Scan shift through every chain of the final netlists | `tb/scan_shift/`, `scripts/scan_shift.py` | `make scan-shift-fails` |
 | Scan wiring inert with `scan_en` low: every scan flop's SE from `scan_en` through buffers alone, and the scan inputs, lockup latches and partition scan outputs reaching scan inputs alone | `scripts/scan_inert.tcl` | `make scan-inert-fails` |
-| Flat timing, insertion and skew through the hierarchy, port table | `scripts/flat_timing.tcl`, `scripts/port_table.py` | `make flat-timing-fails` |
+| Flat timing (setup at SS, hold at SS and FF, `scan_en` to every scan enable in the shift mode), insertion and skew through the hierarchy, port table | `scripts/flat_timing.tcl`, `scripts/port_table.py` | `make flat-timing-fails` |
 | Power sources are the stated bumps | `scripts/bumps.tcl` | `make bumps-fails` |
 | The register ECO's start is the release 1.3 base's routed top (cells, nets and wires by digest, `eco/release_1.3.digest`) | `eco/start_listing.tcl` | `make eco-start-check-fails` |
 | Floorplan and scan targets at placement | `scripts/check_floorplan*.tcl`, `flow/beam_partition/3_check.tcl` | `make -f Makefile.flow flow-ci-fails top-floorplan-fails` |
