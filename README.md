@@ -25,15 +25,20 @@ describes, which the register port's change now brings out on the top
 itself. Its `record` check also fails, since the
 two new registers add two excepted endpoints to the figures that
 `runs/signoff.csv` holds from run 21. The other 27 checks pass, with setup
-+8.8 ps at SS and hold +6.1 ps at FF. The rows that stay open stand in
++8.8 ps at SS and hold +6.1 ps at FF. The register ECO on this top adds 122
+cells and routes 169 nets again, none moved or removed, and its frozen table
+passes, but its sign-off also fails, on the base's clock slew and on the
+slew at its new registers' scan enables. The rows that stay open stand in
 `signoff/pending`:
 
 | Row | Best figure | Cause and what was tried |
 |---|---|---|
-| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24 and 25, unchanged. `make eco-rtl-synth` stands in |
+| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24, 25 and 26, unchanged. `make eco-rtl-synth` stands in |
 | `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the top of run 26, with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
 | `precoder:clocks` | 63.9 ps of clock slew at TT against 60 ps, at `u_station3/hold_set[2]$_DFF_P_/CLK`, 1 of 6,923 clock pins, in both modes (run 26) | the tree stage's leaf buffer `clkbuf_delay_379` drives seven of its registers beside it and this one 120 um away; an ECO on the routed top that gives it a leaf of its own, and sign-off again, are still to come |
 | `precoder:record` | `excepted_endpoints` 6,943 against 6,941 recorded (run 26) | the SI setup checks of the two new registers, false as every SI's is; to be renewed by a `--record` run once the top passes |
+| `precoder_eco:electrical` | 28 pins over the slew limit at SS, worst `u_registers/stream_errors[11]$_SDFFE_PP0P_/SE` at 0.337 ns against 0.32 ns (run 26) | `eco/1_eco.tcl` joins the new scan flops to the SE net of the nearest chain flop, on this top a `scan_en` branch that already drives 53 pins; their SE needs a buffer of its own |
+| `precoder_eco:clocks` | the base's 63.9 ps at TT (run 26) | kept with the base's clock tree; mended with `precoder:clocks` |
 
 Release 1.1 (run 21) is the last release that is signed off. Release 1.3 is
 to be the release run of the head's design once the top passes, and
