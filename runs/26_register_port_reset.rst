@@ -1,8 +1,8 @@
 Register port reset, scan_en timing and hold at SS: the development build
 =========================================================================
 
-This run builds and signs off the design with three changes that call for a
-new top layout: the register port no longer takes a request a second time
+This run builds the design and runs its sign-off with three changes that
+call for a new top layout: the register port no longer takes a request a second time
 when a reset falls between its acknowledge and the fall of its ``reg_req``
 (commit af2852e), the top's hold stages repair hold from ``scan_en``, and flat
 timing times ``scan_en`` in the shift mode and judges hold at SS as well as
@@ -19,8 +19,9 @@ date. ``make signoff`` was stopped when it started the top's sign-off run
 (22:03), and its remaining targets were run by hand in three chains side by
 side: the top's sign-off run on 8 threads followed by the own checks and the
 hand-off, flat timing, and the ECO with its sign-off run on 8 threads, its
-own checks and its hand-off. The targets and their thread counts inside each
-are those of ``make signoff``.
+own checks and its hand-off. The targets and the stages' thread counts are
+those of ``make signoff``, but for the two sign-off runs, on 8 threads in
+place of 11.
 
 The register port
 -----------------
