@@ -134,9 +134,9 @@ Configuration       Verdict                      Checks that do not pass
                                                  (27 passed; N/A frozen, antenna, rebuilt,
                                                  faults)
 ``precoder_eco``    SIGNOFF FAIL                 ``electrical``, ``clocks``, ``rtl`` open
-                                                 (``tool:``); ``drc``, ``mutants``
-                                                 and the rest still running when
-                                                 this table was written
+                                                 (``tool:``); ``mutants`` passed,
+                                                 ``drc`` and the rest still running
+                                                 when this table was written
 =================== ============================ ==========================================
 
 The top's failing lines:
@@ -264,6 +264,12 @@ own checks                                  34.1     1 to 2    23:09:32    7.0
 The bench runs, the CI check (32 min 45 s on commit bdea572, passing) and
 the partition's sign-off ran beside the partition's route and the top's
 first stages.
+
+The top's hand-off wrote its 26 files into ``build/handoff`` (23:43 to
+23:55), and its seen-to-fail checks failed as they should. Its
+``revision.txt`` reads ``9022100-dirty``, since this record's documents were
+being written in the checkout while it ran. The ECO's own checks and hand-off
+follow its sign-off run and had not run when this record was committed.
 
 What is open
 ------------
