@@ -141,6 +141,93 @@ foreach inst [$block getInsts] {
 }
 puts "Lockup latches moved off gated leaves: $moved_latches"
 
+# FAR CLOCK SINKS
+# The tree stage cuts a leaf net whose sinks spread wide, but passes over one that also drives
+# one of the tree builder's dummy loads. Run 26 left u_station3/hold_set[2] 121 um from its leaf
+# driver: 75.4 ps of slew at SS and 63.9 ps at TT on the extracted route, against sign-off's 60 ps
+# at TT. A register whose clock pin reads more than clock_sink_slew at SS here moves, with the
+# others of its net within clock_leaf_span of it, to a copy of that net's driver at their centre,
+# fed from the driver's input. The copy takes over the long wire ahead of itself, so the moved
+# registers keep about their arrival. On run 26's slowest leaves the slew at TT was 0.80 to 0.88
+# of that at SS, so 65 ps at SS keeps every register under 58 ps at TT. The next slowest leaf
+# (u_station1/beat_data, 64.4 ps at SS and 56.8 ps at TT) stays as it is.
+set clock_sink_slew 65.0
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+sta::worst_slack -max
+set far_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $clock_sink_slew} {
+    set iterm [$inst findITerm CLK]
+    lassign [$iterm getAvgXY] found x y
+    dict lappend far_sinks [$iterm getNet] [list $iterm $x $y $slew [late_rise $pin]]
+  }
+}
+set copies 0
+dict for {net sinks} $far_sinks {
+  set driver [net_driver $net]
+  set driver_inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+  if {$driver_inst eq "" || ![string match BUF* [[$driver_inst getMaster] getName]]} {
+    error "far clock sinks on [$net getName], which no buffer drives"
+  }
+  set feed [[$driver_inst findITerm A] getNet]
+  set span [expr {round($clock_leaf_span * $dbu)}]
+  set clusters {}
+  set cluster {}
+  foreach sink [lsort -integer -index 2 $sinks] {
+    if {[llength $cluster] && ([lindex $sink 2] - [lindex $cluster 0 2] > $span
+        || abs([lindex $sink 1] - [lindex $cluster 0 1]) > $span)} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $sink
+  }
+  lappend clusters $cluster
+  foreach cluster $clusters {
+    set x 0
+    set y 0
+    foreach sink $cluster {
+      incr x [lindex $sink 1]
+      incr y [lindex $sink 2]
+    }
+    set name clkbuf_far_$copies
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    $copy setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $feed
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    foreach sink $cluster {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $output
+    }
+    incr copies
+    lassign [$driver getAvgXY] found driver_x driver_y
+    puts [format "%s (%s) beside %s, %.1f um from %s, for %d registers at up to %.1f ps, arrival %.1f ps" \
+      $name [[$driver_inst getMaster] getName] [[[lindex $cluster 0 0] getInst] getName] \
+      [expr {(abs($x / [llength $cluster] - $driver_x) + abs($y / [llength $cluster] - $driver_y)) / double($dbu)}] \
+      [$driver_inst getName] [llength $cluster] [tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 3}]] \
+      [tcl::mathfunc::max {*}[lmap sink $cluster {lindex $sink 4}]]]
+  }
+}
+sta::worst_slack -max
+foreach sinks [dict values $far_sinks] {
+  foreach sink $sinks {
+    set pin [get_pins [[[lindex $sink 0] getInst] getName]/CLK]
+    puts [format "  %s: %.1f ps of slew at SS, arrival %.1f ps (was %.1f ps), on the placement estimate" \
+      [[[lindex $sink 0] getInst] getName] \
+      [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] \
+      [late_rise $pin] [lindex $sink 4]]
+  }
+}
+puts "Far clock sinks: [llength [concat {*}[dict values $far_sinks]]] registers over $clock_sink_slew ps at SS, $copies leaf drivers copied"
+
 # SCAN INPUT ROUTES
 # The shift mode allows each partition's scan inputs 740 ps outside the partition, counted from
 # its mean register clock arrival (202.1 ps at SS inside the partition). The flow's constraints
