@@ -228,6 +228,18 @@ foreach sinks [dict values $far_sinks] {
 }
 puts "Far clock sinks: [llength [concat {*}[dict values $far_sinks]]] registers over $clock_sink_slew ps at SS, $copies leaf drivers copied"
 
+# New cells leave the estimator's state inconsistent, as the trim's swap does, so the parasitics
+# are read again. The moved registers' clock pins then drop out of their old nets' extracted
+# networks (STA-1651), and the copies' inputs read no wire ahead of them until the route: the
+# repair sees the moved registers up to about 30 ps early, and a hold repair on that view pads
+# their paths more than the route needs.
+if {$copies} {
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner build/$design/5_2_route.spef
+  }
+}
+
 # SCAN INPUT ROUTES
 # The shift mode allows each partition's scan inputs 740 ps outside the partition, counted from
 # its mean register clock arrival (202.1 ps at SS inside the partition). The flow's constraints
