@@ -247,7 +247,11 @@ stands ahead of its tap, so that every path inside a band shares it; heads,
 partitions, clock gates and early leaves are then brought to the same target.
 A group is balanced by its latest register, and its early leaves are then
 brought up one by one, so no leaf stands far past the target. SRAM clock pins
-are taken off the macro tree and hung on the register tree.
+are taken off the macro tree and hung on the register tree. After the route,
+the post-route ECO gives a register whose clock pin reads more than 65 ps of
+slew at SS a copy of its leaf driver beside it, fed from that driver's input;
+the tree stage cuts wide leaves, but not one that also drives one of the tree
+builder's dummy loads.
 
 The plan put the trunk on M7. The router takes M4 and M5 for it, and the trunk
 nets keep the normal width with double spacing, so that the routed wire is the
@@ -498,8 +502,9 @@ fill:
 * The new registers are scan flops (``SDFHx1``), as every register of the
   block. They join the top chain of the released flop nearest to them whose
   scan input comes straight from another flop, as one segment just before
-  it, and take its scan enable. The ECO writes the flow's scan report again
-  with that chain 17 flops longer.
+  it. Their scan enables hang on one buffer of their own on that flop's
+  scan enable net, so that the net keeps its load. The ECO writes the flow's
+  scan report again with that chain 17 flops longer.
 * The setup repair sizes and swaps new cells only, and then swaps the
   threshold of released cells where needed, which keeps their outline and
   pins. The hold repair adds buffers on nets that the ECO made or changed.

@@ -272,7 +272,7 @@ NumPy and Tkinter (the port table reads the SDC through Tcl), ImageMagick's
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make -f Makefile.flow partition-final partition-views` | partition to GDS and its views |
 | `make -f Makefile.flow top-final` | top level to GDS |
-| `make top-eco` | post-route ECO on the routed top (extraction, repair, changed nets routed again); part of `make signoff`, in which a threshold swap on the ECO's extracted result follows and the fill stage reads its database |
+| `make top-eco` | post-route ECO on the routed top (extraction, partition clock trim, a copy of the leaf driver beside each register clock pin over 65 ps of slew at SS, repair, changed nets routed again); part of `make signoff`, in which a threshold swap on the ECO's extracted result follows and the fill stage reads its database |
 | `make route-probe` | the route stage's first `PROBE_PASSES` passes (3) on the top's route-stage input, with a marker report after each pass (`PROBE_TRIAL` names a trial change); `make route-usage` gives the global route's usage by layer and region, `make marker-map` the map of the probe's markers (`doc/images/precoder_route_markers.png`) |
 | `make rtl-stage` | sign-off's `rtl` comparison on an earlier stage's top database (`RTL_STAGE`, `5_2_route` by default), in a copy of the checkout with its own output folder, as an early gate for a change to the scan stitching |
 | `make handoff` | the integration views of both levels into `build/handoff/` (GDS, abstract, Liberty by corner with supply pins and the die area, netlists with and without supplies, one SPEF for the single extraction model, plain SDC, scan chains and their order, and the partition's port table with its final budgets), listed with their sizes; both levels' final databases must exist (after `make signoff`), or `HANDOFF_PARTITION_SOURCE` and `HANDOFF_TOP_SOURCE` name folders that hold them |
