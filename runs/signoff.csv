@@ -17,18 +17,18 @@ beam_partition,wire_length_um,100198
 precoder,bench_cycles_per_vector,8
 precoder,bench_latency_cycles,15
 precoder,bench_refresh_cycles,6239
-precoder,cell_area_um2,5265.71
+precoder,cell_area_um2,5276.94
 precoder,core_area_um2,97153.2
 precoder,die_area_um2,98504.4
-precoder,excepted_endpoints,6941
+precoder,excepted_endpoints,6943
 precoder,exceptions,4
-precoder,hold_slack_ns,0.005784
+precoder,hold_slack_ns,0.006098
 precoder,period_ns,0.8888
-precoder,power_mw,274.494
-precoder,setup_slack_ns,0.010101
-precoder,synth_cells,31310
-precoder,timed_endpoints,23457
-precoder,wire_length_um,299414
+precoder,power_mw,274.611
+precoder,setup_slack_ns,0.008622
+precoder,synth_cells,31256
+precoder,timed_endpoints,23463
+precoder,wire_length_um,294516
 precoder_eco,bench_cycles_per_vector,8
 precoder_eco,bench_latency_cycles,15
 precoder_eco,bench_refresh_cycles,6239
