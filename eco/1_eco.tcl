@@ -430,30 +430,8 @@ while {[llength $remaining]} {
   set remaining [lsearch -all -inline -not -exact $remaining $nearest]
   lassign [$nearest getLocation] x y
 }
-
-# The new registers' scan enables hang on a buffer of their own on that flop's enable net, with
-# the master of the net's driver, at the new registers' mean place. Joined to the net itself,
-# they took a branch of 53 pins to 70, and 28 of its pins to up to 0.337 ns of slew at SS on the
-# routed result, against the 0.32 ns of the Liberty (run 26). The buffer adds one stage to a path
-# that has microseconds to spare in the shift mode and that no functional path reads.
-set branch [[$best findITerm SE] getNet]
-set branch_driver [[$branch getFirstOutput] getInst]
-set enable_buffer [odb::dbInst_create $block [$branch_driver getMaster] [plain_name scan_enable]]
-set enable [odb::dbNet_create $block [plain_name scan_enable_out]]
-[$enable_buffer findITerm A] connect $branch
-[$enable_buffer findITerm Y] connect $enable
-set x_sum 0
-set y_sum 0
-foreach inst $order {
-  lassign [$inst getLocation] x y
-  incr x_sum $x
-  incr y_sum $y
-}
-$enable_buffer setLocation [expr {$x_sum / [llength $order]}] [expr {$y_sum / [llength $order]}]
-$enable_buffer setPlacementStatus PLACED
-puts "scan enable: [llength $order] new registers behind [$enable_buffer getName] ([[$branch_driver getMaster] getName]) on [$branch getName], [llength [$branch getITerms]] pins on that net with the buffer"
-
 set scan_net [$previous getNet]
+set enable [[$best findITerm SE] getNet]
 foreach inst $order {
   [$inst findITerm SI] connect $scan_net
   [$inst findITerm SE] connect $enable
