@@ -502,9 +502,8 @@ fill:
 * The new registers are scan flops (``SDFHx1``), as every register of the
   block. They join the top chain of the released flop nearest to them whose
   scan input comes straight from another flop, as one segment just before
-  it. Their scan enables hang on one buffer of their own on that flop's
-  scan enable net, so that the net keeps its load. The ECO writes the flow's
-  scan report again with that chain 17 flops longer.
+  it, and take its scan enable. The ECO writes the flow's scan report again
+  with that chain 17 flops longer.
 * The setup repair sizes and swaps new cells only, and then swaps the
   threshold of released cells where needed, which keeps their outline and
   pins. The hold repair adds buffers on nets that the ECO made or changed.
