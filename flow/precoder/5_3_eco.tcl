@@ -147,10 +147,11 @@ puts "Lockup latches moved off gated leaves: $moved_latches"
 # driver: 75.4 ps of slew at SS and 63.9 ps at TT on the extracted route, against sign-off's 60 ps
 # at TT. A register whose clock pin reads more than clock_sink_slew at SS here moves, with the
 # others of its net within clock_leaf_span of it, to a copy of that net's driver at their centre,
-# fed from the driver's input. The copy takes over the long wire ahead of itself, so the moved
-# registers keep about their arrival. On run 26's slowest leaves the slew at TT was 0.80 to 0.88
-# of that at SS, so 65 ps at SS keeps every register under 58 ps at TT. The next slowest leaf
-# (u_station1/beat_data, 64.4 ps at SS and 56.8 ps at TT) stays as it is.
+# fed from the driver's input. The copy takes over the long wire ahead of itself: in run 27 the
+# four moved registers read 14 to 16 ps of slew at SS on the extracted result and came about
+# 15 ps later than before, with +11.6 ps of hold at worst. On run 26's slowest leaves the slew
+# at TT was 0.80 to 0.88 of that at SS, so 65 ps at SS keeps every register under 58 ps at TT.
+# The next slowest leaf (u_station1/beat_data, 64.4 ps at SS and 56.8 ps at TT) stays as it is.
 set clock_sink_slew 65.0
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -231,8 +232,9 @@ puts "Far clock sinks: [llength [concat {*}[dict values $far_sinks]]] registers 
 # New cells leave the estimator's state inconsistent, as the trim's swap does, so the parasitics
 # are read again. The moved registers' clock pins then drop out of their old nets' extracted
 # networks (STA-1651), and the copies' inputs read no wire ahead of them until the route: the
-# repair sees the moved registers up to about 30 ps early, and a hold repair on that view pads
-# their paths more than the route needs.
+# repair saw the moved registers about 31 ps early in run 27, where the route put them 15 ps
+# late, so its hold repair reads the paths into them as easier and those from them as harder
+# than they are. Sign-off judges the routed result.
 if {$copies} {
   estimate_parasitics -placement
   foreach corner {SS FF} {
