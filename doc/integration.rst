@@ -12,15 +12,16 @@ Release 1.2 is run 24, a ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean clone of commit 41bd007, which rebuilt both levels and added the
 register ECO to the top (see Register ECO). Both levels give SIGNOFF PASS
 again, while the ECO's sign-off does not, so release 1.2 is not signed off.
-The port timing table gives its figures. The other rows are those of release
-1.1 and earlier, as they name them.
+Rows that name run 24 give its figures. The other rows are those of release
+1.1 and earlier, or of the development builds below, as they name them.
 
-Rows that name run 26 were measured on the development build of commit
-5d22870, whose register port no longer takes a request held through a reset
-a second time and whose top repairs hold from ``scan_en``. Its partition is
-signed off, and its top is not (``clocks`` fails on one clock pin at TT, and
-``rtl`` on a fault of the command). The port table (``doc/port_table.rst``)
-comes from its flat timing.
+Rows that name run 27 were measured on the development build of commit
+e478173, whose register port no longer takes a request held through a reset
+a second time, whose top repairs hold from ``scan_en``, and whose post-route
+ECO gives a far register clock pin a copy of its leaf driver. Its partition
+is signed off (run 26, the same partition), and its top passes every check
+but ``rtl``, which stays open on a fault of the command. The port table
+(``doc/port_table.rst``) comes from its flat timing.
 
 Release 1.1 is run 21, a ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 clone of commit ff11b8b. Both levels give SIGNOFF PASS under the release bars,
@@ -249,24 +250,28 @@ TT and FF from the plain SDC can differ slightly from this table.
 ================= =============================== ==================================== === ======
 Interface         Setup at SS                     Hold, worst corner                   Run Status
 ================= =============================== ==================================== === ======
-symbols in        +222.4 ps, ``s_axis_tvalid``    +8.2 ps at FF, ``s_axis_tdata[29]``  24  passes
-``s_axis_tready`` +381.9 ps                       +37.6 ps at FF                       24  passes
-results out       +267.9 ps, ``m_axis_tdata[33]`` +72.9 ps at FF, ``m_axis_tuser[1]``  24  passes
-register in       +53.5 ps, ``reg_addr[2]``       +6.6 ps at FF, ``reg_wdata[1]``      24  passes
-register out      +208.9 ps, ``reg_irq``          +39.3 ps at FF, ``reg_rdata[9]``     24  passes
-``rst_n``         +25.8 ps                        +11.6 ps at FF                       24  passes
-scan in           not timed (false in this mode)  +80.9 ps at FF, ``scan_in[7]``       24  passes
-scan out          +310.7 ps, ``scan_out[0]``      +55.4 ps at FF, ``scan_out[6]``      24  passes
-``scan_en``       +3,889.5 ps, shift mode, flat   +51.3 ps at FF, flat                 26  passes
+symbols in        +216.7 ps, ``s_axis_tdata[24]`` +21.2 ps at FF, ``s_axis_tdata[36]`` 27  passes
+``s_axis_tready`` +333.4 ps                       +56.5 ps at FF                       27  passes
+results out       +279.7 ps, ``m_axis_tdata[29]`` +80.0 ps at FF, ``m_axis_tlast``     27  passes
+register in       +8.6 ps, ``reg_addr[4]``        +23.0 ps at FF, ``reg_wdata[13]``    27  passes
+register out      +185.0 ps, ``reg_rdata[1]``     +46.0 ps at FF, ``reg_rdata[29]``    27  passes
+``rst_n``         +25.4 ps                        +33.3 ps at FF                       27  passes
+scan in           not timed (false in this mode)  +78.6 ps at FF, ``scan_in[7]``       27  passes
+scan out          +311.2 ps, ``scan_out[0]``      +60.4 ps at FF, ``scan_out[5]``      27  passes
+``scan_en``       +3,892.3 ps, shift mode, flat   +52.8 ps at FF, flat                 27  passes
 ================= =============================== ==================================== === ======
 
-The table's figures come from the sign-off run of release 1.2's top, with
-the register ECO (run 24). The path from ``rst_n`` to the register port's read
-data passes the ECO's new gates and keeps 25.8 ps (``u_registers/reg_rdata[5]``)
-against the project's 444.4 ps budget. It was the top's worst setup path in
-release 1.0 (4.4 ps, run 19), and 8.8 ps on release 1.2's rebuild before the
-ECO. ``rst_n`` is the one input that is not only registered at the
-pin, since it also reaches the D inputs of ``reg_ack`` and ``reg_rdata``
+The table's figures come from the sign-off run of run 27's top, without
+the register ECO, and the ``scan_en`` row from its flat timing. The register
+port's address input into the tracker's beam select (``reg_addr[4]`` to
+``u_registers/depol_hot[3]``) is the top's worst setup path, at +8.6 ps
+against the specification's 490 ps budget. The path from ``rst_n`` to the
+register port's read data keeps +25.4 ps against the project's 444.4 ps
+budget. It was the top's worst setup path in release 1.0 (4.4 ps, run 19),
+and in release 1.2 it passes the register ECO's new gates at +25.8 ps
+(``u_registers/reg_rdata[5]``, run 24). ``rst_n`` is the one input that is
+not only registered at the pin, since it also reaches the D inputs of
+``reg_ack`` and ``reg_rdata``
 through logic. The functional constraints make the
 setup checks at the scan inputs false, since they feed only scan inputs
 there.
@@ -274,14 +279,14 @@ there.
 Sign-off holds ``scan_en`` constant by case analysis in both modes, so flat
 timing times it. In the shift mode it takes ``scan_en`` as an input at its
 budget and times it to the ``SE`` pin of every scan flop and the test enable
-of every clock gate, 19,263 and 137 pins through both levels (run 26):
+of every clock gate, 19,263 and 137 pins through both levels (run 27):
 
 ========================= ========================== ==========================
 Item                      SS                         FF
 ========================= ========================== ==========================
 delay from the pin        198.8 to 5,360.2 ps (late) 80.8 to 2,478.4 ps (early)
-setup, 444.4 ps outside   +3,889.5 ps                not judged
-hold, 0 ps outside        +81.6 ps                   +51.3 ps
+setup, 444.4 ps outside   +3,892.3 ps                not judged
+hold, 0 ps outside        +81.0 ps                   +52.8 ps
 ========================= ========================== ==========================
 
 The enable is distributed by a chain of about 40 buffers from the south band

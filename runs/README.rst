@@ -56,6 +56,8 @@ Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overf
 26     port fix, partition        sign-off    +50.3     0        +5.4      0         0     2,608.6
 26     port fix, top              sign-off    +8.8      0        +6.1      0         0     5,276.2
 26     port fix, register ECO     sign-off    +8.0      0        +6.1      0         0     --
+27     far sinks, top             sign-off    +8.6      0        +6.1      0         0     5,276.9
+27     buffered enables, ECO      ECO route   --        --       --        --        17    --
 ====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -86,3 +88,4 @@ The records below say what each deciding run showed and what followed.
 * ``24_release.rst``, release 1.2: ``make signoff --release`` from a clean clone of commit 41bd007 in 2 h 50 min, both levels signed off, the register ECO on the rebuilt top (125 cells added, 271 nets routed again, frozen table passing) failing its sign-off on the ``rtl`` tool row and a stale pending row, the rebuild differing from release 1.1 after the hold stage's mirroring, and the ECO on run 21's own database, open in its sign-off on ``rtl`` alone
 * ``25_repeatable_build.rst``, every stage of both levels run again from release 1.2's saved inputs (only the top's mirroring after hold repair differs), the mirroring moved to a stage of its own, two builds of the fixed flow equal at every stage and equal to release 1.1's database, and the development build signed off at both levels with the register ECO open on ``rtl`` alone
 * ``26_register_port_reset.rst``, the register port's fix for a request held through a reset, ``scan_en`` timed through both levels in the shift mode and its hold repaired at the top, hold at SS judged by flat timing, and the development build: the partition signed off, the top failing ``clocks`` on one pin at TT and ``rtl`` on the command's fault, and the register ECO on the new top
+* ``27_far_clock_sinks.rst``, the post-route ECO's copies of leaf drivers for far register clock pins (the top's clock slew at TT from 63.9 to 56.8 ps, ``clocks`` passing, the record renewed), the top's sign-off with ``rtl`` alone open, and the register ECO's buffered scan enables, whose route did not converge and which were taken back

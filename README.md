@@ -11,38 +11,36 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
-The head is run 26 (`runs/26_register_port_reset.rst`), the development
-build of commit 5d22870. Since run 25 the register port no longer takes a
-request a second time when a reset falls between its acknowledge and the
-fall of its `reg_req` (interface specification, Reset), the top's hold stages
-repair hold from `scan_en`, and flat timing times `scan_en` to every scan
-enable in the shift mode and judges hold at SS as well as at FF. The
-partition gives SIGNOFF PASS (29 checks) with run 21's figures. The top is
-**not** signed off: its sign-off run fails `clocks` on one clock pin
-(63.9 ps of clock slew at TT against 60 ps), which needs an ECO on the routed
-top, and `rtl` for the command's fault that the register ECO's row
-describes, which the register port's change now brings out on the top
-itself. Its `record` check also fails, since the
-two new registers add two excepted endpoints to the figures that
-`runs/signoff.csv` holds from run 21. The other 27 checks pass, with setup
-+8.8 ps at SS and hold +6.1 ps at FF. The register ECO on this top adds 122
-cells and routes 169 nets again, none moved or removed, and its frozen table
-passes, but its sign-off also fails, on the base's clock slew and on the
-slew at its new registers' scan enables. The rows that stay open stand in
-`signoff/pending`:
+The head is run 27 (`runs/27_far_clock_sinks.rst`), the development build
+of commit e478173: run 26's build of commit 5d22870, with the top run again
+from its post-route ECO stage. Since run 25 the register port no longer
+takes a request a second time when a reset falls between its acknowledge and
+the fall of its `reg_req` (interface specification, Reset), the top's hold
+stages repair hold from `scan_en`, flat timing times `scan_en` to every scan
+enable in the shift mode and judges hold at SS as well as at FF, and the
+post-route ECO gives a register clock pin over 65 ps of slew at SS a copy of
+its leaf driver. The partition gives SIGNOFF PASS (29 checks, run 26). The
+top's sign-off run gives SIGNOFF OPEN (29 checks pass, `rtl` open), with setup +8.6 ps at SS, hold +6.1 ps at FF and
+the worst clock slew at TT now 56.8 ps (`u_station1/beat_data[22]`). The top
+is **not** signed off: `rtl` stays open for the command's fault that the
+register ECO's row describes. The register ECO has not been signed off on this top: with its new
+scan flops' enables on a buffer of their own, its detailed route ended with
+17 violations among the new cells, so that change was taken back, and the
+ECO's last sign-off run (run 26, on run 26's top) still fails `electrical`
+at those enables and the old top's `clocks`. The rows that stay open stand
+in `signoff/pending`:
 
 | Row | Best figure | Cause and what was tried |
 |---|---|---|
-| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24, 25 and 26, unchanged. `make eco-rtl-synth` stands in |
-| `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the top of run 26, with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
-| `precoder:clocks` | 63.9 ps of clock slew at TT against 60 ps, at `u_station3/hold_set[2]$_DFF_P_/CLK`, 1 of 6,923 clock pins, in both modes (run 26) | the tree stage's leaf buffer `clkbuf_delay_379` drives seven of its registers beside it and this one 120 um away; an ECO on the routed top that gives it a leaf of its own, and sign-off again, are still to come |
-| `precoder:record` | `excepted_endpoints` 6,943 against 6,941 recorded (run 26) | the SI setup checks of the two new registers, false as every SI's is; to be renewed by a `--record` run once the top passes |
-| `precoder_eco:electrical` | 28 pins over the slew limit at SS, worst `u_registers/stream_errors[11]$_SDFFE_PP0P_/SE` at 0.337 ns against 0.32 ns (run 26) | `eco/1_eco.tcl` joins the new scan flops to the SE net of the nearest chain flop, on this top a `scan_en` branch that already drives 53 pins; their SE needs a buffer of its own |
-| `precoder_eco:clocks` | the base's 63.9 ps at TT (run 26) | kept with the base's clock tree; mended with `precoder:clocks` |
+| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24 to 27, unchanged. `make eco-rtl-synth` stands in |
+| `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the tops of runs 26 and 27, with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
+| `precoder_eco:electrical` | 28 pins over the slew limit at SS, worst `u_registers/stream_errors[11]$_SDFFE_PP0P_/SE` at 0.337 ns against 0.32 ns (run 26) | `eco/1_eco.tcl` joins the new scan flops to the SE net of the nearest chain flop, on this top a `scan_en` branch that already drives 53 pins. A buffer of their own at their mean place left 17 violations in the ECO's route (run 27) and was taken back; each flop on its nearest released flop's enable net, or the buffer placed clear of the new cells, is still to try |
+| `precoder_eco:clocks` | run 26's top's 63.9 ps at TT, kept by the ECO (run 26) | run 27's top passes `clocks` (56.8 ps); the ECO on that top is still to be signed off |
 
 Release 1.1 (run 21) is the last release that is signed off. Release 1.3 is
-to be the release run of the head's design once the top passes, and
-`eco/release_1.3.digest` holds run 26's top as the register ECO's start.
+to be the release run of the head's design, and `eco/release_1.3.digest`
+holds run 27's top as the register ECO's start. A release run cannot pass
+while the two `tool:` rows stand, since `--release` allows no open item.
 
 Release 1.2 is run 24 (`runs/24_release.rst`), a `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit 41bd007. It adds the
