@@ -193,8 +193,10 @@ cut spacing on V3 and one recheck on ``net4598``. Run 26's ECO, without the
 buffer and on run 26's top, routed to none. The change was taken back
 (commit f69eda1), and ``make eco-final`` was started again with the
 previous script on this top at 05:10 UTC. It added 122 cells and routed 169
-nets again, as in run 26. Its route, sign-off run, own checks and hand-off
-came after this record was written and are not in it.
+nets again, as in run 26, its detailed route reached no violation, and its
+final stages ended at 06:17 UTC. Its sign-off run, flat timing, own checks
+and hand-off started at 06:31 UTC and had not finished when this record was
+committed, so they are not in it.
 The ECO's last sign-off run is therefore run 26's, on run 26's top, and its
 ``electrical`` and ``clocks`` rows stand in ``signoff/pending`` again.
 
