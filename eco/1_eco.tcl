@@ -343,7 +343,11 @@ dict for {leaf count} $leaves {
 # The chains are traced from their scan_in pins as the hand-off's scan order traces them. The new
 # registers join the chain of the released flop nearest to them whose SI comes straight from
 # another flop's QN, as a segment just before it, in nearest-neighbour order from that other
-# flop. They take that flop's scan enable.
+# flop. Each takes its scan enable from the scan-enable buffer nearest to it, of those whose net
+# reaches released scan flops' SE pins from the scan_en port through buffers alone. On run 26's
+# and run 27's tops all seventeen on the one net of the chain flop nearest them gave that net 70
+# pins and 0.34 ns of slew at SS, over the 0.32 ns limit; spread over the buffers round them,
+# they add a few pins to each.
 proc trace_chain {block chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set limit [llength [$block getInsts]]
@@ -430,12 +434,65 @@ while {[llength $remaining]} {
   set remaining [lsearch -all -inline -not -exact $remaining $nearest]
   lassign [$nearest getLocation] x y
 }
+proc from_scan_en {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+set enables {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    continue
+  }
+  set se [$inst findITerm SE]
+  if {$se eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$se getNet]
+  if {$net eq "NULL" || [dict exists $enables [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [from_scan_en $net]} {
+    dict set enables [$net getName] [list $net {*}[[$driver getInst] getLocation]]
+  }
+}
+if {![dict size $enables]} {
+  error "no net from scan_en drives a released scan flop's SE pin"
+}
 set scan_net [$previous getNet]
-set enable [[$best findITerm SE] getNet]
+set enable_counts {}
 foreach inst $order {
   [$inst findITerm SI] connect $scan_net
-  [$inst findITerm SE] connect $enable
+  lassign [$inst getLocation] x y
+  set nearest ""
+  dict for {name entry} $enables {
+    lassign $entry net driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  [$inst findITerm SE] connect $nearest
+  dict incr enable_counts [$nearest getName]
   set scan_net [[$inst findITerm QN] getNet]
+}
+dict for {name count} $enable_counts {
+  puts "scan enable $name: $count new registers, [llength [[$block findNet $name] getITerms]] pins"
 }
 set last_si [$best findITerm SI]
 $last_si disconnect
