@@ -113,7 +113,7 @@ whole sign-off was run again on 6 threads into a folder of its own
 
    PASS  clocks       10 of 10 items passed, 814 s
    OPEN  rtl          5 of 6 items passed, 3361 s
-           fail registers: 1638 of 6871 registers' next states differ from the RTL: row0_write_valid, ...
+           fail registers: 1641 of 6871 registers' next states differ from the RTL: row0_write_valid, ...
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF OPEN precoder (not signed off): 29 passed; open: rtl; not applicable: frozen, antenna, rebuilt, faults
 
@@ -121,7 +121,8 @@ Every check but ``rtl`` passes, and ``rtl`` fails only under its pending
 row, so the top's verdict is SIGNOFF OPEN, not SIGNOFF PASS.
 
 ``rtl`` is the ``tool:`` row of run 26, with the same signature on the same
-RTL.
+RTL. The two full runs on the one database and the same command (signoff
+1.6d) gave 1638 and 1641 registers.
 
 Flat timing and the own checks
 ------------------------------

@@ -33,7 +33,7 @@ in `signoff/pending`:
 | Row | Best figure | Cause and what was tried |
 |---|---|---|
 | `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24, 25 and 26, unchanged. `make eco-rtl-synth` stands in |
-| `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the tops of runs 26 and 27, with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
+| `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the tops of runs 26 and 27 (1641 in a second full run on run 27's top), with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
 | `precoder_eco:electrical` | 28 pins over the slew limit at SS, worst `u_registers/stream_errors[11]$_SDFFE_PP0P_/SE` at 0.337 ns against 0.32 ns (run 26) | `eco/1_eco.tcl` joins the new scan flops to the SE net of the nearest chain flop, on this top a `scan_en` branch that already drives 53 pins. A buffer of their own at their mean place left 17 violations in the ECO's route (run 27) and was taken back; each flop on its nearest released flop's enable net, or the buffer placed clear of the new cells, is still to try |
 | `precoder_eco:clocks` | run 26's top's 63.9 ps at TT, kept by the ECO (run 26) | run 27's top passes `clocks` (56.8 ps); the ECO on that top is still to be signed off |
 
