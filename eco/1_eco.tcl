@@ -624,7 +624,7 @@ if {[info exists ::env(ECO_UNTIL)] && $::env(ECO_UNTIL) eq "global_route"} {
 
 # DETAILED ROUTE
 # As in the release's ECO stage: a net that the router stops on with DRT-1231 (a pin without an
-# access point) beside a new cell loses its wires too, and the route is run again.
+# access point) loses its wires too, and the route is run again from the wires before it.
 proc nets_named_in {block message} {
   set nets {}
   foreach word [regexp -all -inline {[^\s(),]+} $message] {
@@ -748,6 +748,38 @@ proc wire_shapes {wire} {
   return [lsort $shapes]
 }
 
+# The wires before the route. An attempt that stops leaves the wires it had reached, with the
+# violations of its last pass, and a route started on them kept those violations through all its
+# passes (17 in run 27, 23 in run 28). A further attempt therefore starts from these wires, with
+# the nets named in the stop without theirs.
+proc copy_wire {wire} {
+  global block
+  set copy [odb::dbWire_create $block 0]
+  $copy append $wire
+  return $copy
+}
+set wires_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wires_before [$net getName] [copy_wire [$net getWire]]
+  }
+}
+proc restore_wires {} {
+  global block wires_before
+  set restored 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    destroy_wires $net
+    if {[dict exists $wires_before [$net getName]]} {
+      [copy_wire [dict get $wires_before [$net getName]]] attach $net
+      incr restored
+    }
+  }
+  puts "wires before the route given back to $restored nets"
+}
+
 set route_attempts 3
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -768,6 +800,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $route_attempts || ![string match *1231* $message] || [llength $nets] == 0} {
     error "the ECO's detailed route stopped: $message"
   }
+  restore_wires
   foreach net $nets {
     puts "wires destroyed on [$net getName]"
     destroy_wires $net
@@ -789,6 +822,9 @@ foreach {net rule saved} $lifted_rules {
   incr restored
 }
 puts "released wires given back to $restored of [expr {[llength $lifted_rules] / 3}] nets whose rule was lifted"
+dict for {name wire} $wires_before {
+  odb::dbWire_destroy $wire
+}
 
 # Written under the name of the release's ECO stage, whose place it takes, so that the release's
 # extraction, threshold swap, fill and final stages follow unchanged.
