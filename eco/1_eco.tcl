@@ -343,11 +343,7 @@ dict for {leaf count} $leaves {
 # The chains are traced from their scan_in pins as the hand-off's scan order traces them. The new
 # registers join the chain of the released flop nearest to them whose SI comes straight from
 # another flop's QN, as a segment just before it, in nearest-neighbour order from that other
-# flop. Each takes its scan enable from the scan-enable buffer nearest to it, of those whose net
-# reaches released scan flops' SE pins from the scan_en port through buffers alone. On run 26's
-# and run 27's tops all seventeen on the one net of the chain flop nearest them gave that net 70
-# pins and 0.34 ns of slew at SS, over the 0.32 ns limit; spread over the buffers round them,
-# they add a few pins to each.
+# flop. They take that flop's scan enable.
 proc trace_chain {block chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set limit [llength [$block getInsts]]
@@ -434,65 +430,12 @@ while {[llength $remaining]} {
   set remaining [lsearch -all -inline -not -exact $remaining $nearest]
   lassign [$nearest getLocation] x y
 }
-proc from_scan_en {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_en"} {
-        return 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-  }
-  return 0
-}
-set enables {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
-    continue
-  }
-  set se [$inst findITerm SE]
-  if {$se eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [$se getNet]
-  if {$net eq "NULL" || [dict exists $enables [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [from_scan_en $net]} {
-    dict set enables [$net getName] [list $net {*}[[$driver getInst] getLocation]]
-  }
-}
-if {![dict size $enables]} {
-  error "no net from scan_en drives a released scan flop's SE pin"
-}
 set scan_net [$previous getNet]
-set enable_counts {}
+set enable [[$best findITerm SE] getNet]
 foreach inst $order {
   [$inst findITerm SI] connect $scan_net
-  lassign [$inst getLocation] x y
-  set nearest ""
-  dict for {name entry} $enables {
-    lassign $entry net driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
-  }
-  [$inst findITerm SE] connect $nearest
-  dict incr enable_counts [$nearest getName]
+  [$inst findITerm SE] connect $enable
   set scan_net [[$inst findITerm QN] getNet]
-}
-dict for {name count} $enable_counts {
-  puts "scan enable $name: $count new registers, [llength [[$block findNet $name] getITerms]] pins"
 }
 set last_si [$best findITerm SI]
 $last_si disconnect
@@ -624,7 +567,7 @@ if {[info exists ::env(ECO_UNTIL)] && $::env(ECO_UNTIL) eq "global_route"} {
 
 # DETAILED ROUTE
 # As in the release's ECO stage: a net that the router stops on with DRT-1231 (a pin without an
-# access point) loses its wires too, and the route is run again from the wires before it.
+# access point) beside a new cell loses its wires too, and the route is run again.
 proc nets_named_in {block message} {
   set nets {}
   foreach word [regexp -all -inline {[^\s(),]+} $message] {
@@ -748,38 +691,6 @@ proc wire_shapes {wire} {
   return [lsort $shapes]
 }
 
-# The wires before the route. An attempt that stops leaves the wires it had reached, with the
-# violations of its last pass, and a route started on them kept those violations through all its
-# passes (17 in run 27, 23 in run 28). A further attempt therefore starts from these wires, with
-# the nets named in the stop without theirs.
-proc copy_wire {wire} {
-  global block
-  set copy [odb::dbWire_create $block 0]
-  $copy append $wire
-  return $copy
-}
-set wires_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set wires_before [$net getName] [copy_wire [$net getWire]]
-  }
-}
-proc restore_wires {} {
-  global block wires_before
-  set restored 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    destroy_wires $net
-    if {[dict exists $wires_before [$net getName]]} {
-      [copy_wire [dict get $wires_before [$net getName]]] attach $net
-      incr restored
-    }
-  }
-  puts "wires before the route given back to $restored nets"
-}
-
 set route_attempts 3
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -800,7 +711,6 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= $route_attempts || ![string match *1231* $message] || [llength $nets] == 0} {
     error "the ECO's detailed route stopped: $message"
   }
-  restore_wires
   foreach net $nets {
     puts "wires destroyed on [$net getName]"
     destroy_wires $net
@@ -822,9 +732,6 @@ foreach {net rule saved} $lifted_rules {
   incr restored
 }
 puts "released wires given back to $restored of [expr {[llength $lifted_rules] / 3}] nets whose rule was lifted"
-dict for {name wire} $wires_before {
-  odb::dbWire_destroy $wire
-}
 
 # Written under the name of the release's ECO stage, whose place it takes, so that the release's
 # extraction, threshold swap, fill and final stages follow unchanged.
