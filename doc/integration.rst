@@ -538,9 +538,11 @@ changes the following:
   gate each. The timing models, netlists and parasitics of the top change
   accordingly, and ``make handoff-eco`` writes them into
   ``build/handoff_eco/``. The partition's views are those of release 1.1.
-* The seventeen new registers are scan flops in one segment of chain 6,
-  which grows from 2,408 to 2,425 flops (881 in the top). Each flop inverts,
-  so chain 6 now inverts, as the chains of 2,407 do. The hand-off's scan chain
+* The seventeen new registers are scan flops in one segment of one chain,
+  which grows from 2,408 to 2,425 flops (881 in the top): chain 6 in release
+  1.2 (run 24), and chain 7 on the head's top (runs 26 to 28), between
+  ``u_registers/report[127]`` and ``report[63]``. Each flop inverts, so that
+  chain now inverts, as the chains of 2,407 do. The hand-off's scan chain
   lengths and scan order give the new chain.
 * The register port's budgets and pins are those of the release. The new
   logic ends at the ``reg_rdata`` registers, and its last gates sit on the
@@ -569,6 +571,14 @@ The register ECO of release 1.2 adds two rows (see Register ECO):
 not release 1.1's database. The second is closed by the repeatable build of
 run 25, whose development build rebuilds release 1.1's database. A release
 run on a clean clone has yet to show it.
+
+On the head's design (runs 26 to 28) the list holds three rows, which the
+README's table gives with their figures: ``precoder:rtl`` and
+``precoder_eco:rtl``, both ``tool:``, and ``precoder_eco:electrical``, the slew
+at the register ECO's new scan enables. For an integrator the last means that
+the ECO's seventeen new scan flops see a slow scan enable edge at SS (0.34 ns
+against the 0.32 ns limit), in the shift mode, whose ``scan_en`` had +3,892.3
+ps of setup at SS in run 27's flat timing of the top without the ECO.
 
 The release run closed ``make signoff`` time (2 h 16 min against 4 h 30),
 and a recording run after it wrote the top's figures.

@@ -89,3 +89,4 @@ The records below say what each deciding run showed and what followed.
 * ``25_repeatable_build.rst``, every stage of both levels run again from release 1.2's saved inputs (only the top's mirroring after hold repair differs), the mirroring moved to a stage of its own, two builds of the fixed flow equal at every stage and equal to release 1.1's database, and the development build signed off at both levels with the register ECO open on ``rtl`` alone
 * ``26_register_port_reset.rst``, the register port's fix for a request held through a reset, ``scan_en`` timed through both levels in the shift mode and its hold repaired at the top, hold at SS judged by flat timing, and the development build: the partition signed off, the top failing ``clocks`` on one pin at TT and ``rtl`` on the command's fault, and the register ECO on the new top
 * ``27_far_clock_sinks.rst``, the post-route ECO's copies of leaf drivers for far register clock pins (the top's clock slew at TT from 63.9 to 56.8 ps, ``clocks`` passing, the record renewed), the top's sign-off with ``rtl`` alone open, and the register ECO's buffered scan enables, whose route did not converge and which were taken back
+* ``28_eco_scan_enables.rst``, the register ECO's sign-off on run 27's top (``clocks`` passing, ``electrical`` open at the new scan enables), two other scan enables for the new flops whose detailed route stopped at 23 violations and which were taken back, a buffer beside the enable net's driver, and the RTL comparison run again

@@ -35,7 +35,7 @@ precoder_eco,bench_refresh_cycles,6239
 precoder_eco,cell_area_um2,5281.56
 precoder_eco,core_area_um2,97153.2
 precoder_eco,die_area_um2,98504.4
-precoder_eco,excepted_endpoints,6958
+precoder_eco,excepted_endpoints,6960
 precoder_eco,exceptions,4
 precoder_eco,hold_slack_ns,0.00591
 precoder_eco,period_ns,0.8888

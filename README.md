@@ -23,19 +23,21 @@ its leaf driver. The partition gives SIGNOFF PASS (29 checks, run 26). The
 top's sign-off run gives SIGNOFF OPEN (29 checks pass, `rtl` open), with setup +8.6 ps at SS, hold +6.1 ps at FF and
 the worst clock slew at TT now 56.8 ps (`u_station1/beat_data[22]`). The top
 is **not** signed off: `rtl` stays open for the command's fault that the
-register ECO's row describes. The register ECO has not been signed off on this top: with its new
-scan flops' enables on a buffer of their own, its detailed route ended with
-17 violations among the new cells, so that change was taken back, and the
-ECO's last sign-off run (run 26, on run 26's top) still fails `electrical`
-at those enables and the old top's `clocks`. The rows that stay open stand
+register ECO's row describes. The register ECO on this top (run 27's build,
+run 28, `runs/28_eco_scan_enables.rst`) passes 28 checks, `clocks` and
+`goals` among them, with `electrical` open at its new scan flops' enables
+and `rtl` on the command's fault. Its sign-off run gave SIGNOFF FAIL for one
+recorded figure (6,960 excepted endpoints against 6,958), which was renewed
+after it; no full run has shown the verdict with the renewed record. Three
+other enables for those flops stopped in the ECO's detailed route (runs 27
+and 28) and are not in the head. The rows that stay open stand
 in `signoff/pending`:
 
 | Row | Best figure | Cause and what was tried |
 |---|---|---|
-| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24, 25 and 26, unchanged. `make eco-rtl-synth` stands in |
-| `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the tops of runs 26 and 27 (1641 in a second full run on run 27's top), with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
-| `precoder_eco:electrical` | 28 pins over the slew limit at SS, worst `u_registers/stream_errors[11]$_SDFFE_PP0P_/SE` at 0.337 ns against 0.32 ns (run 26) | `eco/1_eco.tcl` joins the new scan flops to the SE net of the nearest chain flop, on this top a `scan_en` branch that already drives 53 pins. A buffer of their own at their mean place left 17 violations in the ECO's route (run 27) and was taken back; each flop on its nearest released flop's enable net, or the buffer placed clear of the new cells, is still to try |
-| `precoder_eco:clocks` | run 26's top's 63.9 ps at TT, kept by the ECO (run 26) | run 27's top passes `clocks` (56.8 ps); the ECO on that top is still to be signed off |
+| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24 to 26 and on run 27's top in run 28 (1638 of 6888), unchanged. `make eco-rtl-synth` stands in |
+| `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the tops of runs 26 and 27 (1641 in a second full run on run 27's top, 1638 again with `--only rtl` in run 28), with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
+| `precoder_eco:electrical` | 31 pins over the slew limit at SS, worst `u_registers/stream_errors[11]$_SDFFE_PP0P_/SE` at 0.3405 ns against 0.32 ns (run 28, on run 27's top) | `eco/1_eco.tcl` joins the new scan flops to the SE net of the nearest chain flop, on this top a `scan_en` branch that already drives 53 pins (70 with them). A buffer of their own at their mean place (run 27) and each flop on the `scan_en` buffer nearest to it (run 28) left 17 and 23 violations in the ECO's route and were taken back; a buffer of their own beside the net's driver (run 28, not in the head) stopped the same way, with DRT-1231 on `net4598` at the route's fourth pass, whose cause is still to find |
 
 Release 1.1 (run 21) is the last release that is signed off. Release 1.3 is
 to be the release run of the head's design, and `eco/release_1.3.digest`
