@@ -543,7 +543,10 @@ changes the following:
   1.2 (run 24), and chain 7 on the head's top (runs 26 to 28), between
   ``u_registers/report[127]`` and ``report[63]``. Each flop inverts, so that
   chain now inverts, as the chains of 2,407 do. The hand-off's scan chain
-  lengths and scan order give the new chain.
+  lengths and scan order give the new chain. Their scan enable is that of
+  the chain flop nearest them, whose driving buffer (``place4717`` on the
+  head's top) the ECO swaps to the super-low threshold for their load: 318.6
+  ps of slew at SS at the worst SE pin, against the 0.32 ns limit (run 29).
 * The register port's budgets and pins are those of the release. The new
   logic ends at the ``reg_rdata`` registers, and its last gates sit on the
   path from ``rst_n`` (444.4 ps outside the block) into them, the release's
@@ -572,13 +575,13 @@ not release 1.1's database. The second is closed by the repeatable build of
 run 25, whose development build rebuilds release 1.1's database. A release
 run on a clean clone has yet to show it.
 
-On the head's design (runs 26 to 28) the list holds three rows, which the
+On the head's design (runs 26 to 29) the list holds two rows, which the
 README's table gives with their figures: ``precoder:rtl`` and
-``precoder_eco:rtl``, both ``tool:``, and ``precoder_eco:electrical``, the slew
-at the register ECO's new scan enables. For an integrator the last means that
-the ECO's seventeen new scan flops see a slow scan enable edge at SS (0.34 ns
-against the 0.32 ns limit), in the shift mode, whose ``scan_en`` had +3,892.3
-ps of setup at SS in run 27's flat timing of the top without the ECO.
+``precoder_eco:rtl``, both ``tool:``. A third, ``precoder_eco:electrical``,
+the slew at the register ECO's new scan enables (0.34 ns at SS against the
+0.32 ns limit on run 27's top), was closed in run 29: the driver of their
+enable net takes the super-low threshold of its cell after the ECO's route,
+and its worst SE pin reads 318.6 ps at SS.
 
 The release run closed ``make signoff`` time (2 h 16 min against 4 h 30),
 and a recording run after it wrote the top's figures.

@@ -502,7 +502,9 @@ fill:
 * The new registers are scan flops (``SDFHx1``), as every register of the
   block. They join the top chain of the released flop nearest to them whose
   scan input comes straight from another flop, as one segment just before
-  it, and take its scan enable. The ECO writes the flow's scan report again
+  it, and take its scan enable, whose driving buffer then takes the
+  super-low threshold of its cell, with the same outline, pins and wires, for
+  the slew of the added load. The ECO writes the flow's scan report again
   with that chain 17 flops longer.
 * The setup repair sizes and swaps new cells only, and then swaps the
   threshold of released cells where needed, which keeps their outline and

@@ -733,6 +733,45 @@ foreach {net rule saved} $lifted_rules {
 }
 puts "released wires given back to $restored of [expr {[llength $lifted_rules] / 3}] nets whose rule was lifted"
 
+# SCAN ENABLE DRIVER
+# The new flops' SE pins join the enable net of the nearest chain flop, whose driver then takes
+# their load too. On the tops of runs 26 and 27 that net is a BUFx5 branch of the scan_en tree
+# beside the register port, and with the seventeen new pins its worst SE pin read 0.3405 ns at
+# SS on the extracted route (run 28), over the scan flops' Liberty limit of 320 ps. The driver
+# has no free site beside it to grow into, and other enables for the new flops (a buffer of
+# their own, the nearest scan_en buffers, the branch's feed) left M2 shorts among the new cells
+# in the ECO's route (runs 27 to 29). So, once routed, the driver takes the super-low threshold
+# of its cell, whose outline and pins are the same, and every wire stays: on run 29's extracted
+# ECO its worst SE pin then read 318.6 ps at SS, and its delay at FF fell by 3.1 ps.
+set enable_driver [[$enable getFirstOutput] getInst]
+set enable_master [$enable_driver getMaster]
+if {![regsub {_(R|L|SL)$} [$enable_master getName] {_SL} fast_name]} {
+  error "the scan enable driver [$enable_driver getName] is [$enable_master getName], of no threshold"
+}
+set fast_master [[ord::get_db] findMaster $fast_name]
+proc pin_boxes {master} {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $boxes]
+}
+if {$fast_master eq "NULL" || [$fast_master getWidth] != [$enable_master getWidth]
+    || [$fast_master getHeight] != [$enable_master getHeight]
+    || [pin_boxes $fast_master] ne [pin_boxes $enable_master]} {
+  error "no $fast_name of the outline and pins of [$enable_master getName]"
+}
+if {$fast_master ne $enable_master} {
+  $enable_driver swapMaster $fast_master
+}
+puts "scan enable driver [$enable_driver getName] on [$enable getName] ([llength [$enable getITerms]] pins):\
+  [$enable_master getName] to $fast_name"
+
 # Written under the name of the release's ECO stage, whose place it takes, so that the release's
 # extraction, threshold swap, fill and final stages follow unchanged.
 write_db $eco_build/5_3_eco.odb
