@@ -58,6 +58,11 @@ Record Run                        Stage       WNS (ps)  TNS (ps) Hold (ps) Overf
 26     port fix, register ECO     sign-off    +8.0      0        +6.1      0         0     --
 27     far sinks, top             sign-off    +8.6      0        +6.1      0         0     5,276.9
 27     buffered enables, ECO      ECO route   --        --       --        --        17    --
+29     clean build, partition     sign-off    +50.3     0        +5.4      0         0     2,608.6
+29     clean build, top           sign-off    +8.6      0        +6.1      0         0     5,276.9
+29     clean build, register ECO  sign-off    +8.0      0        +6.1      0         0     5,292.5
+29     feed of the enable, ECO    ECO route   --        --       --        --        18    --
+29     enable driver SLVT, ECO    sign-off    +8.0      0        +6.1      0         0     5,292.5
 ====== ========================== =========== ========= ======== ========= ========= ===== ===========
 
 The records below say what each deciding run showed and what followed.
@@ -90,3 +95,4 @@ The records below say what each deciding run showed and what followed.
 * ``26_register_port_reset.rst``, the register port's fix for a request held through a reset, ``scan_en`` timed through both levels in the shift mode and its hold repaired at the top, hold at SS judged by flat timing, and the development build: the partition signed off, the top failing ``clocks`` on one pin at TT and ``rtl`` on the command's fault, and the register ECO on the new top
 * ``27_far_clock_sinks.rst``, the post-route ECO's copies of leaf drivers for far register clock pins (the top's clock slew at TT from 63.9 to 56.8 ps, ``clocks`` passing, the record renewed), the top's sign-off with ``rtl`` alone open, and the register ECO's buffered scan enables, whose route did not converge and which were taken back
 * ``28_eco_scan_enables.rst``, the register ECO's sign-off on run 27's top (``clocks`` passing, ``electrical`` open at the new scan enables), two other scan enables for the new flops whose detailed route stopped at 23 violations and which were taken back, a buffer beside the enable net's driver, and the RTL comparison run again
+* ``29_enable_driver_threshold.rst``, a clean build of commit 22fe146 with ``make signoff --release`` on a machine with an empty build folder (run 27's top again by digest, the partition signed off, the top and the ECO failing on the ``rtl`` rows and the ECO on ``electrical``), the register ECO's new scan flops on the enable buffer's feed (stopped in the route) and the enable net's driver on the super-low threshold (318.6 ps at SS, ``electrical`` passing)

@@ -11,33 +11,45 @@ inverts the regularized channel matrix, the depolarization tracker and a
 <img src="doc/images/precoder_final.png" alt="top level, final layout" height="480">
 <img src="doc/images/beam_partition_final.png" alt="partition, final layout" height="240">
 
-The head is run 27 (`runs/27_far_clock_sinks.rst`), the development build
-of commit e478173: run 26's build of commit 5d22870, with the top run again
-from its post-route ECO stage. Since run 25 the register port no longer
-takes a request a second time when a reset falls between its acknowledge and
-the fall of its `reg_req` (interface specification, Reset), the top's hold
-stages repair hold from `scan_en`, flat timing times `scan_en` to every scan
-enable in the shift mode and judges hold at SS as well as at FF, and the
-post-route ECO gives a register clock pin over 65 ps of slew at SS a copy of
-its leaf driver. The partition gives SIGNOFF PASS (29 checks, run 26). The
-top's sign-off run gives SIGNOFF OPEN (29 checks pass, `rtl` open), with setup +8.6 ps at SS, hold +6.1 ps at FF and
-the worst clock slew at TT now 56.8 ps (`u_station1/beat_data[22]`). The top
-is **not** signed off: `rtl` stays open for the command's fault that the
-register ECO's row describes. The register ECO on this top (run 27's build,
-run 28, `runs/28_eco_scan_enables.rst`) passes 28 checks, `clocks` and
-`goals` among them, with `electrical` open at its new scan flops' enables
-and `rtl` on the command's fault. Its sign-off run gave SIGNOFF FAIL for one
-recorded figure (6,960 excepted endpoints against 6,958), which was renewed
-after it; no full run has shown the verdict with the renewed record. Three
-other enables for those flops stopped in the ECO's detailed route (runs 27
-and 28) and are not in the head. The rows that stay open stand
-in `signoff/pending`:
+The head's design is that of run 27 (`runs/27_far_clock_sinks.rst`, the
+development build of commit e478173), which run 29
+(`runs/29_enable_driver_threshold.rst`) built again from a clean clone of
+commit 22fe146 with `make signoff SIGNOFF_FLAGS=--release`: its top has run
+27's cells, nets and wires by digest. Since run 25 the register port no
+longer takes a request a second time when a reset falls between its
+acknowledge and the fall of its `reg_req` (interface specification, Reset),
+the top's hold stages repair hold from `scan_en`, flat timing times `scan_en`
+to every scan enable in the shift mode and judges hold at SS as well as at
+FF, and the post-route ECO gives a register clock pin over 65 ps of slew at
+SS a copy of its leaf driver. In run 29's sign-off runs in the checkout, on
+that build, the partition gives SIGNOFF PASS (29 checks) and the top SIGNOFF
+OPEN (29 checks pass, `rtl` open on the command's fault), with setup +8.6 ps
+at SS, hold +6.1 ps at FF and the worst clock slew at TT 56.8 ps
+(`u_station1/beat_data[22]`). The top is **not** signed off. In the clone,
+which has no lock folder beside it, `lock` was N/A and `--release` turned the
+open `rtl` items into failures.
+
+The register ECO now gives the driver of its new scan flops' enable net the
+super-low threshold of its cell after the route, with the same outline, pins
+and wires (run 29). Its worst SE pin reads 0.3186 ns at SS against the
+0.32 ns limit (1.4 ps to spare), where it read 0.3405 ns, and the route is
+that of the script before. Its sign-off run on run 29's top gives SIGNOFF OPEN: 30 checks pass,
+`electrical`, `frozen`, `goals` and `clocks` among them, and only `rtl` is
+open, on the command's fault. The ECO is **not** signed off either. Setup is
++8.0 ps at SS and hold +6.1 ps at FF, and flat timing through both levels
+passes in both modes (hold +13.0 ps at SS and +6.1 ps at FF, insertion
+589.8 ps, skew 84.7 ps). The rows that stay open stand in `signoff/pending`:
 
 | Row | Best figure | Cause and what was tried |
 |---|---|---|
-| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24 to 26 and on run 27's top in run 28 (1638 of 6888), unchanged. `make eco-rtl-synth` stands in |
-| `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the tops of runs 26 and 27 (1641 in a second full run on run 27's top, 1638 again with `--only rtl` in run 28), with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
-| `precoder_eco:electrical` | 31 pins over the slew limit at SS, worst `u_registers/stream_errors[11]$_SDFFE_PP0P_/SE` at 0.3405 ns against 0.32 ns (run 28, on run 27's top) | `eco/1_eco.tcl` joins the new scan flops to the SE net of the nearest chain flop, on this top a `scan_en` branch that already drives 53 pins (70 with them). A buffer of their own at their mean place (run 27) and each flop on the `scan_en` buffer nearest to it (run 28) left 17 and 23 violations in the ECO's route and were taken back; a buffer of their own beside the net's driver (run 28, not in the head) stopped the same way, with DRT-1231 on `net4598` at the route's fourth pass, whose cause is still to find |
+| `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24 to 26, on run 27's top in run 28 and in run 29 (1638 of 6888), unchanged. `make eco-rtl-synth` stands in |
+| `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the tops of runs 26, 27 and 29 (1641 in a second full run on run 27's top, 1638 again with `--only rtl` in run 28), with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
+
+Release 1.3 is to be the release run of the head's design, and
+`eco/release_1.3.digest` holds run 27's top as the register ECO's start. Run
+29 is such a run on commit 22fe146, whose ECO script was the one before the
+threshold swap; it cannot pass while the two `tool:` rows stand, since
+`--release` allows no open item, and release 1.3 is not made.
 
 Release 1.1 (run 21) is the last release that is signed off. Release 1.3 is
 to be the release run of the head's design, and `eco/release_1.3.digest`
@@ -202,7 +214,7 @@ that rest on the typical-only, abstract `fakeram_256x64` model are marked
 | Four-state reset | no control output unknown | none unknown over 406 cycles | run 21, `make four-state` |
 | Port table | every partition port, eight contexts | 185 pins, budgets before and after; none outside (`scan_in[0]` in shift at most 671.7 ps outside against 740, at `u_beam1`), `doc/port_table.rst` | run 21 |
 | Scan shift | every chain flushes | partition 4 chains of 386; top 8 chains of 2,407 or 2,408 flops, each entering its partition from its `scan_in` pin, final netlists | run 21 |
-| `make signoff` time | 4 h 30 | 2 h 13 min from the clean clone to the end of the hand-off, with other work beside it (run 21); 2 h 50 min with the register ECO, its sign-off, own checks and hand-off (run 24) | runs 21, 24 |
+| `make signoff` time | 4 h 30 | 2 h 13 min from the clean clone to the end of the hand-off, with other work beside it (run 21); 2 h 50 min with the register ECO, its sign-off, own checks and hand-off (run 24); 2 h 53 min for all of it on an empty build folder (run 29) | runs 21, 24, 29 |
 
 ## Estimates
 
