@@ -45,16 +45,12 @@ passes in both modes (hold +13.0 ps at SS and +6.1 ps at FF, insertion
 | `precoder_eco:rtl` (`tool:`) | "1637 of 6886 registers' next states differ from the RTL" (runs 22, 24 and 25), with `row0_write_valid` differing and no counterexample | `equiv` passes on the ECO's netlist against the patched RTL's synthesis, and `rtl` passes on that synthesis. Probes turn the verdict with RTL text that changes no function (run 22's record). Tried again with signoff 1.6d, in runs 24 to 26, on run 27's top in run 28 and in run 29 (1638 of 6888), unchanged. `make eco-rtl-synth` stands in |
 | `precoder:rtl` (`tool:`) | "1638 of 6871 registers' next states differ from the RTL" on the tops of runs 26, 27 and 29 (1641 in a second full run on run 27's top, 1638 again with `--only rtl` in run 28), with `row0_write_valid` differing and no counterexample, the register ECO's signature | the register port's fix is the only RTL change since run 25, whose top passed; `rtl` passes on the same RTL's synthesis database (`make rtl-stage RTL_STAGE=1_synth`) and `equiv` from it to the final netlist, which stand in |
 
-Release 1.3 is to be the release run of the head's design, and
-`eco/release_1.3.digest` holds run 27's top as the register ECO's start. Run
-29 is such a run on commit 22fe146, whose ECO script was the one before the
-threshold swap; it cannot pass while the two `tool:` rows stand, since
-`--release` allows no open item, and release 1.3 is not made.
-
 Release 1.1 (run 21) is the last release that is signed off. Release 1.3 is
 to be the release run of the head's design, and `eco/release_1.3.digest`
-holds run 27's top as the register ECO's start. A release run cannot pass
-while the two `tool:` rows stand, since `--release` allows no open item.
+holds run 27's top as the register ECO's start. Run 29 is such a run on
+commit 22fe146, whose ECO script was the one before the threshold swap. A
+release run cannot pass while the two `tool:` rows stand, since `--release`
+allows no open item, so release 1.3 is not made.
 
 Release 1.2 is run 24 (`runs/24_release.rst`), a `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit 41bd007. It adds the
