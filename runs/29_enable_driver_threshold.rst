@@ -209,6 +209,13 @@ The hand-off of the ECO (``make handoff-eco``, 19:08 to 19:13 UTC) was
 written from commit a350bc1, which holds the changed script, with the
 checkout clean.
 
+CI
+--
+
+The clean-clone ``.ci/run`` passed on commit 0827266 in 14 min 57 s, with
+nothing beside it. The commits after it change the README and this record
+only.
+
 What is open
 ------------
 
